@@ -10,6 +10,15 @@ module mbist_netlist_tb;
   localparam int CLEARING_LIMIT = 400;        // core cycles to seed_ready after reset or BIST
   localparam int LEAVE_LIMIT = 8;             // core cycles to mbist_done low after mbist_en falls
   localparam int ENTER_LIMIT = 8;             // core cycles to the ready signals low after mbist_en rises
+  localparam int WORDS = 256;
+
+  // Two March C- passes of five reads and five writes a word, then one LFSR write and one MISR read
+  localparam int READS_PER_WORD = 11;
+  localparam int WRITES_PER_WORD = 11;
+
+  // MACRO PINS
+  // BIST pins of every macro by memory number, written by the BIST simulation script
+  `include "mbist_probes.svh"
 
   // REGISTER MAP
   localparam logic [11:0] STATUS = 12'h004;
@@ -35,6 +44,7 @@ module mbist_netlist_tb;
   logic [1:0] ahb_htrans = 2'b00;
   logic ahb_hwrite = 1'b0;
   logic [31:0] ahb_hwdata = '0;
+  logic [191:0] cand_in = '0;
   logic ahb_hreadyout;
   logic ahb_hresp;
   logic [31:0] ahb_hrdata;
@@ -58,7 +68,7 @@ module mbist_netlist_tb;
     .seg_valid     (seg_valid),
     .seg_ready     (1'b1),
     .seg_data      (seg_data),
-    .cand_in       (192'h0),
+    .cand_in       (cand_in),
     .cand_out      (cand_out),
     .hclk          (hclk),
     .hresetn       (hresetn),
@@ -85,7 +95,7 @@ module mbist_netlist_tb;
   );
 
   // RESULT EXPECTED
-  // +faulty_memory=N names the memory whose model copy corrupts a read; none by default
+  // +faulty_memory=N names the memory whose model copy has a stuck bit; none by default
   int faulty_memory = -1;
   logic [11:0] expected_flags = '0;
   int errors = 0;
@@ -126,12 +136,141 @@ module mbist_netlist_tb;
       fail($sformatf("seed_ready is %b %0d core cycles after %s", seed_ready, CLEARING_LIMIT, after));
   endtask
 
+  // OPERATIONS AT THE MACRO PINS
+  // Counted on the macros' own BIST clocks, in core cycles from the rise of mbist_en
+  int bist_cycle = -1;
+  int reads [MEMORIES][WORDS];
+  int writes [MEMORIES][WORDS];
+  int enabled_first [MEMORIES];
+  int enabled_last [MEMORIES];
+  int first_operation [MEMORIES];
+  int last_operation [MEMORIES];
+  int stray_operations [MEMORIES];
+  int unknown_controls [MEMORIES];
+
+  always @(posedge clk)
+    if (bist_cycle >= 0)
+      bist_cycle++;
+
+  function automatic void note_operation(int memory);
+    if (first_operation[memory] < 0)
+      first_operation[memory] = bist_cycle;
+    last_operation[memory] = bist_cycle;
+  endfunction
+
+  for (genvar memory = 0; memory < MEMORIES; memory++) begin : g_memory
+    always @(posedge read_clock[memory])
+      if (bist_enable[memory] === 1'b1) begin
+        if ($isunknown({read_access[memory], read_address[memory]}))
+          unknown_controls[memory]++;
+        else if (read_access[memory]) begin
+          reads[memory][read_address[memory]]++;
+          note_operation(memory);
+        end
+      end
+
+    always @(posedge write_clock[memory])
+      if (bist_enable[memory] === 1'b1) begin
+        if ($isunknown({write_access[memory], write_address[memory], stray_access[memory]}))
+          unknown_controls[memory]++;
+        else begin
+          if (write_access[memory]) begin
+            writes[memory][write_address[memory]]++;
+            note_operation(memory);
+          end
+          if (stray_access[memory])
+            stray_operations[memory]++;
+        end
+      end
+
+    always @(posedge clk)
+      if (bist_enable[memory] === 1'b1) begin
+        if (enabled_first[memory] < 0)
+          enabled_first[memory] = bist_cycle;
+        enabled_last[memory] = bist_cycle;
+      end
+  end
+
+  // RESULT BY MEMORY
+  // Every word of every macro must see the whole program, and only the faulty memory may fail
+  task automatic report_memories(logic [11:0] flags);
+    for (int memory = 0; memory < MEMORIES; memory++) begin
+      int read_total = 0;
+      int write_total = 0;
+      int short_words = 0;
+      for (int word = 0; word < WORDS; word++) begin
+        read_total += reads[memory][word];
+        write_total += writes[memory][word];
+        if (reads[memory][word] != READS_PER_WORD || writes[memory][word] != WRITES_PER_WORD)
+          short_words++;
+      end
+      $display("MBIST_NETLIST memory %0d %s: %s, flag %b, BIST_EN in cycles %0d to %0d, %s", memory,
+               memory_name[memory], flags[memory] === expected_flags[memory] ? "as expected" : "wrong",
+               flags[memory], enabled_first[memory], enabled_last[memory],
+               $sformatf("operations in cycles %0d to %0d, %0d reads, %0d writes, %0d words off %0d/%0d",
+                         first_operation[memory], last_operation[memory], read_total, write_total, short_words,
+                         READS_PER_WORD, WRITES_PER_WORD));
+      if (flags[memory] !== expected_flags[memory])
+        fail($sformatf("memory %0d flag %b, expected %b", memory, flags[memory], expected_flags[memory]));
+      if (short_words != 0)
+        fail($sformatf("memory %0d: %0d words not read %0d and written %0d times", memory, short_words,
+                       READS_PER_WORD, WRITES_PER_WORD));
+      if (bist_enable[memory] !== 1'b0)
+        fail($sformatf("memory %0d: BIST_EN %b after BIST", memory, bist_enable[memory]));
+      if (stray_operations[memory] != 0 || unknown_controls[memory] != 0)
+        fail($sformatf("memory %0d: %0d operations on the wrong port, %0d unknown controls", memory,
+                       stray_operations[memory], unknown_controls[memory]));
+    end
+  endtask
+
+  // CANDIDATE BUS
+  // cand_out must equal cand_in of two edges earlier in every phase of this bench
+  logic [191:0] cand_sampled = 'x;
+  logic [191:0] cand_expected = 'x;
+  int cand_compared_bist = 0;
+  int cand_compared_other = 0;
+  int cand_mismatches = 0;
+
+  always @(posedge clk) begin
+    cand_expected = cand_sampled;
+    cand_sampled = cand_in;
+    #(DRIVE_DELAY);
+    for (int word = 0; word < 6; word++)
+      cand_in[32 * word +: 32] = $urandom;
+  end
+
+  always @(negedge clk)
+    if (!$isunknown(cand_expected)) begin
+      if (mbist_en)
+        cand_compared_bist++;
+      else
+        cand_compared_other++;
+      if (cand_out !== cand_expected) begin
+        cand_mismatches++;
+        if (cand_mismatches <= 3)
+          fail($sformatf("cand_out %h, expected %h", cand_out, cand_expected));
+      end
+    end
+
   // SEQUENCE
   initial begin
     int cycles;
     logic [31:0] value;
+    logic [11:0] flags_read;
     if ($value$plusargs("faulty_memory=%d", faulty_memory))
       expected_flags[faulty_memory] = 1'b1;
+    for (int memory = 0; memory < MEMORIES; memory++) begin
+      for (int word = 0; word < WORDS; word++) begin
+        reads[memory][word] = 0;
+        writes[memory][word] = 0;
+      end
+      enabled_first[memory] = -1;
+      enabled_last[memory] = -1;
+      first_operation[memory] = -1;
+      last_operation[memory] = -1;
+      stray_operations[memory] = 0;
+      unknown_controls[memory] = 0;
+    end
 
     // both resets, then the clearing sweep
     #(DRIVE_DELAY);
@@ -148,6 +287,7 @@ module mbist_netlist_tb;
     @(posedge clk);
     #(CORE_PERIOD / 3.0);
     mbist_en = 1'b1;
+    bist_cycle = 0;
     cycles = 0;
     while (mbist_done !== 1'b1 && cycles < BIST_LIMIT) begin
       @(posedge clk);
@@ -170,6 +310,12 @@ module mbist_netlist_tb;
     if (value[17:16] !== {faulty_memory >= 0, 1'b1} || value[11:0] !== expected_flags)
       fail($sformatf("BIST register %08h, expected done 1, fail %b, flags %03h", value, faulty_memory >= 0,
                      expected_flags));
+    $display("MBIST_NETLIST BIST register %08h: done %b, fail %b, flags %03h", value, value[16], value[17],
+             value[11:0]);
+    for (int memory = 0; memory < MEMORIES; memory++)
+      if (value[memory] === 1'b1)
+        $display("MBIST_NETLIST memory %0d %s failed", memory, memory_name[memory]);
+    flags_read = value[11:0];
     read(STATUS, value);
     if (value[3:1] !== {faulty_memory >= 0, 2'b11})
       fail($sformatf("STATUS %08h, expected BIST_ACTIVE 1, BIST_DONE 1, BIST_FAIL %b", value, faulty_memory >= 0));
@@ -181,6 +327,12 @@ module mbist_netlist_tb;
     if (mbist_done !== 1'b0 || mbist_fail !== 1'b0)
       fail($sformatf("mbist_done %b mbist_fail %b after mbist_en fell", mbist_done, mbist_fail));
     wait_seed_ready("memory BIST");
+    report_memories(flags_read);
+
+    $display("MBIST_NETLIST cand_out: %0d cycles compared during BIST and %0d outside it, %0d mismatches",
+             cand_compared_bist, cand_compared_other, cand_mismatches);
+    if (cand_compared_bist < BIST_LIMIT / 2)
+      fail($sformatf("cand_out compared in only %0d BIST cycles", cand_compared_bist));
 
     if (errors == 0)
       $display("MBIST_NETLIST PASS: done in %0d core cycles, fail %b, flags %03h as expected", cycles,
