@@ -16,6 +16,11 @@ top_supply_layer = "TopMetal1"
 
 [power]
 workload = "test=virus"
+# The chip feeds each rail only at its five TopMetal1 taps on the frozen outline:
+# three on the north edge near 1/6, 1/2 and 5/6 of the width, two on the west edge
+# near 3/4 and 1/4 of the height, the VSS taps one strap pitch from the VDD taps.
+sources.VDD = [["TopMetal1", 340.44, 1611.00], ["TopMetal1", 1060.44, 1611.00], ["TopMetal1", 1780.44, 1611.00], ["TopMetal1", 18.44, 1224.72], ["TopMetal1", 18.44, 408.24]]
+sources.VSS = [["TopMetal1", 370.44, 1618.00], ["TopMetal1", 1090.44, 1618.00], ["TopMetal1", 1810.44, 1618.00], ["TopMetal1", 11.44, 1254.72], ["TopMetal1", 11.44, 438.24]]
 
 [timing]
 max_delay_ns = 7.518
@@ -94,3 +99,10 @@ max = 470
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 560
+
+# OUTLINE
+# A 1.3:1 rectangle whose core holds the standard cells and the twelve SRAMs of the
+# frozen RTL at 46% starting utilization, with the supply ring around it.
+[[goal]]
+figure = "die_area_um2"
+max = 3440000

@@ -129,10 +129,8 @@ text = ["end else if (corrected_position[20:18] != 3'd0) begin"]
 reason = "the clamp at 262143 (8192 mm) is out of reach: the peak bin holds a vote, so its centre is at most 128 * 42840 + 524 * 1264 + ((511 * 69044) >> 7) + 512 in 1/1024 mm (last wire, steepest slope bin, largest radius and secant), and with the largest correction of 131071 the position stays at or below 204783 in 1/32 mm"
 
 # POWER
-# The chip feeds each rail only at its five TopMetal1 taps
+# The chip feeds each rail only at its five TopMetal1 taps; the locked limits name them
 [power]
 # Only the power-virus workload itself counts, not the reset and table loading before it
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
-sources.VDD = [["TopMetal1", 340.44, 1611.00], ["TopMetal1", 1060.44, 1611.00], ["TopMetal1", 1780.44, 1611.00], ["TopMetal1", 18.44, 1224.72], ["TopMetal1", 18.44, 408.24]]
-sources.VSS = [["TopMetal1", 370.44, 1618.00], ["TopMetal1", 1090.44, 1618.00], ["TopMetal1", 1810.44, 1618.00], ["TopMetal1", 11.44, 1254.72], ["TopMetal1", 11.44, 438.24]]
