@@ -151,12 +151,17 @@ latency column is measured on the RTL with back-to-back 32-hit seeds.
      - 7,065
      - 454
 
-Four lanes land at about 30,000 synthesized cells. The clock tree, hold repair at the SRAM inputs and timing
-repair add about 6,000 more, so the placed design holds about 36,000 cells rather than the planned 32,000. The
-difference lies in units that came out larger than their estimates: the refit (about 6,800 cells against
+Four lanes land at about 30,000 synthesized cells, the plan's logic total, although three units came out
+larger than their estimates: the refit (about 6,800 cells against
 5,000, from the four products that each hit needs at one hit a cycle), the seed unit (about 4,600 against
-2,000, from two 24 x 17-bit secant tables) and the memory BIST (about 2,700 against 2,200). Neither padding nor
-cutting function would be a fix, so the planned figure is corrected to about 36,000 placed cells.
+2,000, from two 24 x 17-bit secant tables) and the memory BIST (about 2,700 against 2,200).
+
+Layout adds about 11,700 cells to the 30,380 of synthesis, against the 4,000 to 8,000 that the plan allowed,
+so the placed design holds about 42,000 standard cells rather than the planned 32,000. Repeaters from timing and electrical repair are about half of them. The
+rest come from the clock gates copied to the leaves to meet the skew (1,766), a tie cell for each tied SRAM
+pin (1,691), hold repair at the SRAM inputs (about 1,400) and the scan enable tree (729). Neither padding nor
+cutting function would be a fix, so the planned figure as placed is corrected to about 42,000 cells. The
+breakdown is in the run record of the cells added by layout.
 
 Seed timing
 -----------
