@@ -6,7 +6,10 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
-BUILD = Path("build/dft")
+
+# Records and run folders stay under the layout's build folder, where the hand-off takes them from
+BUILD = Path(os.environ.get("BUILD", "build/jujuy_sf")) / "dft"
+THREADS = os.environ.get("THREADS", "2")
 
 # CELL MODELS
 # Netlists, and the clock-gate cell in the RTL, use the kit's own cell models, four-state and with
@@ -37,13 +40,15 @@ def rtl_files(folder="rtl"):
     return [Path(re.sub(r"^rtl/", f"{folder}/", name)) for name in files]
 
 
-def simulate(folder, files, top, plusargs=(), seed=1):
+def simulate(folder, files, top, plusargs=(), seed=1, include=None):
     """Run one simulation in folder; return its exit code and log text."""
     folder.mkdir(parents=True, exist_ok=True)
     file_list = folder / "files.f"
     file_list.write_text("\n".join(str(name) for name in files) + "\n")
-    command = ["poppy", "sim", "-nospecify", *SRAM_DEFINES, "-f", str(file_list), "--top", top, "--seed", str(seed),
-               *plusargs]
+    command = ["poppy", "sim", "-nospecify", *SRAM_DEFINES, "--threads", THREADS, "-f", str(file_list)]
+    if include:
+        command.append(f"+incdir+{include}")
+    command += ["--top", top, "--seed", str(seed), *plusargs]
     (folder / "command").write_text(" ".join(command) + "\n")
     try:
         run = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
@@ -61,3 +66,19 @@ def verdict(prefix, code, log):
         causes = [line for line in log.splitlines() if "error" in line.lower()]
         return passed, lines, f"no verdict from the bench, exit {code}, {causes[0] if causes else 'no error line'}"
     return passed, lines, re.sub(rf"^.*{prefix} (PASS|FAIL): ", "", lines[-1])
+
+
+class Record:
+    """Lines printed and kept in the run's record log, which the hand-off picks up."""
+
+    def __init__(self, path):
+        self.path = Path(path)
+        self.lines = []
+
+    def add(self, line=""):
+        print(line)
+        self.lines.append(line)
+
+    def write(self):
+        self.path.parent.mkdir(parents=True, exist_ok=True)
+        self.path.write_text("\n".join(self.lines) + "\n")
