@@ -80,3 +80,12 @@ shown unrepaired. Area is the cells and macros as placed.
      - 0
      - 0 (router, DRC deck)
      - 1,727,270
+   * - `test_records <test_records.rst>`_
+     - scan shift and capture on all 8 chains and memory BIST on all 12 macros of the final netlist: pass;
+       a flop out of chain 3 and a stuck bit in memory 9 both found
+     - +0.822
+     - 0
+     - +0.069 (fast corner)
+     - 0
+     - 0 (router, DRC deck)
+     - 1,727,270
