@@ -63,8 +63,15 @@ Clocks and resets
 Candidate bus
 -------------
 
-``cand_out`` is ``cand_in`` delayed by exactly two core cycles, in every mode. The sorter counts on that delay.
-Input and output budgets are 3.8 ns each, so the chip has 3.5 ns of the period for the wire between two blocks.
+In function and in memory BIST, ``cand_out`` after a ``clk`` edge equals ``cand_in`` two edges earlier, as long
+as ``scan_en`` was low at both edges. This also holds while either reset is asserted, since the two stages have
+no reset and no clock gate. The sorter counts on that delay. Input and output budgets are 3.8 ns each, so the
+chip has 3.5 ns of the period for the wire between two blocks.
+
+While ``scan_en`` is high, both stages are scan flops: stage 1 is the first 192 positions of chain 0, and stage 2
+is spread along chain 6. ``cand_in`` is then ignored, and ``cand_out[i]`` shows the scan data in stage-2 flop i,
+which changes at every shift edge. Bus data returns on the second ``clk`` edge after ``scan_en`` last falls, so
+the sorter must ignore ``cand_out`` for the whole scan test.
 
 Software
 --------
@@ -75,8 +82,63 @@ each) and clears ``TABLES.RT0_INVALID`` and ``TABLES.RT1_INVALID``. Until then t
 Test
 ----
 
-- Scan: ``test_mode`` 1 and ``scan_en`` 1 for shift, at up to 25 MHz on both clock ports. Chains 0 to 6 are
-  clocked by ``clk`` and chain 7 by ``hclk``. There is no lock-up latch, since no chain crosses a domain.
-- Memory BIST: raise ``mbist_en`` with ``test_mode`` and ``scan_en`` low and both clocks running. ``mbist_done``
-  rises within 6,000 core cycles and ``mbist_fail`` shows whether any memory failed. ``BIST`` gives the memory
-  that failed. Lower ``mbist_en`` to return to function, then reload the tables.
+Scan
+~~~~
+
+Every register is a scan flop (6,011 of them), in eight chains with no inversion. Chains 0 to 6 are clocked by
+``clk`` (843 or 844 flops each) and chain 7 by ``hclk`` (106 flops). No chain crosses a clock domain, so there
+is no lock-up latch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - shift
+     - capture
+   * - ``test_mode``
+     - 1
+     - 1
+   * - ``scan_en``
+     - 1
+     - 0 for one edge
+   * - ``rst_n``, ``hresetn``
+     - 1
+     - 1
+   * - ``mbist_en``
+     - 0
+     - 0
+   * - ``clk``, ``hclk``
+     - 25 MHz (40 ns), in phase
+     - one edge at the shift period
+
+- ``test_mode`` stays at 1 for the whole scan test. It bypasses the core reset synchronizer, so ``rst_n``
+  drives the reset pin of every core flop and ``hresetn`` that of chain 7. Both resets must stay released
+  while shifting and capturing, because a low reset clears its flops and breaks their chains.
+- No reset is needed before the first load, since a flush sets every flop.
+- A load takes 844 edges (33.8 us at 40 ns), and the next load shifts out the previous capture.
+- The shift constraints give the tester 10 ns of the 40 ns period outside the block, counted from the mean
+  clock arrival, on ``scan_in``, ``scan_en``, ``test_mode`` and ``rst_n``, and on ``scan_out``.
+- To return to function, set ``test_mode`` and ``scan_en`` to 0, hold both resets low for at least 160 ns with
+  both clocks running, and reload both radius-time tables.
+
+Memory BIST
+~~~~~~~~~~~
+
+- Hold ``test_mode`` and ``scan_en`` at 0, run ``clk`` at 133 MHz and ``hclk`` at 50 MHz, and release both
+  resets.
+- Raise ``mbist_en``. It is asynchronous and is synchronized by two ``clk`` stages. BIST cannot be started over
+  AHB.
+- Within 8 core cycles ``seed_ready`` and ``hit_ready`` go low, and radius-time table accesses get an ERROR
+  response.
+- All twelve memories run at once: two March C- passes and one pseudorandom pass. ``mbist_done`` rises 5,648
+  core cycles (42.5 us) after ``mbist_en``, and ``mbist_fail`` is valid on the same edge. Both stay until
+  ``mbist_en`` falls.
+- ``STATUS`` (0x004) shows ``BIST_ACTIVE`` [1], ``BIST_DONE`` [2] and ``BIST_FAIL`` [3]. ``BIST`` (0x01C) holds a
+  fail flag per memory in [11:0], done in [16] and fail in [17], and keeps them until the next run or a core
+  reset. Memories 0 and 1 are the radius-time tables, 2 and 3 the hit-buffer halves, and 4 + 2l and 5 + 2l the
+  positive and negative banks of lane l.
+- Lower ``mbist_en`` to return to function; no reset is needed. ``mbist_done`` and ``mbist_fail`` fall within 8
+  core cycles, the banks are cleared in 256 cycles, the ports become ready again, and both ``RTm_INVALID`` bits
+  are set, so software reloads the tables.
+
+The final netlist's scan and memory BIST simulations are in the run record of the test records.

@@ -320,8 +320,9 @@ the testbench.
 Candidate bus
 -------------
 
-``cand_out`` equals ``cand_in`` two ``clk`` edges earlier, in every mode and during either reset. The two
-registers have no reset and are never gated.
+``cand_out`` equals ``cand_in`` two ``clk`` edges earlier whenever ``scan_en`` was low at both edges: in
+function, in memory BIST and during either reset. The two registers have no reset and are never gated. While
+``scan_en`` is high they are scan flops, and ``cand_out`` shows the scan data of the second stage.
 
 Registers
 ---------

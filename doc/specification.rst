@@ -517,7 +517,8 @@ control output is unknown after reset, in every run:
 
 Unit testbenches under ``tb/unit/`` check the vote array, the refit, the seed unit, the hit intake, the
 register bus and the memory BIST against references of their own. The project's own netlist checks are a
-four-state reset simulation, a shift of every scan chain and a memory BIST run with a corrupted macro model
+four-state reset simulation, a shift and capture of every scan chain and a memory BIST run over all twelve
+macros, each also run once on a broken input: a flop taken out of a chain and a stuck bit in one macro's model
 (``make dft-checks``), the clock check (``make check-clocks``), the floorplan and scan check
 (``scripts/check_floorplan.py``) and the power-ratio and IR checks.
 
