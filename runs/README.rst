@@ -89,3 +89,27 @@ shown unrepaired. Area is the cells and macros as placed.
      - 0
      - 0 (router, DRC deck)
      - 1,727,270
+   * - `release_check <release_check.rst>`_
+     - the release bars on the layout of 7deec1e with the locked taps and die-area goal: SIGNOFF PASS
+     - +0.822
+     - 0
+     - +0.069 (fast corner)
+     - 0
+     - 0 (router, DRC deck without extra rules)
+     - 1,727,270
+   * - `margins <margins.rst>`_
+     - worst setup and hold path of each class, every mode, both corners, on the release check's parasitics
+     - +0.822
+     - 0
+     - +0.069 (fast corner)
+     - 0
+     - not run
+     - 1,727,270
+   * - `cell_count <cell_count.rst>`_
+     - cells that layout adds to synthesis, by stage; planned figure corrected to about 42,000
+     - +0.822
+     - 0
+     - +0.069 (fast corner)
+     - 0
+     - not run
+     - 1,727,270
