@@ -34,8 +34,15 @@ define stamp
 endef
 
 # SYNTHESIS
-$(BUILD)/synth.inputs: design.json $(DESIGN_FILES) tools/synth.tcl constraints/func.sdc FORCE
-	$(call stamp,design.json $(DESIGN_FILES) tools/synth.tcl constraints/func.sdc)
+# Only the entries of design.json that synthesis reads count, so that a new bench run does not
+# rebuild the layout
+$(BUILD)/synth.design: design.json FORCE
+	@mkdir -p $(@D)
+	@$(PYTHON) -c 'import json; d = json.load(open("design.json")); print(json.dumps({k: d[k] for k in ("top", "files", "inc", "macros", "platform")}, sort_keys=True))' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/synth.inputs: $(BUILD)/synth.design $(DESIGN_FILES) tools/synth.tcl constraints/func.sdc FORCE
+	$(call stamp,$(BUILD)/synth.design $(DESIGN_FILES) tools/synth.tcl constraints/func.sdc)
 
 $(NETLIST): $(BUILD)/synth.inputs
 	@mkdir -p $(BUILD)/logs
@@ -102,9 +109,12 @@ picture: place_detail
 # target fails if one does
 final: finish
 
-signoff: place_detail views
+# SIGNOFF_FLAGS=--release applies the release bars
+SIGNOFF_FLAGS ?=
+
+signoff: place_detail views gds
 	@failed=""; \
-	signoff run signoff/$(TOP).toml || failed="$$failed sign-off"; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
 	$(MAKE) check-floorplan || failed="$$failed floorplan"; \
 	$(MAKE) check-clocks CHECK_STAGE=final || failed="$$failed clocks"; \
 	$(MAKE) dft-checks DFT_STAGE=final || failed="$$failed dft"; \
