@@ -101,10 +101,11 @@ proc solve {net args} {
 }
 
 # VIRUS POWER
+# The current of every grid segment and via is written at this power for the current-density check
 set design_power [lindex [sta::design_power $scene] 3]
 puts [format "IR virus power %.3f mW" [expr {1e3 * $design_power}]]
 foreach net [dict keys $sources] {
-    lassign [solve $net] drop($net) solver_power
+    lassign [solve $net -enable_em -em_outfile $power_build/em_${net}.csv] drop($net) solver_power
     puts [format "IR %s 1.00 x virus power: worst drop %.2f mV, solver power %.3f mW" $net $drop($net) [expr {1e3 * $solver_power}]]
     if {abs($solver_power - $design_power) > 0.01 * $design_power} {
         error "the solver finds [expr {1e3 * $solver_power}] mW on $net, not the design's power"
@@ -116,12 +117,33 @@ foreach net [dict keys $sources] {
 # solver of OpenROAD 26Q2 does), so each instance gets IR_SCALE - 1 times its own power on top, leakage
 # included. The grid is a linear network, so every drop must then grow by IR_SCALE exactly; any other
 # growth means that the solver did not take the powers so, and the run fails.
+# Each instance is also listed with its place, power and clock role for the hot-spot comparison: a clock
+# gate, a cell that drives a clock net, an SRAM or another cell
+set instances [open $power_build/ir_instances.txt w]
 foreach inst [get_cells *] {
     set inst_power [lindex [sta::instance_power $inst $scene] 3]
+    set db_inst [sta::sta_to_db_inst $inst]
     if {$inst_power > 0} {
-        psm::set_inst_power [sta::sta_to_db_inst $inst] $scene [expr {($scale - 1.0) * $inst_power}]
+        psm::set_inst_power $db_inst $scene [expr {($scale - 1.0) * $inst_power}]
     }
+    set master [$db_inst getMaster]
+    if {[$master isBlock]} {
+        set role sram
+    } elseif {[string match *lgcp* [$master getName]]} {
+        set role gate
+    } else {
+        set role cell
+        foreach iterm [$db_inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                set role clock
+            }
+        }
+    }
+    set box [$db_inst getBBox]
+    puts $instances [format "%s %s %s %.3f %.3f %.6e" [$db_inst getName] [$master getName] $role \
+        [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $inst_power]
 }
+close $instances
 set failed {}
 foreach net [dict keys $sources] {
     lassign [solve $net -voltage_file $power_build/ir_${net}.csv] scaled_drop($net)
@@ -154,6 +176,74 @@ dict for {net taps} $sources {
     }
 }
 close $layout
+
+# GRID SHAPES FOR THE CURRENT CHECK
+# Wires and vias of each supply net, the SRAMs' supply pins and the standard cells' pin boxes, in microns.
+# A via lists its cut layer and its number of cuts.
+proc microns {box} {
+    global dbu
+    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}
+}
+
+# Pin rectangle of an SRAM placed R0 or MX, from the master's own frame
+proc place_rect {inst rect} {
+    lassign $rect x0 y0 x1 y1
+    lassign [$inst getLocation] origin_x origin_y
+    set height [[$inst getMaster] getHeight]
+    switch -- [$inst getOrient] {
+        R0 {
+            return [list [expr {$origin_x + $x0}] [expr {$origin_y + $y0}] [expr {$origin_x + $x1}] [expr {$origin_y + $y1}]]
+        }
+        MX {
+            return [list [expr {$origin_x + $x0}] [expr {$origin_y + $height - $y1}] [expr {$origin_x + $x1}] [expr {$origin_y + $height - $y0}]]
+        }
+        default {
+            error "SRAM [$inst getName] is placed [$inst getOrient], not R0 or MX"
+        }
+    }
+}
+
+foreach net [dict keys $sources] {
+    set db_net [$block findNet $net]
+    set shapes [open $power_build/em_shapes_${net}.txt w]
+    foreach swire [$db_net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                puts $shapes [format "wire grid %s %.3f %.3f %.3f %.3f" [[$box getTechLayer] getName] {*}[microns $box]]
+                continue
+            }
+            set via [$box getBlockVia]
+            if {$via eq "NULL"} {
+                set via [$box getTechVia]
+            }
+            set cuts 0
+            set cut_layer ""
+            foreach via_box [$via getBoxes] {
+                if {[[$via_box getTechLayer] getType] eq "CUT"} {
+                    incr cuts
+                    set cut_layer [[$via_box getTechLayer] getName]
+                }
+            }
+            puts $shapes [format "via %s %s %s %d %.3f %.3f %.3f %.3f %s" $cut_layer [[$via getBottomLayer] getName] \
+                [[$via getTopLayer] getName] $cuts {*}[microns $box] [$via getName]]
+        }
+    }
+    foreach iterm [$db_net getITerms] {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock]} {
+            puts $shapes [format "wire cell Metal1 %.3f %.3f %.3f %.3f" {*}[microns [$iterm getBBox]]]
+            continue
+        }
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach geometry [$mpin getGeometry] {
+                set rect [place_rect $inst [list [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]]]
+                puts $shapes [format "wire sram %s %.3f %.3f %.3f %.3f" [[$geometry getTechLayer] getName] \
+                    {*}[lmap value $rect {expr {$value / double($dbu)}}]]
+            }
+        }
+    }
+    close $shapes
+}
 
 # VERDICT
 set figures [join [lmap net [dict keys $sources] {format "%s %.2f mV" $net $scaled_drop($net)}] ", "]
