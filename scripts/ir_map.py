@@ -2,10 +2,10 @@ import argparse
 import csv
 import math
 import pathlib
-import struct
-import zlib
 
 import numpy
+
+import ir_regions
 
 parser = argparse.ArgumentParser(description="PNG maps of the static drop of each rail from the solver's voltage files")
 parser.add_argument("folder")
@@ -15,20 +15,14 @@ arguments = parser.parse_args()
 folder = pathlib.Path(arguments.folder)
 
 # LAYOUT
-macros = []
-taps = []
-for line in (folder / "ir_layout.txt").read_text().splitlines():
-    words = line.split()
-    if words[0] == "die":
-        die = [float(value) for value in words[1:]]
-    elif words[0] == "macro":
-        macros.append((words[1], [float(value) for value in words[2:]]))
-    elif words[0] == "limit":
-        limit_mv = float(words[1])
-    elif words[0] == "supply":
-        supply = float(words[1])
-    elif words[0] == "tap":
-        taps.append((words[1], float(words[2]), float(words[3])))
+layout = ir_regions.read_layout(folder / "ir_layout.txt")
+die = layout["die"]
+macros = layout["macros"]
+taps = layout["taps"]
+limit_mv = layout["limit"]
+supply = layout["supply"]
+instances = ir_regions.read_instances(folder / "ir_instances.txt")
+masters = {name: master for name, master, role, x, y, power in instances}
 
 width = int(math.ceil((die[2] - die[0]) / arguments.pixel_um))
 height = int(math.ceil((die[3] - die[1]) / arguments.pixel_um))
@@ -48,17 +42,6 @@ def colours(share):
     result = numpy.stack([numpy.interp(share, stops, table[:, channel]) for channel in range(3)], axis=-1)
     result[share > 1.0] = [230, 0, 230]
     return result.astype(numpy.uint8)
-
-
-def write_png(path, image):
-    rows = b"".join(b"\x00" + image[row].tobytes() for row in range(image.shape[0]))
-
-    def chunk(kind, data):
-        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
-
-    header = struct.pack(">IIBBBBB", image.shape[1], image.shape[0], 8, 2, 0, 0, 0)
-    path.write_bytes(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(rows, 9))
-                     + chunk(b"IEND", b""))
 
 
 def draw_box(image, box, colour):
@@ -106,18 +89,34 @@ for net in ("VDD", "VSS"):
             image[max(0, row - 6):row + 7, max(0, column - 6):column + 7] = [0, 0, 0]
             image[max(0, row - 3):row + 4, max(0, column - 3):column + 4] = [255, 255, 255]
 
+    # Worst instance in a black ring; fillers draw no current and are passed over
+    worst.sort(reverse=True)
+    drawing = [entry for entry in worst if not entry[1].startswith("FILLER")]
+    worst_drop, worst_instance, worst_x, worst_y = drawing[0]
+    row, column = pixel(worst_x, worst_y)
+    for angle in numpy.linspace(0.0, 2.0 * math.pi, 240):
+        for radius in (9, 10, 11):
+            ring_row = int(round(row + radius * math.sin(angle)))
+            ring_column = int(round(column + radius * math.cos(angle)))
+            if 0 <= ring_row < height and 0 <= ring_column < width:
+                image[ring_row, ring_column] = [0, 0, 0]
+
     # Scale bar on the right: the drop from 0 at the bottom to 1.25 times the limit at the top
     bar = numpy.linspace(1.25, 0.0, height)[:, None] * numpy.ones((1, 24))
     gap = numpy.full((height, 8, 3), 255, dtype=numpy.uint8)
     legend = colours(bar)
     legend[int(height * 0.2)] = [0, 0, 0]
     target = folder / ("ir_%s.png" % net)
-    write_png(target, numpy.ascontiguousarray(numpy.concatenate([image, gap, legend], axis=1)))
+    ir_regions.write_png(target, numpy.ascontiguousarray(numpy.concatenate([image, gap, legend], axis=1)))
 
     # WORST PINS
     # Fillers draw no current, and each instance is listed once at its worst pin
-    worst.sort(reverse=True)
     print("MAP %s %s: worst pin drop %.2f mV, limit %.2f mV" % (net, target, worst[0][0], limit_mv))
+    name = worst_instance.replace("\\", "")
+    print("WORST %s %.2f mV at (%.1f, %.1f) %s (%s), %s, %s; named cells near it: %s" % (
+        net, worst_drop, worst_x, worst_y, name, masters.get(name, "master unknown"),
+        ir_regions.region(worst_x, worst_y, macros), ir_regions.nearest_macro(worst_x, worst_y, macros),
+        ir_regions.unit_near(worst_x, worst_y, instances)))
     listed = {}
     for drop, instance, x, y in worst:
         if len(listed) == arguments.worst:
