@@ -17,7 +17,7 @@ IR_SCALE ?= 1.25
 
 POWER_ENV = ROUTED=$(ROUTED) POWER_IR=$(POWER_IR) POWER_THREADS=$(POWER_THREADS) ANNOTATION_MIN=$(ANNOTATION_MIN)
 
-.PHONY: power-ratio ir-drop power-checks
+.PHONY: power-ratio ir-drop em-check power-checks
 
 # ROUTED DATABASE
 # Hashes of the routed views, so that every result below follows the database it was made from
@@ -53,12 +53,24 @@ power-ratio: $(POWER_IR)/sustained_power.txt $(POWER_IR)/virus_power.txt
 # IR DROP
 # Sources at the taps of the sign-off configuration, the drop of each rail and its map
 ir-drop: $(POWER_IR)/virus_window.vcd
-	rm -f $(POWER_IR)/ir_*.csv $(POWER_IR)/ir_*.png $(POWER_IR)/ir_layout.txt
+	rm -f $(POWER_IR)/ir_*.csv $(POWER_IR)/ir_*.png $(POWER_IR)/ir_*.txt $(POWER_IR)/em_*.csv $(POWER_IR)/em_*.txt
 	$(PYTHON) scripts/power_sources.py $(SIGNOFF_CONFIG) $(POWER_IR)/sources.txt > /dev/null
 	@IR_SCALE=$(IR_SCALE) $(POWER_ENV) $(PINNED) openroad -exit -no_init scripts/ir_drop.tcl > $(POWER_IR)/ir_drop.log 2>&1; \
 		status=$$?; grep -E '^(ANNOTATION|SOURCE|IR|Error)' $(POWER_IR)/ir_drop.log; \
 		if [ $$status -ne 0 ] || ! grep -q '^IR DROP PASS' $(POWER_IR)/ir_drop.log; then \
 			if [ -f $(POWER_IR)/ir_VDD.csv ]; then $(PYTHON) scripts/ir_map.py $(POWER_IR); fi; exit 1; fi
 	$(PYTHON) scripts/ir_map.py $(POWER_IR)
+	$(PYTHON) scripts/ir_hotspot.py $(POWER_IR) > $(POWER_IR)/ir_hotspot.txt
+	grep -E '^(LOCAL|PEAK)' $(POWER_IR)/ir_hotspot.txt
 
-power-checks: power-ratio ir-drop
+# CURRENT DENSITY
+# The drop run's current in every supply wire and via at the virus power, against the technology LEF's
+# limits. EM_LIMIT_SCALE under 1 tightens every limit, to see the check fail.
+TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+EM_LIMIT_SCALE ?= 1.0
+
+em-check: ir-drop
+	@$(PYTHON) scripts/em_check.py $(POWER_IR) --lef $(TECH_LEF) --limit-scale $(EM_LIMIT_SCALE) > $(POWER_IR)/em_check.txt; \
+		status=$$?; cat $(POWER_IR)/em_check.txt; exit $$status
+
+power-checks: power-ratio ir-drop em-check
