@@ -74,13 +74,18 @@ def step(state, width):
     return state
 
 
-def signature(width):
+def written_words(width):
     # Write pass: seed of all ones, one LFSR step per word, addresses upward
     state = (1 << width) - 1
     words = []
     for _ in range(WORDS):
         words.append(state)
         state = step(state, width)
+    return words
+
+
+def signature(width):
+    words = written_words(width)
 
     # Read pass, addresses downward. Upward reads would undo the write steps and leave a zero signature.
     # The MISR is cleared in the cycle of the first read, then takes each word.
