@@ -1,6 +1,7 @@
 module jsf_tb_scoreboard (
   input logic        clk,
   input logic        rst_n,
+  input logic        test_mode,
   input logic        mbist_en,
   input logic        seed_valid,
   input logic        seed_ready,
@@ -32,6 +33,7 @@ module jsf_tb_scoreboard (
   // TIMING RULES OF THE SPECIFICATION
   localparam realtime HCLK_PERIOD = 20.0;
   localparam int CLEAR_CYCLES = 256;
+  localparam int RESET_SYNC_EDGES = 2;         // rst_n synchronizer, bypassed in test mode
   localparam int READY_DEADLINE = 300;
   localparam int PEAK_CYCLES = 256;
   localparam int BIST_SYNC_CYCLES = 4;         // mbist_en synchronizer and sequencer start
@@ -67,6 +69,7 @@ module jsf_tb_scoreboard (
   realtime bist_fall_time = -NEVER;
   bit offered_since_release = 0;
   bit ready_since_release = 0;
+  int closed_after_release = CLEAR_CYCLES;
 
   // SEEDS IN FLIGHT
   jsf_tb_seed_job jobs[$];
@@ -328,9 +331,11 @@ module jsf_tb_scoreboard (
         accept_segment(seg_data);
 
       // POST-RESET CLEAR
-      if (since_release <= CLEAR_CYCLES && (seed_ready !== 1'b0 || hit_ready !== 1'b0))
-        fail($sformatf("seed_ready %b hit_ready %b %0d cycles after rst_n rose, within the clearing sweep", seed_ready,
-                       hit_ready, since_release));
+      // The core leaves reset at the synchronizer's second edge and then clears for 256 cycles, so both ports stay
+      // closed through edge 258 after rst_n rises.
+      if (since_release <= closed_after_release && (seed_ready !== 1'b0 || hit_ready !== 1'b0))
+        fail($sformatf("seed_ready %b hit_ready %b at edge %0d after rst_n rose, within the synchronizer and the sweep",
+                       seed_ready, hit_ready, since_release));
       offered_since_release &= seed_valid === 1'b1;
       ready_since_release |= seed_ready === 1'b1;
       if (since_release == READY_DEADLINE + 1 && offered_since_release && !ready_since_release && !mbist_en)
@@ -368,6 +373,7 @@ module jsf_tb_scoreboard (
   always @(posedge rst_n) begin
     reset_rise_time = $realtime;
     release_cycle = cycle;
+    closed_after_release = CLEAR_CYCLES + (test_mode ? 0 : RESET_SYNC_EDGES);
     offered_since_release = 1;
     ready_since_release = 0;
   end

@@ -20,6 +20,10 @@ module jujuy_sf_tb;
   // LIMITS OF THE SPECIFICATION
   localparam int SEED_CYCLES_LIMIT = 470;
   localparam int LATENCY_LIMIT = 560;
+  // Seed period and worst latency that the specification derives from the pipeline depths and records for
+  // back-to-back 32-hit seeds.
+  localparam real SEED_CYCLES_RECORDED = 453.0;
+  localparam int LATENCY_RECORDED = 525;
   localparam int VIRUS_CYCLES_LIMIT = 50000;
   localparam int BIST_CYCLES_LIMIT = 6000;
   localparam int INTAKE_CYCLES_LIMIT = 40;   // 32 hits with one cycle of six taken by votes
@@ -168,6 +172,7 @@ module jujuy_sf_tb;
   jsf_tb_scoreboard board (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .mbist_en   (mbist_en),
     .seed_valid (seed_valid),
     .seed_ready (seed_ready),
@@ -501,6 +506,9 @@ module jujuy_sf_tb;
       report_latency();
       if (seed_cycles > SEED_CYCLES_LIMIT)
         fail($sformatf("%0.1f cycles a seed in steady state, over the limit of %0d", seed_cycles, SEED_CYCLES_LIMIT));
+      if (seed_cycles != SEED_CYCLES_RECORDED || board.worst_latency != LATENCY_RECORDED)
+        fail($sformatf("%0.1f cycles a seed and %0d cycles of latency, the specification gives %0.1f and %0d",
+                       seed_cycles, board.worst_latency, SEED_CYCLES_RECORDED, LATENCY_RECORDED));
     endfunction
 
     // Latency counts only where seg_ready never held a segment back.
