@@ -23,6 +23,8 @@ module jsf_tb_ahb_master (
 
   typedef struct {
     bit          write;
+    bit          burst;        // beat of an incrementing burst
+    bit          sequential;   // beat after the first, driven as SEQ
     logic [31:0] address;
     logic [31:0] wdata;
     logic [2:0]  size;
@@ -131,11 +133,15 @@ module jsf_tb_ahb_master (
       end
       if (address_active) begin
         hsel = 1'b1;
-        htrans = 2'b10;
+        htrans = address_request.sequential ? 2'b11 : 2'b10;
         hwrite = address_request.write;
         haddr = address_request.address;
         hsize = address_request.size;
-        if (randomize_sideband) begin
+        if (address_request.burst) begin
+          hburst = 3'b001;
+          hmastlock = 1'b0;
+        end
+        else if (randomize_sideband) begin
           hburst = 3'($urandom);
           hprot = 4'($urandom);
           hmastlock = 1'($urandom);
@@ -154,6 +160,8 @@ module jsf_tb_ahb_master (
   function automatic int post(bit write, logic [31:0] address, logic [31:0] wdata, logic [2:0] size);
     request_t request;
     request.write = write;
+    request.burst = 0;
+    request.sequential = 0;
     request.address = address;
     request.wdata = wdata;
     request.size = size;
@@ -161,6 +169,17 @@ module jsf_tb_ahb_master (
     next_id++;
     requests.push_back(request);
     return request.id;
+  endfunction
+
+  // INCREMENTING BURST
+  // Word beats posted together follow each other with no idle cycle: NONSEQ first, then SEQ, one word apart.
+  function automatic void post_burst(bit write, logic [31:0] address, logic [31:0] wdata[$], ref int ids[$]);
+    foreach (wdata[beat]) begin
+      int id = post(write, address + 4 * beat, wdata[beat], 3'd2);
+      requests[requests.size() - 1].burst = 1;
+      requests[requests.size() - 1].sequential = beat > 0;
+      ids.push_back(id);
+    end
   endfunction
 
   task automatic wait_for(int id);

@@ -973,6 +973,9 @@ module jujuy_sf_tb;
           ids.push_back(master.post(0, (m == 0 ? RT0 : RT1) + 4 * a, '0, 3'd2));
       master.drain();
 
+      // incrementing bursts, whose beats after the first are SEQ transfers
+      burst_access();
+
       // size and address errors
       for (int size = 0; size < 8; size++)
         if (size != 2)
@@ -1006,6 +1009,36 @@ module jujuy_sf_tb;
       load_tables();
       table_burst();
       read_counters();
+    endtask
+
+    // Bursts of table writes and reads, and a read burst over the registers from ID to BIST. Every beat is served as
+    // a single transfer.
+    task automatic burst_access();
+      logic [31:0] words[$];
+      logic [31:0] unused[$];
+      int ids[$];
+      for (int beat = 0; beat < 12; beat++)
+        words.push_back({16'h0000, 16'($urandom)});
+      for (int beat = 0; beat < 8; beat++)
+        unused.push_back('0);
+      master.post_burst(1, RT1 + 4 * 100, words, ids);
+      master.post_burst(0, RT1 + 4 * 100, words, ids);
+      master.post_burst(1, RT0 + 4 * 7, words, ids);
+      master.post_burst(0, RT0 + 4 * 6, words, ids);
+      master.post_burst(0, ID, unused, ids);
+      master.drain();
+      foreach (ids[i])
+        if (master.result_status[ids[i]] != OKAY)
+          fail($sformatf("burst beat %0d ended with %s", i, master.status_name(master.result_status[ids[i]])));
+      foreach (words[beat]) begin
+        if (master.result_rdata[ids[12 + beat]] !== words[beat])
+          fail($sformatf("burst read of RT1[%0d] gave %08h, the burst before wrote %08h", 100 + beat,
+                         master.result_rdata[ids[12 + beat]], words[beat]));
+        drift_tables[1][100 + beat] = words[beat][15:0];
+        drift_tables[0][7 + beat] = words[beat][15:0];
+      end
+      if (master.result_rdata[ids[48]] !== 32'h4A53_4631)
+        fail($sformatf("burst read of ID gave %08h", master.result_rdata[ids[48]]));
     endtask
 
     // Hits of one burst use a few table entries, and every fourth uses entry 60 of either table. Each time a seed's
