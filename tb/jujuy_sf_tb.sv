@@ -693,6 +693,7 @@ module jujuy_sf_tb;
       send_window_edges();
       send_exact_divisions();
       send_group_sweep();
+      send_forwarding_chains();
       wait_idle(60000);
       foreach (settings[i]) begin
         master.write(CONFIG, settings[i]);
@@ -902,30 +903,94 @@ module jujuy_sf_tb;
     // search skips a group that no vote touched, so a group flag that is lost or cleared early hides the peak.
     task automatic send_group_sweep();
       for (int lane = 0; lane < 4; lane++)
-        for (int group = 0; group < 32; group++) begin
+        for (int group = 0; group < 32; group++)
+          send_peak_at(lane, group);
+    endtask
+
+    function automatic void send_peak_at(int lane, int group);
+      logic [63:0] hit_words[$];
+      logic [31:0] seed;
+      logic [63:0] word;
+      bit placed = 0;
+      for (int attempt = 0; attempt < 40 && !placed; attempt++) begin
+        int k = 6 * lane + $urandom_range(5);
+        int j = 8 * group + $urandom_range(7);
+        longint position = 3000 + $urandom_range(36000);
+        longint slope = longint'($urandom_range(400)) - 200;
+        hit_words.delete();
+        track_hits(position + 8 * (j - 128) + 4, slope + k - 12, hit_words);
+        while (hit_words.size() > USED_HITS)
+          void'(hit_words.pop_back());
+        seed = make_seed(hit_words.size(), position, slope);
+        word = model_segment(seed, hit_words);
+        placed = hit_words.size() > 0 && int'(word[41:37]) / 6 == lane && int'(word[49:45]) == group;
+      end
+      if (placed)
+        send(seed, hit_words);
+      else
+        fail($sformatf("bench: no seed found with its peak in lane %0d, intercept group %0d", lane, group));
+    endfunction
+
+    // FORWARDING AT HIT BOUNDARIES
+    // Two hits with no drift radius, so that both tangents vote alike. A lane's last slope bin (shape 1) or the one
+    // before it (shape 0) of the first hit and the second bin (shape 1) or first bin (shape 0) of the second hit
+    // land on one intercept address two votes apart, and the second hit's next bin lands there too. The count that
+    // this next vote increments then comes through the copies of the two writes before it. No bin gets votes from
+    // both hits, so every count is at most two and a copy carried wrongly shows as a new peak.
+    task automatic send_forwarding_chains();
+      for (int lane = 0; lane < 4; lane++)
+        for (int shape = 0; shape < 2; shape++) begin
           logic [63:0] hit_words[$];
           logic [31:0] seed;
-          logic [63:0] word;
-          bit placed = 0;
-          for (int attempt = 0; attempt < 40 && !placed; attempt++) begin
-            int k = 6 * lane + $urandom_range(5);
-            int j = 8 * group + $urandom_range(7);
-            longint position = 3000 + $urandom_range(36000);
-            longint slope = longint'($urandom_range(400)) - 200;
-            hit_words.delete();
-            track_hits(position + 8 * (j - 128) + 4, slope + k - 12, hit_words);
-            while (hit_words.size() > USED_HITS)
-              void'(hit_words.pop_back());
-            seed = make_seed(hit_words.size(), position, slope);
-            word = model_segment(seed, hit_words);
-            placed = hit_words.size() > 0 && int'(word[41:37]) / 6 == lane && int'(word[49:45]) == group;
-          end
-          if (placed)
+          if (forwarding_seed(lane, shape, hit_words, seed))
             send(seed, hit_words);
           else
-            fail($sformatf("bench: no seed found with its peak in lane %0d, intercept group %0d", lane, group));
+            fail($sformatf("bench: no seed found for forwarding shape %0d in lane %0d", shape, lane));
         end
     endtask
+
+    // The second hit lies on layer 3, whose votes move by 952/1024 of a bin a slope step, and the position puts its
+    // vote in bin first + shape at most 71/1024 into an intercept bin, so that the next slope bin votes there too.
+    // The first hit lies on layer 2, whose line of bins stays more than one bin from that of layer 3 over every slope
+    // bin once it meets the target four bins earlier.
+    function automatic bit forwarding_seed(int lane, int shape, ref logic [63:0] hit_words[$],
+                                           output logic [31:0] seed);
+      int first = 6 * lane;
+      for (int attempt = 0; attempt < 4000; attempt++) begin
+        longint slope = longint'($urandom_range(400)) - 200;
+        logic [63:0] second = make_hit($urandom_range(110, 10), 3, 0, random_reserved());
+        longint centre = 128 * wire_x(second) - (slope + first + shape - 12) * wire_y(second);
+        longint fraction = centre % 128;
+        longint target = $urandom_range(230, 25);
+        longint position = (centre - fraction - 1024 * (target - 128)) / 128;
+        logic [31:0] candidate = make_seed(2, position, slope);
+        if (fraction >= 72 || position < 0 || position > 65535)
+          continue;
+        if (vote_bin(candidate, second, first + shape) != target ||
+            vote_bin(candidate, second, first + shape + 1) != target)
+          continue;
+        for (int tube = 0; tube < 128; tube++) begin
+          logic [63:0] word;
+          logic [63:0] earlier = make_hit(tube, 2, 0, random_reserved());
+          if (vote_bin(candidate, earlier, first + 4 + shape) != target)
+            continue;
+          hit_words.delete();
+          hit_words.push_back(earlier);
+          hit_words.push_back(second);
+          word = model_segment(candidate, hit_words);
+          if (word[36:32] == 5'd2) begin
+            seed = candidate;
+            return 1;
+          end
+        end
+      end
+      return 0;
+    endfunction
+
+    // Intercept bin of a hit without drift radius in slope bin k.
+    function automatic longint vote_bin(logic [31:0] seed, logic [63:0] hit, int k);
+      return intercept_bin(128 * wire_x(hit) - bin_slope(seed, k) * wire_y(hit), seed_position(seed));
+    endfunction
 
     // REGISTERS AND TABLES
     task automatic test_registers();
