@@ -26,6 +26,9 @@ module jujuy_sf_tb;
   localparam int LATENCY_RECORDED = 525;
   localparam int VIRUS_CYCLES_LIMIT = 50000;
   localparam int BIST_CYCLES_LIMIT = 6000;
+  // March C- of 10 operations a word on two backgrounds and a pseudorandom write and read of every word, on
+  // single-port memories that take one operation a cycle: 2 * 10 * 256 + 2 * 256.
+  localparam int BIST_CYCLES_LEAST = 5632;
   localparam int INTAKE_CYCLES_LIMIT = 40;   // 32 hits with one cycle of six taken by votes
   localparam realtime RESET_LENGTH = 160.0;
   localparam realtime HCLK_PERIOD = 20.0;
@@ -236,6 +239,7 @@ module jujuy_sf_tb;
   logic [71:0] stimulus_lines[0:32767];
   logic [63:0] expected_lines[0:4095];
   logic [15:0] table_lines[0:255];
+  logic [15:0] bist_words[0:255];
   logic [31:0] vector_seeds[$];
   logic [63:0] vector_hits[$];
   logic [63:0] vector_segments[$];
@@ -433,6 +437,13 @@ module jujuy_sf_tb;
       $readmemh("tests/cases/rt1.hex", table_lines);
       foreach (table_lines[a])
         drift_tables[1][a] = table_lines[a];
+    endtask
+
+    // Words that the reference model's pseudorandom write pass leaves in a 16-bit memory.
+    task automatic read_bist_words();
+      if (!readable("tests/cases/bist_rt.hex"))
+        return;
+      $readmemh("tests/cases/bist_rt.hex", bist_words);
     endtask
 
     task automatic read_vectors(string name);
@@ -1509,13 +1520,15 @@ module jujuy_sf_tb;
 
     // MEMORY BIST WITHOUT A RESET
     task automatic test_mbist();
-      watchdog_ns = 900.0e3;
+      watchdog_ns = 1.2e6;
       sink.mode = READY_ALWAYS;
       read_tables();
+      read_bist_words();
       power_up();
       load_tables();
       master.write(CONFIG, 32'h0A00_0005);
       bist_during_table_access();
+      bist_during_segment();
       load_tables();
       for (int round = 0; round < 2; round++) begin
         send_realistic('{32, 32, 20, 32, 1, 32});
@@ -1528,6 +1541,7 @@ module jujuy_sf_tb;
           wait_idle(30000);
         bist_pass();
         load_tables();
+        send_lane_peaks();
         send_realistic('{32, 0, 32, 32});
         wait_idle(30000);
       end
@@ -1584,6 +1598,54 @@ module jujuy_sf_tb;
         fail("bench: the table reads as BIST started did not end both ways");
     endtask
 
+    // SEGMENT HELD AS BIST STARTS
+    // A segment waits on the port when mbist_en rises, and seg_ready rises one core cycle later at each step. The
+    // segment crosses the port before BIST closes it or is dropped, and SEGMENTS counts exactly the segments that
+    // crossed. The hits use entries 20 to 27 of both tables, which are written again before each seed.
+    task automatic bist_during_segment();
+      longint segments_before = board.segments_checked;
+      for (int step = 0; step < 8; step++) begin
+        logic [63:0] hit_words[$];
+        longint position = 4000 + $urandom_range(30000);
+        logic [31:0] value;
+        for (int m = 0; m < 2; m++)
+          for (int a = 20; a < 28; a++)
+            master.write((m == 0 ? RT0 : RT1) + 4 * a, {16'h0000, drift_tables[m][a]});
+        master.write(TABLES, 32'h3);
+        sink.mode = READY_HELD;
+        for (int h = 0; h < 8; h++) begin
+          logic [63:0] hit = window_hit(position, 900);
+          hit[19:10] = 10'(80 + $urandom_range(31));
+          hit_words.push_back(hit);
+        end
+        send(make_seed(8, position, longint'($urandom_range(200)) - 100), hit_words);
+        while (seg_valid !== 1'b1)
+          @(posedge clk);
+        off_edge_delay();
+        mbist_en = 1'b1;
+        core_cycles(step);
+        sink.mode = READY_ALWAYS;
+        core_cycles(12);
+        flush_sources();
+        poll(STATUS, 32'h2, 32'h2, 20, "STATUS.BIST_ACTIVE after mbist_en rose");
+        off_edge_delay();
+        mbist_en = 1'b0;
+        poll(STATUS, 32'h2, 32'h0, 20, "STATUS.BIST_ACTIVE after mbist_en fell");
+        poll(TABLES, 32'h4, 32'h0, 100, "TABLES.CLEARING after memory BIST");
+        read(SEGMENTS, value);
+      end
+      note($sformatf("segments held as BIST started: %0d of 8 crossed the port",
+                     board.segments_checked - segments_before));
+    endtask
+
+    // PEAK IN EACH LANE
+    // After BIST without a reset every bank must count again, so the peak is placed in each lane twice.
+    task automatic send_lane_peaks();
+      for (int lane = 0; lane < 4; lane++)
+        for (int i = 0; i < 2; i++)
+          send_peak_at(lane, $urandom_range(31));
+    endtask
+
     task automatic bist_pass();
       longint start;
       logic [31:0] value;
@@ -1599,6 +1661,9 @@ module jujuy_sf_tb;
         @(posedge clk);
       if (mbist_done !== 1'b1)
         fail($sformatf("mbist_done not high %0d cycles after mbist_en rose", cycle - start));
+      else if (cycle - start < BIST_CYCLES_LEAST)
+        fail($sformatf("mbist_done high %0d cycles after mbist_en rose, the algorithm needs %0d", cycle - start,
+                       BIST_CYCLES_LEAST));
       note($sformatf("memory BIST done %0d core cycles after mbist_en rose", cycle - start));
       poll(STATUS, 32'hE, 32'h6, 20, "STATUS BIST bits when BIST is done");
       master.read_expect(BIST, 32'h0001_0000, 32'h0003_0FFF);
@@ -1620,29 +1685,28 @@ module jujuy_sf_tb;
         fail($sformatf("TABLES %08h after memory BIST, expected both invalid bits set", value));
       poll(TABLES, 32'h4, 32'h0, 100, "TABLES.CLEARING after memory BIST");
       master.read_expect(BIST, 32'h0001_0000, 32'h0003_0FFF);
-      check_tables_overwritten();
+      check_tables_after_bist();
     endtask
 
     // TABLES AFTER BIST
-    // The pseudorandom pass writes every word of both tables from an LFSR, so the tables no longer hold what was
-    // loaded before, and their words take many values.
-    task automatic check_tables_overwritten();
+    // The pseudorandom pass writes every word of both tables from the LFSR, upward from its all-ones seed, so each
+    // table holds the reference model's words.
+    task automatic check_tables_after_bist();
       for (int m = 0; m < 2; m++) begin
         int ids[$];
-        int same = 0;
-        bit seen[logic [15:0]];
+        int wrong = 0;
         for (int a = 0; a < 256; a++)
           ids.push_back(master.post(0, (m == 0 ? RT0 : RT1) + 4 * a, '0, 3'd2));
         master.drain();
-        foreach (ids[a]) begin
-          logic [15:0] value = master.result_rdata[ids[a]][15:0];
-          if (value === drift_tables[m][a])
-            same++;
-          seen[value] = 1;
-        end
-        if (same > 16 || seen.num() < 128)
-          fail($sformatf("RT%0d after memory BIST: %0d of 256 entries as loaded before, %0d different values", m, same,
-                         seen.num()));
+        foreach (ids[a])
+          if (master.result_rdata[ids[a]][15:0] !== bist_words[a]) begin
+            if (wrong == 0)
+              fail($sformatf("RT%0d[%0d] after memory BIST is %04h, the pseudorandom pass writes %04h", m, a,
+                             master.result_rdata[ids[a]][15:0], bist_words[a]));
+            wrong++;
+          end
+        if (wrong > 1)
+          fail($sformatf("RT%0d after memory BIST: %0d of 256 entries differ from the pseudorandom pass", m, wrong));
       end
     endtask
 
