@@ -113,3 +113,12 @@ shown unrepaired. Area is the cells and macros as placed.
      - 0
      - not run
      - 1,727,270
+   * - `power_integrity <power_integrity.rst>`_
+     - supply grid of the final layout: IR 17.8 and 18.6 mV at 1.25 x (limit 24), current density at most 0.77
+       of the LEF limit, no local hot spot at the clock cells or bank pins
+     - +0.822
+     - 0
+     - +0.069 (fast corner)
+     - 0
+     - 0 (router, DRC deck)
+     - 1,727,270
