@@ -156,6 +156,8 @@ for net in arguments.nets:
             layer0, layer1 = record[0], record[3]
             x0, y0, x1, y1 = float(record[1]), float(record[2]), float(record[4]), float(record[5])
             current = 1e3 * abs(float(record[6]))
+            if not math.isfinite(current):
+                sys.exit("EM FAIL: current that is not a number in %s: %s" % (path, record))
             rows += 1
             if layer0 == layer1:
                 owner, width = wire_width(wires, layer0, x0, y0, x1, y1)
