@@ -46,9 +46,40 @@ Supply
 ------
 
 Each rail (VDD and VSS) has five TopMetal1 pins: three on the north edge near 1/6, 1/2 and 5/6 of the width and
-two on the west edge near 3/4 and 1/4 of the height. The chip connects each pin from TopMetal2 with a via array.
-The block's own static drop is at most 24 mV per rail at 1.25 times the power-virus power. In a chip whose grid
-adds its own drop, the chip's budget must take the block's share into account, since the drops add.
+two on the west edge near 3/4 and 1/4 of the height. The chip
+must drop each pin from TopMetal2 with a TopVia2 array that fills the pin, for example 3 x 5 cuts on a 6 x 10 um
+north pin and 2 x 5 cuts on a 5 x 10 um west pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - position (um, pin centre)
+     - VDD current at the virus power (mA)
+   * - north, west third
+     - 340.44, 1611.00
+     - 22.5
+   * - north, centre
+     - 1060.44, 1611.00
+     - 21.1
+   * - north, east third
+     - 1780.44, 1611.00
+     - 24.5
+   * - west, upper
+     - 18.44, 1224.72
+     - 10.5
+   * - west, lower
+     - 18.44, 408.24
+     - 14.0
+
+Each VSS pin lies 30 um along the edge from its VDD pin (east on the north edge, north on the west edge) and 7 um
+nearer the edge. The block draws 92.5 mA from VDD at the power-virus workload (111 mW, typical corner), so a tap carries at most about
+31 mA at 1.25 times that power, against 10 mA a cut for TopVia2 in the technology LEF. The currents come from the
+drop analysis of the power-integrity record.
+
+At 1.25 times the virus power the block's own static drop is 17.8 mV on VDD and 18.6 mV on VSS, with ideal
+supplies at the pins. The specification's 24 mV (2%) is the block's share. The chip's grid adds its own drop
+from the bumps to these pins, so the chip's budget must leave room for the block's 18.6 mV.
 
 Clocks and resets
 -----------------
