@@ -122,3 +122,12 @@ shown unrepaired. Area is the cells and macros as placed.
      - 0
      - 0 (router, DRC deck)
      - 1,727,270
+   * - `mutants <mutants.rst>`_
+     - mutant draws on the RTL, no layout: first draw 28 of 30 and 14 of 20, seed 2 28 and 18, seed 3 26 and
+       18 (all pass), seed 1 not judged by the sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
