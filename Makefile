@@ -19,7 +19,7 @@ include tools/dft.mk
 export BUILD MACROS THREADS
 export NETLIST := $(BUILD)/synth/$(TOP).v
 
-.PHONY: all synth $(STAGES) simulate equivalence early power-estimate check-floorplan picture signoff final readme-picture clean FORCE
+.PHONY: all synth $(STAGES) simulate equivalence early power-estimate check-floorplan picture signoff final drc-full-deck readme-picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: place_detail
@@ -121,6 +121,13 @@ signoff: place_detail views gds
 	$(MAKE) power-checks ROUTED=$(BUILD) || failed="$$failed power"; \
 	if [ -n "$$failed" ]; then echo "MAKE SIGNOFF FAIL:$$failed"; exit 1; fi; \
 	echo "MAKE SIGNOFF PASS"
+
+# The kit's whole DRC deck, extra rules included, on one core for about 70 minutes: a copy of the
+# configuration that differs only in extra_rules
+drc-full-deck: gds
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/$(TOP).toml > build/$(TOP)_full_deck.toml
+	grep -q '^extra_rules = true$$' build/$(TOP)_full_deck.toml
+	signoff run build/$(TOP)_full_deck.toml --only drc -j 1 --out build/signoff/drc_full_deck
 
 # Small picture of the final layout for the README
 readme-picture: $(BUILD)/final.def flow/picture.tcl

@@ -1,0 +1,56 @@
+Full DRC deck
+=============
+
+Sign-off's drc check leaves the kit's extra rules out of a release of over 10,000 cells, and the everyday
+configuration does the same (``[decks] extra_rules = false``), so the extra rules had never run on this block.
+We ran the drc check once with them, on the layout of commit 7deec1e that the release check judged (run record
+``release_check``), from a copy of the configuration that differs only in that key::
+
+   make drc-full-deck
+   # sed -e 's/^extra_rules = false$/extra_rules = true/' signoff/jujuy_sf.toml > build/jujuy_sf_full_deck.toml
+   # signoff run build/jujuy_sf_full_deck.toml --only drc -j 1 --out build/signoff/drc_full_deck
+
+The run took 71 minutes on one core and 6.0 GB of memory; the maximal rule set alone took 56 minutes. The
+input hashes in its report equal those of the release check (``final.def`` 961691d0..., ``final.gds``
+046ada41...).
+
+Result
+------
+
+No marker in any part of the deck::
+
+   Number of DRC errors for maximum rule set: 0
+   KLayout DRC run for maximum ruleSet completed in 3366.65 seconds
+   PASS  drc          3 of 3 items passed, 4248 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x16_c2_bm_bist, RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - rules
+     - markers
+   * - front end and back end, tiled
+     - main deck
+     - 0
+   * - wells
+     - nwell and nbulay tables
+     - 0
+   * - maximal rule set
+     - extra rules
+     - 0
+   * - all
+     - 862
+     - 0
+
+Nothing had to be fixed in the flow scripts. The everyday and release configurations keep
+``extra_rules = false``, with this record as the evidence for the extra rules; a layout change calls for a new
+run of ``make drc-full-deck``.
+
+Not checked
+-----------
+
+- Density: the block carries no metal or active fill, which the chip adds over its whole area, so the kit's
+  density rules were not run.
+- The SRAM macros are the kit's black boxes; only spacing to them and shorts to their metal are checked.
