@@ -131,3 +131,11 @@ shown unrepaired. Area is the cells and macros as placed.
      - n/a
      - n/a
      - n/a
+   * - `drc_full_deck <drc_full_deck.rst>`_
+     - the kit's whole DRC deck with the extra rules, once on the released layout: 862 rules, no marker
+     - +0.822
+     - 0
+     - +0.069 (fast corner)
+     - 0
+     - 0 (all 862 rules; density not run)
+     - 1,727,270
