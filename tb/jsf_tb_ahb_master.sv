@@ -15,6 +15,9 @@ module jsf_tb_ahb_master (
   input  logic [31:0] hrdata
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import jsf_tb_report_pkg::*;
   import jsf_tb_records_pkg::*;
 

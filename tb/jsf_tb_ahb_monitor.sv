@@ -12,6 +12,9 @@ module jsf_tb_ahb_monitor (
   input logic [31:0] hrdata
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import jsf_tb_report_pkg::*;
 
   // WAIT LIMITS

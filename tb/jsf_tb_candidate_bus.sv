@@ -4,6 +4,9 @@ module jsf_tb_candidate_bus (
   input  logic [191:0] cand_out
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import jsf_tb_report_pkg::*;
   import jsf_tb_records_pkg::*;
 

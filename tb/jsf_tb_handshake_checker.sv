@@ -7,6 +7,9 @@ module jsf_tb_handshake_checker (
   input logic [63:0] data
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import jsf_tb_report_pkg::*;
 
   bit held = 0;

@@ -1,5 +1,8 @@
 package jsf_tb_model_pkg;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   // SIZES
   localparam int SLOPE_BINS = 24;
   localparam int INTERCEPT_BINS = 256;

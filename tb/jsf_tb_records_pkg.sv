@@ -1,5 +1,8 @@
 package jsf_tb_records_pkg;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   localparam realtime NEVER = 1.0e18;
 
   // AHB TRANSFER OUTCOMES

@@ -1,5 +1,8 @@
 package jsf_tb_report_pkg;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   // ERROR COUNT
   int errors = 0;
   int error_limit = 25;

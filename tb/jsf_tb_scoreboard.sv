@@ -26,6 +26,9 @@ module jsf_tb_scoreboard (
   input logic [31:0] hrdata
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import jsf_tb_report_pkg::*;
   import jsf_tb_model_pkg::*;
   import jsf_tb_records_pkg::*;

@@ -4,6 +4,9 @@ module jsf_tb_segment_sink (
   output logic        seg_ready
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import jsf_tb_records_pkg::*;
 
   localparam realtime DRIVE_DELAY = 1.0;

@@ -5,6 +5,9 @@ module jsf_tb_stream_source (
   input  logic        ready
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   localparam realtime DRIVE_DELAY = 1.0;
 
   logic [63:0] words[$];

@@ -1,5 +1,8 @@
 package jsf_tb_workload_pkg;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import jsf_tb_model_pkg::*;
 
   typedef logic [15:0] table_t[2][256];

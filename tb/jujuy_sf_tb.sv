@@ -1,5 +1,8 @@
 module jujuy_sf_tb;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import jsf_tb_report_pkg::*;
   import jsf_tb_model_pkg::*;
   import jsf_tb_workload_pkg::*;
