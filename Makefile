@@ -81,8 +81,13 @@ TEST ?= sustained
 SRAM_MODELS := $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(macro).v) \
 	$(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_*_core_behavioral_bm_bist*.v)
 
+# The bench ends with BENCH PASS or BENCH FAIL and the simulator exits 0 either way, so the log decides
 simulate:
-	$(PINNED) $(SIMULATE) $(SRAM_MODELS) $(DESIGN_FILES) $(BENCH_FILES) --top jujuy_sf_tb +test=$(TEST) +period_ns=7.518
+	@mkdir -p $(BUILD)/logs
+	$(PINNED) $(SIMULATE) $(SRAM_MODELS) $(DESIGN_FILES) $(BENCH_FILES) --top jujuy_sf_tb +test=$(TEST) +period_ns=7.518 \
+		> $(BUILD)/logs/simulate_$(TEST).log 2>&1 || true
+	@grep -E '^BENCH (PASS|FAIL)' $(BUILD)/logs/simulate_$(TEST).log || true
+	@grep -q '^BENCH PASS' $(BUILD)/logs/simulate_$(TEST).log && ! grep -q 'BENCH FAIL' $(BUILD)/logs/simulate_$(TEST).log
 
 # CHECKS
 # The placed netlist against the RTL, in functional mode
