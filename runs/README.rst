@@ -139,3 +139,12 @@ shown unrepaired. Area is the cells and macros as placed.
      - 0
      - 0 (all 862 rules; density not run)
      - 1,727,270
+   * - `handoff_readback <handoff_readback.rst>`_
+     - hand-off views of the released layout read back: LEF exact, constraints as the project's (outputs up
+       to 117 ps more pessimistic), models within 17 ps of flat timing; slacks on the hand-off SPEFs
+     - +0.497
+     - 0
+     - +0.046 (fast corner)
+     - 0
+     - 0 (all 862 rules; density not run)
+     - 1,727,270
