@@ -117,7 +117,7 @@ final: finish
 # SIGNOFF_FLAGS=--release applies the release bars
 SIGNOFF_FLAGS ?=
 
-signoff: place_detail views gds
+signoff: place_detail finish gds
 	@failed=""; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
 	$(MAKE) check-floorplan || failed="$$failed floorplan"; \
@@ -145,3 +145,4 @@ clean:
 FORCE:
 
 include tools/power.mk
+include flow/handoff.mk

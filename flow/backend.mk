@@ -1,4 +1,4 @@
-# CLOCK TREE, ROUTING AND HAND-OFF
+# CLOCK TREE AND ROUTING
 # The stages after placement. Each reads the database of the one before it and reruns when its
 # script, the shared settings or that database change. This file needs BUILD, PINNED, PLACE_AND_ROUTE,
 # MACROS, stamp and FORCE of the Makefile, so it is included after the layout stages.
@@ -8,7 +8,7 @@ MODES := func shift mbist
 CHECK_STAGE ?= final
 PYTHON_EXE ?= python3
 
-.PHONY: cts global_route route finish gds views check-clocks
+.PHONY: cts global_route route finish gds check-clocks
 
 define backend_stage
 $(BUILD)/$(1).inputs: flow/$(1).tcl $(BACKEND_COMMON) $(3) FORCE
@@ -42,18 +42,6 @@ $(BUILD)/final.gds: $(BUILD)/gds.inputs
 		|| (tail -30 $(BUILD)/logs/gds.log; exit 1)
 
 gds: $(BUILD)/final.gds
-
-# VIEWS
-# Abstract and one timing view a corner, each corner in a session of its own
-$(BUILD)/views.inputs: flow/views.tcl constraints/func.sdc $(BUILD)/final.odb $(BUILD)/final.spef FORCE
-	$(call stamp,flow/views.tcl constraints/func.sdc $(BUILD)/final.odb $(BUILD)/final.spef)
-
-$(BUILD)/views/jujuy_sf_%.lib: $(BUILD)/views.inputs
-	@mkdir -p $(BUILD)/logs
-	CORNER=$* $(PINNED) $(PLACE_AND_ROUTE) flow/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 \
-		|| (tail -30 $(BUILD)/logs/views_$*.log; exit 1)
-
-views: $(foreach corner,$(CORNERS),$(BUILD)/views/jujuy_sf_$(corner).lib) $(BUILD)/final.lef
 
 # PICTURE
 # The routed layout, beside the placed one of the picture target

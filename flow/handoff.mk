@@ -19,7 +19,7 @@ RC_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 RC_FACTOR_slow := 1.11
 RC_FACTOR_fast := 0.89
 
-.PHONY: handoff handoff-checks
+.PHONY: handoff handoff-checks views pin-table-doc
 
 # COMMANDS
 # Each rule runs its command as written here, and the manifest lists it the same way
@@ -30,7 +30,7 @@ activity_command = $(PINNED) zstd -q -f -9 -T$(THREADS) $(POWER_IR)/virus_window
 sdc_command = HANDOFF=$(HANDOFF) MODE=$(1) CORNER=$(2) $(PINNED) $(PLACE_AND_ROUTE) flow/handoff_sdc.tcl
 pin_table_command = $(PYTHON) scripts/pin_table.py $(BUILD)/final.def \
 	--constraints func=$(HANDOFF_LOGS)/sdc_func_slow_written.sdc --constraints shift=$(HANDOFF_LOGS)/sdc_shift_slow_written.sdc \
-	--rst $(HANDOFF)/pin_table.rst --rst doc/pin_table.rst --csv $(HANDOFF)/pin_table.csv
+	--rst $(HANDOFF)/pin_table.rst --csv $(HANDOFF)/pin_table.csv
 
 # Writes the command that made a file of the folder, for the manifest
 define record
@@ -93,7 +93,7 @@ HANDOFF_LIBERTY := $(foreach mode,$(HANDOFF_MODELS),$(foreach corner,$(HANDOFF_C
 HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/jujuy_sf_$(corner).spef)
 
 # PIN TABLE
-# Also the include of the integration notes, which is committed
+# The integration notes include a committed copy, which pin-table-doc refreshes
 $(HANDOFF)/pin_table.rst: $(BUILD)/final.def $(HANDOFF)/sdc/func_slow.sdc $(HANDOFF)/sdc/shift_slow.sdc scripts/pin_table.py
 	$(call run_logged,pin_table.rst,$(pin_table_command),pin_table)
 	$(call record,pin_table.csv,$(pin_table_command))
@@ -130,3 +130,9 @@ handoff-checks:
 handoff: $(HANDOFF)/jujuy_sf.gds $(HANDOFF)/jujuy_sf.lef $(HANDOFF)/jujuy_sf.v $(HANDOFF_SPEF) $(HANDOFF_LIBERTY) \
 		$(HANDOFF_SDC) $(HANDOFF)/pin_table.rst handoff-checks $(HANDOFF)/power/virus_window.vcd.zst
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) --exclude readback
+
+# The timing views, parasitics and constraints alone
+views: $(HANDOFF_LIBERTY) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF)/jujuy_sf.lef
+
+pin-table-doc: $(HANDOFF)/pin_table.rst
+	cp $< doc/pin_table.rst
