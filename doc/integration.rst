@@ -7,25 +7,45 @@ station. These notes cover what the chip needs to know to place, supply, clock a
 Views
 -----
 
-``make`` builds the hand-off views under ``build/``:
+``make handoff`` builds every view from a clean checkout into ``build/jujuy_sf/handoff/``, with a ``MANIFEST``
+that gives each file's size, sha256 and the command that made it.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
      - use
-   * - GDS
-     - the routed layout, with the SRAM layouts merged
-   * - LEF
-     - the abstract, with pins, supply pins on TopMetal1 and obstructions up to TopMetal1
-   * - Liberty, slow and fast
-     - the timing model of the block, one file per corner, each written in a session with that corner alone
-   * - netlist
-     - the final Verilog netlist with scan inserted
-   * - SPEF
-     - the extracted parasitics at each corner
-   * - SDC
-     - the constraints of each mode (``func``, ``shift``, ``mbist``)
+   * - ``jujuy_sf.gds``
+     - the routed layout with the SRAM layouts merged, as DRC and LVS read it
+   * - ``jujuy_sf.lef``
+     - the abstract: pins, supply pins on TopMetal1, obstructions on Metal1 to TopMetal1
+   * - ``jujuy_sf.v``
+     - the final netlist with scan
+   * - ``jujuy_sf_slow.spef``, ``jujuy_sf_fast.spef``
+     - parasitics for flat timing of the chip, extracted with the flow's rules scaled to 1.11 and 0.89
+   * - ``jujuy_sf_func_slow.lib``, ``jujuy_sf_func_fast.lib``
+     - the timing model for functional and memory-BIST timing (the two modes differ only in ``mbist_en``,
+       which changes no port arc), slow corner for setup, fast for hold
+   * - ``jujuy_sf_shift_slow.lib``, ``jujuy_sf_shift_fast.lib``
+     - the timing model for scan shift
+   * - ``sdc/MODE_CORNER.sdc``
+     - the block's constraints of each mode and corner, with the port budgets written as numbers, so they read
+       in any STA without the project's scripts
+   * - ``pin_table.rst``, ``pin_table.csv``
+     - every pin with its layer, position, clock and budget
+   * - ``power/virus_window.vcd.zst``
+     - the power-virus activity of the window that the IR analysis read (zstd)
+   * - ``power/ir_VDD.png``, ``power/ir_VSS.png``, with the CSV data
+     - static drop maps of each rail at 1.25 times the virus power
+   * - ``test/``
+     - the final-netlist scan and memory BIST simulation logs, with their runs on a broken input
+
+Use the models with the 5% OCV derate on the block's instance, as the block was closed with it; without it,
+output arcs read up to 0.14 ns better than flat timing. ``rst_n`` and ``mbist_en`` are asynchronous, and the
+models cannot express their bound of one core period without clock latency, so the chip must keep their
+spread within that itself. The models and SPEF are more pessimistic than the block's sign-off: on the
+hand-off SPEF the block's worst slacks are +0.497 ns setup (slow) and +0.046 ns hold (fast). The run record of
+the hand-off read-back compares each view with flat timing of the final database.
 
 Placement and routing over the block
 ------------------------------------
@@ -37,10 +57,18 @@ the block.
 Pins
 ----
 
-- North, centre third: ``clk``, ``rst_n``, ``seed_*``, ``hit_*``.
-- West: ``cand_in``, on Metal3 and Metal5, in one band of height.
-- East: ``cand_out`` at the same heights as ``cand_in``, and ``seg_*``.
-- South: ``ahb_*``, ``hclk``, ``hresetn``, ``test_mode``, ``scan_*``, ``mbist_*``.
+- North: ``clk``, ``rst_n``, ``seed_*`` and ``hit_*``, on Metal2 and Metal4 between x 701.8 and 1402.4 um.
+- West: ``cand_in``, between y 220.32 um (bit 0) and 357.12 um (bit 191), Metal3 for even bits and Metal5 for
+  odd ones.
+- East: ``cand_out`` at the same heights and layers as ``cand_in``, and ``seg_*`` on Metal3 between y 1113 and
+  1184 um.
+- South: ``ahb_*``, ``hclk``, ``hresetn``, ``test_mode``, ``scan_*`` and ``mbist_*``. The AHB address bits that
+  the block ignores are spread along the whole edge.
+
+The table below is generated from the final DEF and the hand-off constraints. Budgets count from the mean clock
+arrival at the registers.
+
+.. include:: pin_table.rst
 
 Supply
 ------
@@ -89,7 +117,10 @@ Clocks and resets
 - ``hclk`` is the 50 MHz AHB clock, asynchronous to ``clk``.
 - ``rst_n`` is asynchronous and is synchronized inside. ``hresetn`` must be released in step with ``hclk``,
   as AHB-Lite requires, and is used directly.
-- Each reset must last at least 160 ns with both clocks running.
+- Each reset must last at least 160 ns with both clocks running. Either may be asserted alone, and together
+  they may assert and release in any order. After ``rst_n`` rises the core clears its banks and opens the seed
+  and hit ports within 300 core cycles; the fabric answers from the first ``hclk`` cycle after ``hresetn``
+  rises. The interface's Resets section gives what each reset clears.
 
 Candidate bus
 -------------
