@@ -100,9 +100,7 @@ def extract(arguments):
         if net in visited:
             continue
         visited.add(net)
-        if net in ports:
-            if ports[net] != "input":
-                sys.exit("cone reads output port %s" % net)
+        if ports.get(net) == "input":
             leaves[net] = ("port", net, "same")
             continue
         if net not in driver:
