@@ -22,6 +22,8 @@ set_load 0.010 [all_outputs]
 set_case_analysis 1 [get_ports test_mode]
 # Shift: every scan flop takes its scan input and every clock gate is open
 set_case_analysis 1 [get_ports scan_en]
+# Memory BIST is off throughout scan test
+set_case_analysis 0 [get_ports mbist_en]
 
 # PORT BUDGETS
 # The tester drives and samples every port a quarter of the shift period from the mean clock arrival
@@ -44,12 +46,6 @@ set_input_delay {*}$fabric_reference -max 10.0 $fabric_inputs
 set_input_delay {*}$fabric_reference -min 0.0 $fabric_inputs
 set_output_delay {*}$fabric_reference -max 10.0 $fabric_outputs
 set_output_delay {*}$fabric_reference -min 0.0 $fabric_outputs
-
-# ASYNCHRONOUS INPUTS
-# Memory BIST enable is asynchronous and taken by its synchronizer, so only its spread is bounded
-set_max_delay -ignore_clock_latency 7.518 -from [get_ports mbist_en]
-# An asynchronous input has no hold relation to either clock
-set_false_path -hold -from [get_ports mbist_en]
 
 # CLOCK-DOMAIN CROSSINGS
 # The two clocks are asynchronous. Each crossing below is bounded by one core period from launch
