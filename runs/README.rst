@@ -148,3 +148,12 @@ shown unrepaired. Area is the cells and macros as placed.
      - 0
      - 0 (all 862 rules; density not run)
      - 1,727,270
+   * - `equivalence <equivalence.rst>`_
+     - routed netlist of the signed-off layout proved through the placed one; the refit's 59 points left to
+       random runs by the sign-off proved on it
+     - +0.822
+     - 0
+     - +0.069 (fast corner)
+     - 0
+     - 0 (router, DRC deck)
+     - 1,727,270
