@@ -143,6 +143,8 @@ def extract(arguments):
         data = wire(plain(pins["D"]))
         if "SCE" in pins:
             data = "%s ? %s : %s" % (wire(plain(pins["SCE"])), wire(plain(pins["SCD"])), data)
+        if source_of[instances[register_of[point]][1]][1] == "inverted":
+            data = "~(%s)" % data
         lines.append("  assign next_%d = %s;" % (k, data))
     lines.append("endmodule")
     open("%s/gate_cone.v" % arguments.folder, "w").write("\n".join(lines) + "\n")
