@@ -300,7 +300,14 @@ def main():
     check(not unmatched, "cand_in on Metal3 and Metal5, each bit at the height and layer of its cand_out (%d wrong)" % len(unmatched))
 
     # SUPPLY TAPS
-    sources = tomllib.load(open(arguments.config, "rb")).get("power", {}).get("sources", {})
+    # Included files add up, so the taps may stand in any of them
+    sources = {}
+    pending = [arguments.config]
+    while pending:
+        table = tomllib.load(open(pending.pop(), "rb"))
+        sources.update(table.get("power", {}).get("sources", {}))
+        if "include" in table:
+            pending.append(table["include"])
     for supply in ("VDD", "VSS"):
         shapes = design["pins"].get(supply, [])
         north = sorted(((x1 + x2) / 2 - die_left) / (die_right - die_left) for layer, x1, y1, x2, y2 in shapes if side((layer, x1, y1, x2, y2)) == "north")
