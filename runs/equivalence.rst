@@ -103,7 +103,7 @@ Every copy latches the same enable at the first clock edge, and the reset is hel
 We tried the routed netlist against the RTL directly first. With registers free, the search for a relation
 ran out of its share of the time budget after 1,294 s. With both resets named and two reset cycles it ran
 out after 2,690 s, and noted that the two clocks need not tick in step during the reset. A third run, with
-the clock gates taken as enables, was still searching after 30 minutes.
+the clock gates taken as enables as well, ran out after 2,693 s.
 
 Seen to fail
 ------------
