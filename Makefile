@@ -123,6 +123,7 @@ signoff: place_detail finish gds
 	$(MAKE) check-floorplan || failed="$$failed floorplan"; \
 	$(MAKE) check-clocks CHECK_STAGE=final || failed="$$failed clocks"; \
 	$(MAKE) dft-checks DFT_STAGE=final || failed="$$failed dft"; \
+	$(MAKE) equivalence-final || failed="$$failed equivalence"; \
 	$(MAKE) power-checks ROUTED=$(BUILD) || failed="$$failed power"; \
 	if [ -n "$$failed" ]; then echo "MAKE SIGNOFF FAIL:$$failed"; exit 1; fi; \
 	echo "MAKE SIGNOFF PASS"
@@ -145,4 +146,5 @@ clean:
 FORCE:
 
 include tools/power.mk
+include tools/equivalence.mk
 include flow/handoff.mk
