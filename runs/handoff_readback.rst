@@ -146,9 +146,9 @@ The mbist rows equal the func rows. The asynchronous and max-delay groups agree 
   each other in the two timers.
 - With the project's own constraints the router lists the 76 unread inputs of the sign-off configuration as
   unconstrained endpoints; with the hand-off's it lists none.
-- In shift, both timers list ``u_mbist_sync.stage1$_DFF_PP0_/D`` as unconstrained with both constraints. Its
-  only path is the max delay from ``mbist_en``, which is timed (slack 6.745 ns slow), so the hand-off
-  inherits this from ``constraints/shift.sdc``.
+- In shift, both timers listed ``u_mbist_sync.stage1$_DFF_PP0_/D`` as unconstrained with both constraints. Its
+  only path was the max delay from ``mbist_en``, and with ``scan_en`` high the flop's data pin has no check.
+  The shift mode now holds ``mbist_en`` at 0, as the tester does in scan test (see below).
 
 Liberty models
 --------------
@@ -242,6 +242,23 @@ Checks seen to fail
   mbist model no longer equals the one given (12 faults).
 - The manifest stops on a file that has no recorded command, and the pin table on constraints that name a
   port the DEF lacks (``seg_valid_x``).
+
+After the shift mode holds mbist_en
+-----------------------------------
+
+``constraints/shift.sdc`` now holds ``mbist_en`` at 0 by case analysis and drops its max delay. We built the
+hand-off again from a clean checkout at commit 2145f95 (same final DEF, sha256 961691d0...) and repeated the
+read-back (``python3 scripts/handoff_readback.py --cpus 8-11 --work build/jujuy_sf/handoff/readback/final``)::
+
+   SDC shift_slow core_clk       setup    23.655    23.647    23.655    23.648
+   SDC shift_slow core_clk       hold      0.091     0.091     0.091     0.091
+   SDC shift_fast core_clk       hold      0.046     0.046     0.046     0.046
+   READBACK PASS: 0 faults
+
+No timer lists an unconstrained endpoint in shift with either set of constraints, and the shift models have no
+unconstrained pin. The notes that remain are the 76 unread inputs under the project's own constraints in the
+router, warning 1010 under the project's own constraints in ``sta``, and ``rst_n`` as the one unconstrained
+model pin in func and mbist.
 
 Not checked
 -----------
