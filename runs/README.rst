@@ -157,3 +157,11 @@ shown unrepaired. Area is the cells and macros as placed.
      - 0
      - 0 (router, DRC deck)
      - 1,727,270
+   * - `release_1_0 <release_1_0.rst>`_
+     - make signoff with the release bars and make handoff from a clean checkout of 01b2976: MAKE SIGNOFF PASS
+     - +0.822
+     - 0
+     - +0.069 (fast corner)
+     - 0
+     - 0 (router, DRC deck without extra rules)
+     - 1,727,270
