@@ -288,9 +288,10 @@ Clock tree as built
   their target, then padded. A gated bank pin gets a gate copy of its own. The copy runs ahead of its pin and
   counts in the skew, so the gated bank pins lead the mean register arrival by 0.12 to 0.22 ns and the
   ungated ones by 0.26 to 0.31 ns (slow corner), less than the planned 0.3 to 0.4 ns. The rest of the SRAM hold
-  is repaired with about 1,900 hold buffers, within the plan's allowance of 4,000 to 8,000 repair cells.
-- Measured on the routed layout (run record ``signoff_checks``): insertion delay 1.77 ns slow and 0.77 ns
-  fast, skew 0.53 and 0.24 ns over 7,748 sinks, port registers at most 0.08 ns from the mean.
+  is repaired with hold buffers, about 1,400 of the 2,005 in the layout (run record ``cell_count``).
+- Measured on the released layout (run record ``release_1_0``): insertion delay 1.60 ns slow and 0.70 ns
+  fast, skew 0.51 and 0.23 ns over 7,743 sinks, port registers at most 0.09 ns from the mean (sign-off's
+  port skew, func mode).
 
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
