@@ -158,10 +158,12 @@ larger than their estimates: the refit (about 6,800 cells against
 
 Layout adds about 11,700 cells to the 30,380 of synthesis, against the 4,000 to 8,000 that the plan allowed,
 so the placed design holds about 42,000 standard cells rather than the planned 32,000. Repeaters from timing and electrical repair are about half of them. The
-rest come from the clock gates copied to the leaves to meet the skew (1,766), a tie cell for each tied SRAM
-pin (1,691), hold repair at the SRAM inputs (about 1,400) and the scan enable tree (729). Neither padding nor
-cutting function would be a fix, so the planned figure as placed is corrected to about 42,000 cells. The
-breakdown is in the run record of the cells added by layout.
+rest come from the clock gates copied to the leaves (1,766), since release 1.0 counted the gates as skew
+sinks, a tie cell for each tied SRAM pin (1,691), hold repair at the SRAM inputs (about 1,400) and the scan
+enable tree (729). Neither padding nor cutting function would be a fix, so the planned figure as placed is
+corrected to about 42,000 cells. The breakdown is in the run record of the cells added by layout. Release 1.1
+recovers most of the clock-gate, tie-cell and scan-enable overhead with the same RTL (section Release 1.1
+targets).
 
 Seed timing
 -----------
@@ -228,15 +230,27 @@ Memories and their timing
 
 The SRAMs set the clock. At the slow corner their clock-to-output is 5.0 ns (256x16) and 5.3 ns (256x48 and
 256x32) of the 7.518 ns period, so every read is captured in a register at the macro's pins and the next stage
-starts from that register. Input hold at the slow corner reaches 1.09 ns (data and bit mask) and 0.85 ns
-(address) against flop clock-to-output of about 0.35 ns, and about 2,000 macro inputs are driven. The 40 SRAM
-clock pins (functional and BIST clocks of 12 macros, two ports on eight of them) are therefore clocked about
-0.3 to 0.4 ns ahead of the mean register arrival, inside the 0.6 ns skew limit. Data and address setup are
-negative, so the inputs lose nothing, and the read path gains the same margin. The remaining hold fix is counted
-in the cell budget.
+starts from that register. Data and address setup are negative, so the inputs lose nothing when the macro
+clock comes early.
+
+The 40 SRAM clock pins (functional and BIST clocks of 12 macros, two ports on eight of them) lead the mean
+clock arrival of the registers that drive them by 0.3 to 0.4 ns at the slow corner. The lead is set in the
+clock tree itself, and the read path gains the same time. Registers and SRAM pins together must still fit in
+the 0.6 ns skew limit.
+
+The lead does not remove the hold fix at the SRAM inputs. About 2,000 macro inputs are driven. At the slow
+corner the data and bit-mask pins need 0.92 to 1.0 ns of hold against a flop clock-to-output of 0.35 to 0.44 ns,
+so a 0.4 ns lead still leaves them 0.1 to 0.2 ns short (design review, row 11). At the fast corner a lead built
+from tree delay shrinks with the tree (insertion delay 1.596 ns slow and 0.695 ns fast in release 1.0, run
+record ``release_1_0``) to about 0.18 ns, which would leave a slack of about 0.04 ns against the hold bar of
+0.050 ns (section Release 1.1 targets). Every driven data and mask pin therefore keeps a delay cell, and the
+slow corner is the binding one for their hold. A lead large enough to drop the delay cells (about 0.6 ns) would
+use up the whole skew limit. The hold cells are counted in the cell budget.
 
 Every signal pin of these macros is on the bottom edge, spread over the full width, and the supply pins VDD!,
-VDDARRAY! and VSS! run upright on Metal4. A_DLY and B_DLY are tied to 1, as the datasheet requires.
+VDDARRAY! and VSS! run upright on Metal4. A_DLY and B_DLY are tied to 1, as the datasheet requires. A tie
+cell drives the tied pins of one macro within about 60 um, four to eight pins at the banks' 17.68 um column
+pitch, rather than one cell a pin.
 
 Clocks, resets and modes
 ------------------------
@@ -254,8 +268,9 @@ Clocks, resets and modes
      - every functional path; crossings by a bounded maximum delay
    * - ``shift``
      - both clock ports at 40 ns, same names
-     - ``test_mode`` 1, ``scan_en`` 1
-     - scan chains, scan enable and test ports
+     - ``test_mode`` 1, ``mbist_en`` 0
+     - scan chains, the scan enable tree (``scan_en`` is an input timed on the 40 ns shift clock) and test
+       ports
    * - ``mbist``
      - ``core_clk`` 7.518 ns, ``fabric_clk`` 20 ns
      - ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 1
@@ -269,29 +284,51 @@ The period 7.518 ns is the longest that still gives 133 MHz.
 - Clock gates sit in ``jsf_clock_gate`` (``sg13g2_slgcp_1``, test enable from ``scan_en``): one per lane, one
   for the peak unit, the refit, the seed unit, the BIST logic and the fabric registers. The candidate pipeline is
   never gated.
+- Each clock gate sits at the root of its own subtree, ahead of its registers by that subtree's delay. A gate is
+  copied only where its group spans regions far apart (for a lane gate, its channel and each of its two banks),
+  which gives about 150 copies or fewer. A gate behind another gate stays behind it.
+- A gate's enable and test enable are timed by the clock-gating setup and hold checks at its clock pin, in
+  every mode and at both corners. The enable loses the subtree delay (about 0.5 to 1 ns) against the gate's
+  earlier clock and must meet the same margins as any other path. An enable that fails is registered, or taken
+  from an earlier stage, in the RTL only when a report calls for it.
+- ``scan_en`` has one planned buffer tree for the scan flops and the gates' test-enable pins, built at the
+  library's fanout limit of 8: about 880 buffers for about 6,150 loads. Electrical repair may finish this tree
+  but does not build a second one on it. In ``shift`` the port is not held by case analysis. It is timed as an
+  input on the 40 ns shift clock, so the tree's arrival and slew are checked at every load. ``func`` and
+  ``mbist`` hold it at 0.
 - ``rst_n`` is asserted asynchronously and released through ``jsf_reset_sync``. In ``test_mode`` the
   synchronizer is bypassed, so the reset port controls every core flop.
 - The fabric domain takes ``hresetn`` directly. The system releases it in step with ``hclk``, as AHB-Lite requires,
   and the SDC times its recovery and removal, so a transfer in the first cycle after reset is captured.
-- The core tree has at most 3.0 ns insertion delay and 0.6 ns skew over all its sinks (flops, clock gates and
-  the 40 SRAM clock pins) at every corner. Registers on port paths (hits, seeds, segments and both candidate
-  stages) stay within 300 ps of the mean register arrival. The trunk is balanced from the die centre.
+- The core tree has at most 3.0 ns insertion delay and 0.6 ns skew over its sequential sinks, the flop clock
+  pins and the 40 SRAM clock pins, at every corner. A clock gate is not a skew sink. Registers on port paths
+  (hits, seeds, segments and both candidate stages) stay within 300 ps of the mean register arrival. The trunk
+  is balanced from the die centre.
+- The clock check (``make check-clocks``) measures the three limits at each corner and mode. It also reports,
+  without failing, each gate's lead over the registers behind it, each macro's clock lead over the registers
+  that drive its inputs, and the gating slack of every gate.
 
-Clock tree as built
-~~~~~~~~~~~~~~~~~~~
+Clock tree of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Each of the 23 core clock gates is copied at the leaves, so that a copy drives at most five registers. A
-  single gate in front of a whole branch sat 1.32 ns ahead of its registers and broke the skew limit.
+Release 1.0 counted the clock gates as skew sinks, together with the flops and the SRAM clock pins. Its tree
+was built to that rule, which release 1.1 replaces with the rules above.
+
+- Each of the 23 core clock gates was copied at the leaves, so that a copy drove at most five registers. A
+  single gate in front of a whole branch sat 1.32 ns ahead of its registers, which the old rule counted as skew.
 - The trunk buffer stands in the die centre's column, 130 um south of the centre, where the rows are free.
   Leaves hold at most eight sinks (the kit's fanout limit).
-- The 40 SRAM clock pins are taken off before the tree is built and hung back on nets that arrive ahead of
-  their target, then padded. A gated bank pin gets a gate copy of its own. The copy runs ahead of its pin and
-  counts in the skew, so the gated bank pins lead the mean register arrival by 0.12 to 0.22 ns and the
+- The 40 SRAM clock pins were taken off before the tree was built and hung back on nets that arrive ahead of
+  their target, then padded. A gated bank pin got a gate copy of its own, which ran ahead of its pin and
+  counted in the skew, so the gated bank pins led the mean register arrival by 0.12 to 0.22 ns and the
   ungated ones by 0.26 to 0.31 ns (slow corner), less than the planned 0.3 to 0.4 ns. The rest of the SRAM hold
-  is repaired with hold buffers, about 1,400 of the 2,005 in the layout (run record ``cell_count``).
-- Measured on the released layout (run record ``release_1_0``): insertion delay 1.60 ns slow and 0.70 ns
-  fast, skew 0.51 and 0.23 ns over 7,743 sinks, port registers at most 0.09 ns from the mean (sign-off's
-  port skew, func mode).
+  was repaired with hold buffers, about 1,400 of the 2,005 in the layout (run record ``cell_count``).
+- Measured on the released layout under the old rule (run record ``release_1_0``): insertion delay 1.60 ns
+  slow and 0.70 ns fast, skew 0.51 and 0.23 ns over 7,743 sinks, port registers at most 0.09 ns from the mean
+  (sign-off's port skew, func mode).
+- The same layout under the release 1.1 sink set (run record ``clock_check_1_1``): skew 0.404 ns slow and
+  0.165 ns fast over 5,945 sinks. The SRAM clock pins lead the mean of their driving registers by 0.09 to
+  0.29 ns at the slow corner, and the gate copies lead their registers by 0.14 to 0.37 ns.
 
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -474,8 +511,10 @@ Timing budgets
      - 11 ns on ``fabric_clk``
    * - on-chip variation
      - 5% early and late, on cells and nets
-   * - core clock skew, insertion delay
+   * - core clock skew, insertion delay (flop and SRAM clock pins)
      - 0.6 ns, 3.0 ns
+   * - SRAM clock lead over the mean of the driving registers, slow corner
+     - 0.3 to 0.4 ns
    * - corners
      - slow 1.08 V 125 C with maximum RC for setup and hold; fast 1.32 V -40 C with minimum RC for hold
 
@@ -531,3 +570,90 @@ sign-off run found nothing that called for an RTL change: setup and hold close i
 and the misses of that run lay in the flow (a port buffer that left an inner net with the port's name) and in
 the configuration. After freeze, an RTL change needs a reason from a report, a review or a failing test, and
 the same review as the plan.
+
+Release 1.1 targets
+-------------------
+
+Release 1.1 lays out the frozen RTL again under the clock, tie-cell, scan-enable and repair rules of this
+document, to recover the cells and clock power that the rules of release 1.0 cost. The RTL, the testbench, the
+limits, the outline, the pins, the supply taps and the macro placement stay as released, so the new abstract
+replaces the old one at the chip without change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - release 1.1
+     - release 1.0
+   * - placed standard cells
+     - at most 38,500
+     - 42,036 (run record ``release_1_0``)
+   * - clock network power, sustained run, typical corner
+     - at most 12.3 mW
+     - 17.29 mW (power-ratio script, release run)
+   * - total power, sustained run, typical corner
+     - below release 1.0's
+     - 56.13 mW (power-ratio check, run record ``release_1_0``)
+   * - setup WNS, slow corner, every mode
+     - at least +0.376 ns (5% of the period)
+     - +0.822 ns (sign-off ``slack``, run record ``release_1_0``)
+   * - hold WNS, fast corner, every mode, clock-gating checks included
+     - at least +0.050 ns
+     - +0.069 ns (sign-off ``slack``, run record ``release_1_0``)
+   * - every other bar of release 1.0
+     - unchanged
+     - met (README)
+
+The power figures of release 1.0 come from the power-ratio script on its final netlist in the release run. The
+plan quotes 16.40 mW for the clock network, from an earlier layout (run record ``power_ir``). The 12.3 mW
+target is 25% below that figure and 29% below the 17.29 mW of the release run.
+
+The cell target follows from the release 1.0 breakdown (run record ``cell_count``). Against 42,036 cells, the
+gate copies fall from 1,766 to about 150 with about 400 more leaf clock buffers, the tie cells from 1,691 to
+about 130, the hold buffers from 2,005 to about 1,800 and the scan enable tree with its repair buffers from
+about 1,580 to about 880. That leaves about 38,350 cells with the setup repeaters unchanged, and the target is
+set at 38,500.
+
+Setup repair margin
+~~~~~~~~~~~~~~~~~~~
+
+**Placeholder.** The figure below is provisional until the release 1.1 margins record confirms its spread
+allowance.
+
+Setup repair works to a margin on the flow's own timing, and power recovery downsizes cells only on paths
+whose slack stays above it. The margin is derived from the difference between the flow's global-route
+estimate and sign-off's extraction in release 1.0, whose worst setup slack at the slow corner read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - timing view
+     - worst setup slack
+     - source
+   * - flow, global-route estimate, kit library (revision 0.1.4)
+     - +0.653 ns
+     - global-route stage log of the release 1.0 layout
+   * - flow, its own extraction after routing, kit library (revision 0.1.4)
+     - +0.685 ns
+     - finishing stage log of the release 1.0 layout
+   * - sign-off extraction, platform library (revision 0.1.3)
+     - +0.822 ns
+     - sign-off ``slack``, run record ``release_1_0``
+
+The estimate read 0.822 - 0.653 = 0.169 ns pessimistic. This difference holds both the wire estimate and the
+two library revisions (run record ``margins``). The margin is the bar, less that difference, plus an
+allowance for the spread of the difference over endpoints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - ns
+   * - setup bar of release 1.1
+     - 0.376
+   * - less the pessimism of the estimate in release 1.0
+     - -0.169
+   * - plus the spread allowance, to be confirmed by the release 1.1 margins record
+     - +0.093
+   * - **setup repair margin**
+     - **0.30**
