@@ -74,7 +74,7 @@ requirement is at risk or the fix is costly later.
      - medium
      - The SRAM clock pins run about 0.3 to 0.4 ns ahead of the mean register arrival, inside the skew limit,
        and the rest of the fix is counted in the cell budget.
-     - run record ``first_route``; the clock check (``make check-clocks``) over all sinks
+     - run record ``first_route``; the clock check (``make check-clocks``)
    * - 9
      - The power-virus ratio of 1.3 is out of reach if bank activity does not follow the data, since both
        workloads then keep every bank busy.
@@ -135,3 +135,58 @@ Checked and found sound: the two-deep forwarding window of the accumulator updat
 256x32 pins; the refit of one seed against the voting of the next; the candidate stages; the SRAM read path; the
 macro area and the core outline at 46%; pin counts per edge; the 19.2 mV IR figure; the case analysis of the three
 modes and the test-mode reset bypass.
+
+Release 1.1
+-----------
+
+The release 1.1 change (specification, sections Clocks, resets and modes and Release 1.1 targets) was
+reviewed the same way, by reading, against the budgets and the mode changes, with the requirements, the plan
+and the release 1.0 run records as input. The plan was fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 11
+     - A clock lead of 0.3 to 0.4 ns at the SRAM pins was expected to remove most of the hold buffers at the
+       SRAM inputs. On the binding hold path of release 1.0 (B_BM[16] of lane 0's negative bank) the data and
+       mask pins need 0.92 to 1.0 ns of hold at the slow corner against a flop clock-to-output of 0.35 to
+       0.44 ns, so a 0.4 ns lead leaves -0.1 to -0.2 ns. At the fast corner the lead shrinks with the tree
+       (insertion delay 1.596 ns slow, 0.695 ns fast) to about 0.18 ns, which leaves about +0.04 ns against
+       the +0.05 ns bar. Dropping the buffers would take a lead of about 0.6 ns, the whole skew limit.
+     - medium
+     - The lead stays, for the read path. Every driven data and mask pin keeps a delay cell, the slow corner is
+       named as the binding one, and the hold-buffer aim is about 1,800.
+     - worst SRAM-input hold path at both corners in the release 1.1 margins record; hold buffers counted by
+       endpoint class in the release 1.1 cell breakdown record
+   * - 12
+     - Once ``scan_en`` is timed in ``shift``, its nets fall under the library's fanout limit of 8, which a
+       constant net escapes. About 6,011 scan flops and up to 150 gate test-enable pins need at least 884
+       buffers at fanout 8. A tree of 500 buffers averages over 12 loads a buffer and fails sign-off's
+       electrical check in ``shift``.
+     - high
+     - The scan enable tree is planned at fanout 8 (about 880 buffers). Electrical repair may finish it but
+       does not build a second tree on it.
+     - sign-off ``electrical`` in mode ``shift``; ``scan_en`` arrival and slew at every load in the release 1.1
+       clock-tree record
+   * - 13
+     - The first cell goal of 36,000 does not follow from the release 1.0 breakdown. The aims as first written
+       give 36,564 cells with the setup repeaters unchanged. The leaf clock buffers that replace the gate
+       copies (about 400), the SRAM hold cells that stay (about 1,000), the scan enable tree at fanout 8 (about
+       380) and tie cells limited by the pin pitch (about 50) bring it to about 38,400.
+     - medium
+     - The goal is at most 38,500 placed standard cells, and the plan's table of aims carries the recount.
+     - cell breakdown of the release 1.1 layout in its cell breakdown record, by the same script as release
+       1.0's (``scripts/cell_breakdown.py``, run record ``cell_count``)
+
+Checked and found sound: gate enables at the roots of their subtrees (the tightest, the seed unit's enable
+from ``seed_valid``, estimated about 0.5 ns above the +0.376 ns bar); the SRAM read path and input setup with
+the lead; skew of about 0.54 ns with the lead, and port registers within 300 ps; ``scan_en`` setup and hold in
+``shift``; antenna ratios of shared tie nets; the 12.3 mW clock-power target (the gate copies alone cost about
+5.3 mW); the power ratio and IR drop, which both improve; the kept outline, pins, supply taps and macro
+placement.
