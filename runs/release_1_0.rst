@@ -2,9 +2,9 @@ Release 1.0
 ===========
 
 The release run rebuilt every result of commit 01b2976 from a clean clone with no ``build/`` folder, with the
-installed tools alone, pinned to eight threads on CPUs 0 to 7::
+installed tools alone, pinned to eight threads on CPUs 0 to 7. From the repository's root::
 
-   git clone /work/main /work/release && cd /work/release
+   git clone . ../release && cd ../release
    make signoff SIGNOFF_FLAGS=--release THREADS=8 CPUS=0-7 > release_signoff.log 2>&1
    make handoff THREADS=8 CPUS=0-7 > release_handoff.log 2>&1
 
