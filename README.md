@@ -67,6 +67,8 @@ None of these fails a check, so there is no `signoff/pending` list.
   follow the flow and are more pessimistic than sign-off (+0.497 ns setup, +0.046 ns hold on the hand-off SPEF).
 - Current density is judged on straps, rails and vias at the virus power without temperature derating; cell pin
   metal and the SRAMs' insides are not judged (`runs/power_integrity.rst`).
+- `scan_en` was held by case analysis in every mode (at 1 in shift, at 0 in func and mbist), so its buffer tree
+  was never timed.
 
 ## Using the repository
 
