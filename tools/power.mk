@@ -15,6 +15,11 @@ ANNOTATION_MIN ?= 95
 RATIO_MIN ?= 1.3
 IR_SCALE ?= 1.25
 
+# Release 1.1 targets on the sustained run: clock network power 25% below release 1.0's, and a total
+# below release 1.0's 56.13 mW
+CLOCK_MAX ?= 12.3
+SUSTAINED_MAX ?= 56.13
+
 POWER_ENV = ROUTED=$(ROUTED) POWER_IR=$(POWER_IR) POWER_THREADS=$(POWER_THREADS) ANNOTATION_MIN=$(ANNOTATION_MIN)
 
 .PHONY: power-ratio ir-drop em-check power-checks
@@ -47,7 +52,8 @@ $(POWER_IR)/%_power.txt: $(POWER_IR)/%_window.vcd scripts/power_workload.tcl scr
 
 power-ratio: $(POWER_IR)/sustained_power.txt $(POWER_IR)/virus_power.txt
 	@grep -h '^ANNOTATION' $(POWER_IR)/sustained_power.log $(POWER_IR)/virus_power.log
-	@$(PYTHON) scripts/power_ratio.py $(POWER_IR) --minimum $(RATIO_MIN) > $(POWER_IR)/power_ratio.txt; \
+	@$(PYTHON) scripts/power_ratio.py $(POWER_IR) --minimum $(RATIO_MIN) \
+		--clock-max $(CLOCK_MAX) --sustained-max $(SUSTAINED_MAX) > $(POWER_IR)/power_ratio.txt; \
 		status=$$?; cat $(POWER_IR)/power_ratio.txt; exit $$status
 
 # IR DROP
