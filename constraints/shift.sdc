@@ -20,13 +20,13 @@ set_load 0.010 [all_outputs]
 # CASE ANALYSIS
 # Scan test: the core reset synchronizer is bypassed, so rst_n drives every core reset pin
 set_case_analysis 1 [get_ports test_mode]
-# Shift: every scan flop takes its scan input and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
 # Memory BIST is off throughout scan test
 set_case_analysis 0 [get_ports mbist_en]
 
 # PORT BUDGETS
-# The tester drives and samples every port a quarter of the shift period from the mean clock arrival
+# The tester drives and samples every port a quarter of the shift period from the mean clock arrival.
+# scan_en is timed like the other inputs, so that its buffer tree is checked at every scan flop and
+# clock gate.
 source /opt/signoff/sdc.tcl
 set core_reference [at_mean_arrival core_clk]
 set fabric_reference [at_mean_arrival fabric_clk]
@@ -50,8 +50,10 @@ set_output_delay {*}$fabric_reference -min 0.0 $fabric_outputs
 # CLOCK-DOMAIN CROSSINGS
 # The two clocks are asynchronous. Each crossing below is bounded by one core period from launch
 # to capture, without clock latency, and its hold check is dropped; no clock pair is cut whole.
-set fabric_to_core [get_cells {u_core_regs.u_request_sync.stage1* u_core_regs.access_address* u_core_regs.access_write* u_core_regs.access_wdata*}]
-set core_to_fabric [get_cells {u_ahb.u_acknowledge_sync.stage1* u_ahb.u_status_sync.stage1* u_ahb.read_data* u_ahb.response_failed*}]
+# The crossings end at the registers' data pins, since scan_en, an input of the core clock's
+# budget, also reaches their scan enable pins in this mode.
+set fabric_to_core [get_pins {u_core_regs.u_request_sync.stage1*/D u_core_regs.access_address*/D u_core_regs.access_write*/D u_core_regs.access_wdata*/D}]
+set core_to_fabric [get_pins {u_ahb.u_acknowledge_sync.stage1*/D u_ahb.u_status_sync.stage1*/D u_ahb.read_data*/D u_ahb.response_failed*/D}]
 
 # Handshake request into the core's synchronizer, and the address, direction and write data that the
 # fabric holds unchanged until the core has seen the request fall, taken under the synchronized request

@@ -6,6 +6,8 @@ parser = argparse.ArgumentParser(description="power-virus power against the sust
 parser.add_argument("folder")
 parser.add_argument("--minimum", type=float, required=True)
 parser.add_argument("--show", type=int, default=6)
+parser.add_argument("--clock-max", type=float, required=True, help="sustained clock network power limit, mW")
+parser.add_argument("--sustained-max", type=float, required=True, help="sustained total power limit, mW")
 arguments = parser.parse_args()
 
 
@@ -60,4 +62,12 @@ verdict = "PASS" if ratio >= arguments.minimum else "FAIL"
 print()
 print("POWER RATIO %s: virus %.3f mW / sustained %.3f mW = %.3f, minimum %.2f"
       % (verdict, 1e3 * virus["power"]["total"], 1e3 * sustained["power"]["total"], ratio, arguments.minimum))
-sys.exit(0 if verdict == "PASS" else 1)
+
+# SUSTAINED POWER TARGETS
+clock = 1e3 * sustained["power"]["clock"]
+total = 1e3 * sustained["power"]["total"]
+clock_verdict = "PASS" if clock <= arguments.clock_max else "FAIL"
+total_verdict = "PASS" if total < arguments.sustained_max else "FAIL"
+print("CLOCK POWER %s: sustained clock network %.3f mW, limit %.2f mW" % (clock_verdict, clock, arguments.clock_max))
+print("SUSTAINED POWER %s: sustained total %.3f mW, below %.2f mW" % (total_verdict, total, arguments.sustained_max))
+sys.exit(0 if verdict == clock_verdict == total_verdict == "PASS" else 1)

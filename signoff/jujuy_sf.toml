@@ -134,3 +134,18 @@ reason = "the clamp at 262143 (8192 mm) is out of reach: the peak bin holds a vo
 # Only the power-virus workload itself counts, not the reset and table loading before it
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# RELEASE 1.1 TARGETS
+# Placed standard cells after the clock-gate, tie-cell, hold and scan enable recovery, and the
+# margins over the slack check's zero: 5% of the period for setup, 50 ps for hold, in every mode
+[[goal]]
+figure = "placed_cells"
+max = 38500
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.376
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.050
