@@ -2,13 +2,13 @@
 # The stages after placement. Each reads the database of the one before it and reruns when its
 # script, the shared settings or that database change. This file needs BUILD, PINNED, PLACE_AND_ROUTE,
 # MACROS, stamp and FORCE of the Makefile, so it is included after the layout stages.
-BACKEND_COMMON := flow/settings.tcl flow/corners.tcl flow/constraints.tcl constraints/func.sdc
+BACKEND_COMMON := flow/settings.tcl flow/corners.tcl flow/constraints.tcl constraints/func.sdc tools/layout_options.tcl
 CORNERS := slow fast
 MODES := func shift mbist
 CHECK_STAGE ?= final
 PYTHON_EXE ?= python3
 
-.PHONY: cts global_route route finish gds check-clocks
+.PHONY: cts global_route route eco finish gds check-clocks
 
 define backend_stage
 $(BUILD)/$(1).inputs: flow/$(1).tcl $(BACKEND_COMMON) $(3) FORCE
@@ -26,7 +26,8 @@ endef
 $(eval $(call backend_stage,cts,cts,$(BUILD)/place_detail.odb flow/sram_clocks.tcl))
 $(eval $(call backend_stage,global_route,global_route,$(BUILD)/cts.odb flow/sram_clocks.tcl))
 $(eval $(call backend_stage,route,route,$(BUILD)/global_route.odb))
-$(eval $(call backend_stage,finish,final,$(BUILD)/route.odb))
+$(eval $(call backend_stage,eco,eco,$(BUILD)/route.odb))
+$(eval $(call backend_stage,finish,final,$(BUILD)/eco.odb))
 
 # The final stage writes these beside its database
 $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/final.lef: $(BUILD)/final.odb ;

@@ -2,6 +2,7 @@ source flow/settings.tcl
 source flow/corners.tcl
 source flow/constraints.tcl
 source flow/sram_clocks.tcl
+source tools/layout_options.tcl
 read_db $build/place_detail.odb
 read_constraints constraints/func.sdc
 source $platform/setRC.tcl
@@ -15,64 +16,12 @@ unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
 
 set block [ord::get_db_block]
 
-# Clock port that a clock net comes from, through clock gates
-proc clock_source {net} {
-    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-        if {[llength [$net getBTerms]]} {
-            return [[lindex [$net getBTerms] 0] getName]
-        }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || [[$driver getInst] findITerm CLK] eq "NULL"} {
-            break
-        }
-        set net [[[$driver getInst] findITerm CLK] getNet]
-    }
-    return ""
-}
-
-# Clock gates between a gate and its clock port
-proc gate_depth {gate} {
-    set depth 0
-    set net [[$gate findITerm CLK] getNet]
-    while {[llength [$net getBTerms]] == 0} {
-        set net [[[[$net getFirstOutput] getInst] findITerm CLK] getNet]
-        incr depth
-    }
-    return $depth
-}
-
-# Centre of an instance
-proc centre {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-# Groups of at most size pins within span microns, cut at the median across the longer side
-proc split_by_place {iterms size span} {
-    set count [llength $iterms]
-    if {$count == 0} {
-        return {}
-    }
-    set points [lmap iterm $iterms {concat [centre [$iterm getInst]] [list $iterm]}]
-    set xs [lmap point $points {lindex $point 0}]
-    set ys [lmap point $points {lindex $point 1}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$count == 1 || ($count <= $size && max($width, $height) <= [ord::microns_to_dbu $span])} {
-        return [list $iterms]
-    }
-    set sorted [lmap point [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points] {lindex $point 2}]
-    set groups [expr {max(2, ($count + $size - 1) / $size)}]
-    set first [expr {max(1, $count * (($groups + 1) / 2) / $groups)}]
-    concat [split_by_place [lrange $sorted 0 [expr {$first - 1}]] $size $span] \
-        [split_by_place [lrange $sorted $first end] $size $span]
-}
-
 # SRAM CLOCK PINS
-# The 40 SRAM clock pins leave the tree while it is built and join it afterwards at their targets. Here
-# they aim a little earlier still: the registers' clock comes later on the routes than on the placement,
-# and the global-route stage pads each SRAM driver to its target.
-set sram_early 0.06
+# The 40 SRAM clock pins leave the tree while it is built and join it afterwards at their targets. A
+# gated port keeps the copy of its gate that the scan stage gave each macro, and that copy's clock
+# input leaves the tree instead. The drivers aim a little earlier still: the registers' clock comes
+# later on the routes than on the placement, and the global-route stage pads each driver to its target.
+set sram_early 0.20
 set sram_pins [dict create]
 set sram_gates [dict create]
 foreach pin [get_pins -of_objects [get_cells -hier -filter is_memory] -filter is_clock] {
@@ -80,102 +29,32 @@ foreach pin [get_pins -of_objects [get_cells -hier -filter is_memory] -filter is
     set macro [$iterm getInst]
     set net [$iterm getNet]
     set driver [$net getFirstOutput]
-    set port [list $macro [string index [[$iterm getMTerm] getName] 0]]
-    if {$driver ne "NULL" && [get_property [get_cells [[$driver getInst] getName]] is_clock_gate]} {
-        set port [list $macro [[$iterm getMTerm] getName]]
+    if {$driver ne "NULL" && [[$driver getInst] findITerm GCLK] ne "NULL"} {
         set gate [$driver getInst]
-        set inputs {}
-        foreach input [$gate getITerms] {
-            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-                lappend inputs [[$input getMTerm] getName] [$input getNet]
-            }
-        }
-        dict set sram_gates $port [list [$gate getName] [$gate getMaster] $inputs]
+        set port [list $macro gate]
+        dict set sram_gates $port $gate
+        dict lappend sram_pins $port $iterm
+        continue
     }
+    set port [list $macro [string index [[$iterm getMTerm] getName] 0]]
     dict lappend sram_pins $port $iterm
     $iterm disconnect
 }
-puts "CTS [llength [concat {*}[dict values $sram_pins]]] SRAM clock pins of [dict size $sram_pins] macro ports held off the tree"
-
-# CLOCK GATES AT THE LEAVES
-# Each clock gate of the core clock is copied until every copy drives a few registers close together, so
-# that its clock pin lies one cell ahead of them. A gate ahead of a whole branch would take that branch's
-# delay into the skew over all sinks, which counts clock gates too. A gate behind another gate gets a copy
-# of that one of its own, and fewer registers, since the two gates' delays add up.
-set gate_fanout 5
-set nested_gate_fanout 2
-set leaf_span 40.0
-set gates {}
-foreach cell [get_cells -hier -filter is_clock_gate] {
-    set gate [$block findInst [get_full_name $cell]]
-    if {[clock_source [[$gate findITerm CLK] getNet]] eq $core_clock_port} {
-        lappend gates [list [gate_depth $gate] $gate]
+dict for {port gate} $sram_gates {
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal]} {
+            error "gate [$gate getName] of an SRAM clock also clocks [[$iterm getInst] getName]"
+        }
     }
+    [$gate findITerm CLK] disconnect
 }
-set copies 0
-set leaf_nets {}
-foreach entry [lsort -integer -decreasing -index 0 $gates] {
-    set gate [lindex $entry 1]
-    set name [$gate getName]
-    set output [$gate findITerm GCLK]
-    set gated_net [$output getNet]
-    set registers {}
-    set nested {}
-    foreach iterm [$gated_net getITerms] {
-        if {$iterm eq $output} {
-            continue
-        }
-        if {[get_property [get_cells [[$iterm getInst] getName]] is_clock_gate]} {
-            lappend nested [list $iterm]
-        } else {
-            lappend registers $iterm
-        }
-    }
-    set nested_clock [expr {[gate_depth $gate] > 0}]
-    set size [expr {$nested_clock ? $nested_gate_fanout : $gate_fanout}]
-    set index 0
-    foreach group [concat $nested [split_by_place $registers $size $leaf_span]] {
-        set copy [odb::dbInst_create $block [$gate getMaster] "${name}_leaf_$index"]
-        foreach input [$gate getITerms] {
-            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-                [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
-            }
-        }
-        set net [odb::dbNet_create $block "${name}_leaf_${index}_clock"]
-        $net setSigType CLOCK
-        [$copy findITerm GCLK] connect $net
-        lappend leaf_nets [$net getName]
-        set x 0
-        set y 0
-        foreach iterm $group {
-            $iterm disconnect
-            $iterm connect $net
-            lassign [centre [$iterm getInst]] load_x load_y
-            incr x $load_x
-            incr y $load_y
-        }
-        $copy setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-        $copy setPlacementStatus PLACED
-        incr index
-    }
-    puts "CTS $name: $index copies for [llength $registers] registers and [llength $nested] gates"
-    incr copies $index
-    odb::dbInst_destroy $gate
-    odb::dbNet_destroy $gated_net
-}
-puts "CTS [llength $gates] core clock gates became $copies copies at the leaves"
-global_connect
-detailed_placement
+puts "CTS [llength [concat {*}[dict values $sram_pins]]] SRAM clock pins of [dict size $sram_pins] macro ports held off the tree, [dict size $sram_gates] of them behind a gate"
 
-# Enable and test-enable nets of the copies get their buffer trees before the clock trees are timed.
 # Sign-off extracts at 1.12 times the nominal capacitance, so repairs keep a margin under the limits,
 # and wires over 1 mm, such as the candidate bus between its stages, get repeaters.
 set cap_margin 15
 set slew_margin 10
 set wire_limit 1000
-estimate_parasitics -placement
-repair_design -case_ports -cap_margin $cap_margin -slew_margin $slew_margin -max_wire_length $wire_limit
-detailed_placement
 
 # TRUNK
 # The core tree starts from one buffer at the die centre, so that its branches to the four
@@ -198,24 +77,23 @@ puts [format "CTS trunk buffer %s at (%.1f, %.1f), die centre (%.1f, %.1f)" $tru
 set tree_skew 0.1
 set tree_slew 0.2
 
-# A gate's copy drives its registers itself, with no buffer of the tree behind it
-set_cts_config -skip_nets $leaf_nets
+# Each clock gate is a sink of the tree ahead of it and the root of the tree behind it, which the
+# builder balances against the rest, so that the gate leads its registers by its subtree's delay
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size 8 -max_skew $tree_skew -max_slew $tree_slew -root_buf sg13g2_buf_16
 unset_dont_touch $trunk
 set ::clock_tree_built 1
 
 # SRAM CLOCK DRIVERS
-# Each SRAM port gets a buffer of its own under its clock pins. A gated SRAM clock pin gets a copy of
-# its clock gate instead, one a pin, since the gate's clock pin leads the SRAM by the gate's delay and
-# counts in the skew. Its input joins the ungated core tree where the arrival there, plus the delay to
-# the point that its target holds (the gate's clock pin, or the SRAM pins behind a buffer), comes a
-# little ahead of the target, which pads then meet. The first round guesses that delay; a port that
-# still comes late takes an earlier net in the next round, with the delay measured in the round before.
+# Each SRAM port gets a driver under its clock pins: the copy of its clock gate, or a buffer of its
+# own. Its input joins the ungated core tree where the arrival there, plus the delay to the SRAM pins,
+# comes a little ahead of the target, which pads then meet. The first round guesses that delay; a port
+# that still comes late takes an earlier net in the next round, with the delay measured in the round
+# before.
 set sram_buffer sg13g2_buf_4
 set sram_choice_lead 0.05
 set choice_rounds 4
-set sram_reach 500.0
+set sram_reach 800.0
 set sram_driver_delay 0.1
 set sram_wire_delay 0.0003
 
@@ -247,27 +125,19 @@ dict for {port pins} $sram_pins {
     set y [expr {$y / [llength $pins]}]
     set outward [expr {[$macro getOrient] eq "MX" ? 1 : -1}]
     set y [expr {$y + $outward * [ord::microns_to_dbu [expr {$pin_halo + 5.0}]]}]
-    set driver_name "[$macro getName]_${label}_clock_driver"
     if {[dict exists $sram_gates $port]} {
-        lassign [dict get $sram_gates $port] gate_name master inputs
-        set driver [odb::dbInst_create $block $master $driver_name]
-        foreach {terminal net} $inputs {
-            if {$terminal ne "CLK"} {
-                [$driver findITerm $terminal] connect $net
-            }
-        }
+        set driver [dict get $sram_gates $port]
         set input [$driver findITerm CLK]
-        set output [$driver findITerm GCLK]
     } else {
+        set driver_name "[$macro getName]_${label}_clock_driver"
         set driver [odb::dbInst_create $block [[ord::get_db] findMaster $sram_buffer] $driver_name]
         set input [$driver findITerm A]
-        set output [$driver findITerm X]
-    }
-    set net [odb::dbNet_create $block "${driver_name}_clock"]
-    $net setSigType CLOCK
-    $output connect $net
-    foreach iterm $pins {
-        $iterm connect $net
+        set net [odb::dbNet_create $block "${driver_name}_clock"]
+        $net setSigType CLOCK
+        [$driver findITerm X] connect $net
+        foreach iterm $pins {
+            $iterm connect $net
+        }
     }
     $driver setLocation $x $y
     $driver setPlacementStatus PLACED
@@ -310,11 +180,14 @@ proc nearest_in_time {input target delay} {
 }
 
 estimate_parasitics -placement
-set register_mean [mean_clock_arrival core_clk slow]
-puts [format "CTS register mean %.3f ns at the slow corner" $register_mean]
 set targets [dict create]
+set means [dict create]
 dict for {port entry} $drivers {
-    dict set targets $port [expr {$register_mean - [driver_lead [lindex $entry 0]] - $sram_early}]
+    set macro [lindex $port 0]
+    if {![dict exists $means $macro]} {
+        dict set means $macro [driving_mean $macro]
+    }
+    dict set targets $port [expr {[dict get $means $macro] - $sram_lead - $sram_early}]
 }
 set late [dict keys $drivers]
 for {set round 1} {$round <= $choice_rounds && [llength $late]} {incr round} {
@@ -333,7 +206,7 @@ for {set round 1} {$round <= $choice_rounds && [llength $late]} {incr round} {
     foreach port $chosen {
         lassign $port macro label
         lassign [dict get $drivers $port] driver input pins delay arrival distance
-        set pin_arrival [driver_arrival $driver]
+        set pin_arrival [sram_arrival $driver]
         set delay [expr {min(max($pin_arrival - $arrival - $sram_wire_delay * $distance, 0.05), 0.5)}]
         dict set drivers $port [list $driver $input $pins $delay]
         if {$pin_arrival - [dict get $targets $port] > $pad_tolerance} {
@@ -361,8 +234,8 @@ dict for {port entry} $drivers {
         set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
         incr pads
     }
-    puts [format "CTS %s %s clock at %.3f ns, %.3f ns ahead of the register mean, from %s through %d pads" \
-        [$macro getName] $label $arrival [expr {$register_mean - $arrival}] [$net getName] $pads]
+    puts [format "CTS %s %s clock at %.3f ns, %.3f ns ahead of its registers' mean, from %s through %d pads" \
+        [$macro getName] $label $arrival [expr {[dict get $means $macro] - $arrival}] [$net getName] $pads]
 }
 detailed_placement
 
@@ -376,7 +249,7 @@ repair_timing -setup
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin -max_wire_length $wire_limit
 
 # Hold margin as for the SRAM inputs, whose hold at the slow corner reaches 1.09 ns
-set hold_margin 0.1
+set hold_margin 0.05
 repair_timing -hold -hold_margin $hold_margin
 
 # PORT BUFFERS
@@ -384,7 +257,7 @@ repair_timing -hold -hold_margin $hold_margin
 # placed at the pin, which later repairs keep. Ports whose net already holds one buffer or delay cell,
 # beside antenna diodes, keep it; the candidate bus has its hold cells there.
 set port_buffer sg13g2_buf_2
-set_opt_config -keep_port_buffers 1
+keep_port_buffers
 
 # Cells on a net other than antenna diodes
 proc net_cells {net} {

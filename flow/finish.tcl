@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/corners.tcl
 source flow/constraints.tcl
-read_db $build/route.odb
+read_db $build/eco.odb
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_thread_count $::env(THREADS)

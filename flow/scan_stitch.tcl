@@ -145,38 +145,62 @@ foreach inst [$block getInsts] {
     }
 }
 
+source flow/gate_copies.tcl
+
 # SCAN ENABLE TREE
-# Eight loads a buffer, grouped by place
-# Buffers that placement put on scan_en give way to this tree.
+# One tree of eight loads a buffer, grouped by place, for the flops and the clock gates. The buffers
+# and inverter pairs that placement put on scan_en give way to it; a load behind an odd number of
+# inverters keeps one inverter of its own.
 set enable_net [[$block findBTerm scan_en] getNet]
-set enable_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set leaf_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set branch_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set enable_inverter [[ord::get_db] findMaster sg13g2_inv_2]
 set loads {}
+set inverted {}
 set dropped {}
-set branches [list $enable_net]
+set branches [list [list $enable_net 0]]
 while {[llength $branches]} {
-    set branches [lassign $branches net]
+    set branches [lassign $branches branch]
+    lassign $branch net parity
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {![$iterm isInputSignal]} {
             continue
         }
-        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            set output [[$inst findITerm X] getNet]
-            lappend branches $output
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+            set output [lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? [$pin getNet] : [continue]}}] 0]
+            lappend branches [list $output [expr {[string match sg13g2_inv_* $master] ? !$parity : $parity}]]
             lappend dropped $output
             odb::dbInst_destroy $inst
+        } elseif {$parity} {
+            lappend inverted $iterm
         } else {
             lappend loads $iterm
         }
     }
 }
-foreach iterm $loads {
+foreach iterm [concat $loads $inverted] {
     $iterm disconnect
-    $iterm connect $enable_net
 }
 foreach net $dropped {
     odb::dbNet_destroy $net
 }
+foreach iterm $loads {
+    $iterm connect $enable_net
+}
+foreach iterm $inverted {
+    set inverter [odb::dbInst_create $block $enable_inverter "scan_en_buffer_inverter_[[$iterm getInst] getName]"]
+    set inverse [odb::dbNet_create $block "scan_en_inverse_[[$iterm getInst] getName]"]
+    [$inverter findITerm A] connect $enable_net
+    [$inverter findITerm Y] connect $inverse
+    $iterm connect $inverse
+    lassign [location [$iterm getInst]] x y
+    $inverter setLocation $x $y
+    $inverter setPlacementStatus PLACED
+    lappend loads [$inverter findITerm A]
+}
+puts "SCAN scan_en: [llength $loads] loads before the flops, [llength $inverted] of them behind an inverter"
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] ne "NULL"} {
         set pin [$inst findITerm SCE]
@@ -184,18 +208,28 @@ foreach inst [$block getInsts] {
         lappend loads $pin
     }
 }
-for {set level 0} {[llength $loads] > $tree_fanout} {incr level} {
-    set by_inst [dict create]
-    foreach iterm $loads {
-        dict set by_inst [$iterm getInst] $iterm
+# Groups of at most size pins, cut at the median across the longer side
+proc split_by_count {iterms size} {
+    if {[llength $iterms] <= $size} {
+        return [list $iterms]
     }
-    set ordered [lmap inst [serpentine [dict keys $by_inst] 1] {dict get $by_inst $inst}]
+    set points [lmap iterm $iterms {concat [location [$iterm getInst]] [list $iterm]}]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set across [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lmap point [lsort -integer -index $across $points] {lindex $point 2}]
+    set groups [expr {([llength $iterms] + $size - 1) / $size}]
+    set first [expr {$size * (($groups + 1) / 2)}]
+    concat [split_by_count [lrange $sorted 0 [expr {$first - 1}]] $size] [split_by_count [lrange $sorted $first end] $size]
+}
+
+for {set level 0} {[llength $loads] > $tree_fanout} {incr level} {
+    set groups [split_by_count $loads $tree_fanout]
     set loads {}
-    for {set first 0} {$first < [llength $ordered]} {incr first $tree_fanout} {
-        set group [lrange $ordered $first [expr {$first + $tree_fanout - 1}]]
-        set index "${level}_[expr {$first / $tree_fanout}]"
-        set branch [odb::dbNet_create $block "scan_en_tree_$index"]
-        set tree_buffer [odb::dbInst_create $block $enable_buffer "scan_en_buffer_$index"]
+    set index 0
+    foreach group $groups {
+        set branch [odb::dbNet_create $block "scan_en_tree_${level}_$index"]
+        set tree_buffer [odb::dbInst_create $block [expr {$level ? $branch_buffer : $leaf_buffer}] "scan_en_buffer_${level}_$index"]
         set x 0
         set y 0
         foreach iterm $group {
@@ -207,18 +241,26 @@ for {set level 0} {[llength $loads] > $tree_fanout} {incr level} {
         }
         [$tree_buffer findITerm X] connect $branch
         [$tree_buffer findITerm A] connect $enable_net
-        set x [expr {$x / [llength $group]}]
-        set y [expr {$y / [llength $group]}]
-        set nearest [lindex [lsort -integer -index 0 [lmap iterm $group {
-            lassign [location [$iterm getInst]] load_x load_y
-            list [expr {abs($load_x - $x) + abs($load_y - $y)}] $load_x $load_y
-        }]] 0]
-        $tree_buffer setLocation [lindex $nearest 1] [lindex $nearest 2]
+        $tree_buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
         $tree_buffer setPlacementStatus PLACED
         lappend loads [$tree_buffer findITerm A]
+        incr index
     }
     puts "SCAN scan_en tree level $level: [llength $loads] buffers"
 }
+
+# The root buffer stands at the port and drives the top level
+set root [odb::dbInst_create $block $branch_buffer scan_en_buffer_root]
+set root_net [odb::dbNet_create $block scan_en_tree_root]
+foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $root_net
+}
+[$root findITerm X] connect $root_net
+[$root findITerm A] connect $enable_net
+set box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+$root setLocation [$box xMin] [$box yMax]
+$root setPlacementStatus PLACED
 
 set core_lengths [lmap flops [lrange $chains 0 [expr {$core_chains - 1}]] {llength $flops}]
 set shortest [tcl::mathfunc::min {*}$core_lengths]

@@ -1,11 +1,13 @@
 # SRAM CLOCK TARGETS
-# SRAM clock pins run ahead of the mean register arrival at the slow corner, which the SRAMs' input hold
-# asks for. A gated SRAM pin is held by the clock pin of its gate instead, which counts in the skew over
-# all sinks and leads the SRAM pin by the gate's delay, 0.17 to 0.22 ns.
-set sram_lead 0.3
-set gate_lead 0.37
+# Each SRAM's clock pins run ahead of the mean clock arrival at the registers that drive its inputs,
+# by the middle of the specification's 0.3 to 0.4 ns at the slow corner, so that the read path gains
+# that time. The pins of a gated SRAM port hang on a copy of their clock gate, which is timed to the
+# same target at the SRAM pins.
+set sram_lead 0.36
 set pad_buffer sg13g2_buf_1
-set pad_tolerance 0.03
+set pad_tolerance 0.02
+# Delay of one pad at the slow corner; a port takes or loses a pad where that brings it nearer its target
+set pad_step 0.07
 set pad_rounds 10
 
 # Rising arrival at a pin at the slow corner, midway between early and late
@@ -32,18 +34,38 @@ proc sram_arrival {driver} {
     expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
-# Arrival that a driver's target holds: the clock pin of a gate, else the SRAM pins
-proc driver_arrival {driver} {
-    if {[$driver findITerm GCLK] ne "NULL"} {
-        return [arrival_at "[$driver getName]/CLK"]
+# Mean clock arrival at the slow corner of the registers that drive an SRAM's inputs
+proc driving_mean {macro} {
+    set inputs {}
+    foreach pin [get_pins -of_objects [get_cells [$macro getName]]] {
+        if {[get_property $pin direction] eq "input" && ![get_property $pin is_clock]} {
+            lappend inputs $pin
+        }
     }
-    sram_arrival $driver
+    set times {}
+    foreach start [get_fanin -to $inputs -startpoints_only -flat -trace_arcs enabled] {
+        if {[get_property $start is_clock]} {
+            lappend times [arrival_at [get_full_name $start]]
+        }
+    }
+    if {![llength $times]} {
+        error "no register drives [$macro getName]"
+    }
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
-# Lead over the mean register arrival that a driver aims at
-proc driver_lead {driver} {
-    global sram_lead gate_lead
-    expr {[$driver findITerm GCLK] ne "NULL" ? $gate_lead : $sram_lead}
+# SRAM macro that a driver clocks
+proc driver_macro {driver} {
+    set output [$driver findITerm GCLK]
+    if {$output eq "NULL"} {
+        set output [$driver findITerm X]
+    }
+    foreach iterm [[$output getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            return [$iterm getInst]
+        }
+    }
+    error "[$driver getName] clocks no SRAM"
 }
 
 # Clock input of a driver
@@ -55,15 +77,42 @@ proc driver_input {driver} {
     return $input
 }
 
-# Pads each driver in the targets dictionary, one small buffer a round, until its SRAM pins are no
-# more than the tolerance ahead of its target; pads only delay, so a driver that is late stays.
-# Wires are estimated as the option of estimate_parasitics says.
+# Pads each driver in the targets dictionary, one small buffer a round, while its SRAM pins come more
+# than half a pad ahead of its target; a late driver first loses a pad where it has one and that
+# brings it nearer. Wires are estimated as the option of estimate_parasitics says; with -extracted the
+# extracted wires stay, and the short nets of the pads go without.
 proc pad_drivers {targets wires} {
-    global pad_buffer pad_tolerance pad_rounds
+    global pad_buffer pad_step pad_rounds
+
+    set unpadded 0
+    dict for {driver target} $targets {
+        set input [driver_input $driver]
+        set pad [[$input getNet] getFirstOutput]
+        if {$pad eq "NULL" || ![string match *_pad* [[$pad getInst] getName]]} {
+            continue
+        }
+        set pad [$pad getInst]
+        set pad_input [$pad findITerm A]
+        set gain [expr {[arrival_at "[$driver getName]/[[$input getMTerm] getName]"] - [arrival_at "[$pad getName]/A"]}]
+        if {[sram_arrival $driver] - $target > $gain / 2} {
+            set upstream [$pad_input getNet]
+            set inner [$input getNet]
+            $pad_input disconnect
+            $input disconnect
+            odb::dbInst_destroy $pad
+            odb::dbNet_destroy $inner
+            $input connect $upstream
+            incr unpadded
+        }
+    }
+    if {$unpadded} {
+        puts "SRAM unpad: $unpadded late SRAM ports lost a pad"
+    }
+
     for {set round 1} {$round <= $pad_rounds} {incr round} {
         set padded 0
         dict for {driver target} $targets {
-            if {$target - [driver_arrival $driver] > $pad_tolerance} {
+            if {$target - [sram_arrival $driver] > $pad_step / 2} {
                 set input [driver_input $driver]
                 lassign [$input getAvgXY] found x y
                 set pad_name [string map {"\\\[" _ "\\\]" _} "[$driver getName]_pad"]
@@ -75,7 +124,9 @@ proc pad_drivers {targets wires} {
         if {!$padded} {
             break
         }
-        estimate_parasitics $wires
+        if {$wires ne "-extracted"} {
+            estimate_parasitics $wires
+        }
         puts "SRAM pad round $round: $padded SRAM ports padded"
     }
 }

@@ -1,0 +1,103 @@
+source flow/settings.tcl
+source flow/corners.tcl
+source flow/constraints.tcl
+source flow/sram_clocks.tcl
+source tools/layout_options.tcl
+read_db $build/route.odb
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+source $platform/setRC.tcl
+set_thread_count $::env(THREADS)
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_dont_use $layout_dont_use
+unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
+
+set block [ord::get_db_block]
+
+# TIMING ON THE ROUTES
+# The estimate of global routing misses the detours of some long nets, which detailed routing adds
+# (a tenth of the nets over 50 fF gain over half their capacitance), so the routed design is
+# extracted and repaired once more
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco_routes.spef
+read_spef $build/eco_routes.spef
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# SRAM CLOCKS ON THE EXTRACTED ROUTES
+# A driver that the routes left early takes a pad more, so that every SRAM keeps its lead
+set targets [dict create]
+foreach inst [$block getInsts] {
+    if {[string match *_clock_driver [$inst getName]] || ([$inst findITerm GCLK] ne "NULL" && ![catch {driver_macro $inst}])} {
+        dict set targets $inst [expr {[driving_mean [driver_macro $inst]] - $sram_lead}]
+    }
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before $inst [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+remove_fillers
+global_route -start_incremental
+pad_drivers $targets -extracted
+dict for {driver target} $targets {
+    puts [format "ECO %s: SRAM pins %.3f ns ahead of the mean of their registers, target %.3f ns" \
+        [$driver getName] [expr {$target + $sram_lead - [sram_arrival $driver]}] $sram_lead]
+}
+
+# SIZING
+# Limits are repaired on the extracted wires, and cells on paths under the margin are sized up,
+# without new buffers; hold is repaired last, at the ends that miss
+set eco_setup_margin 0.35
+set eco_hold_margin 0.05
+set cap_margin 15
+set slew_margin 10
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+repair_setup_by_sizing $eco_setup_margin
+repair_missed_hold $eco_hold_margin
+detailed_placement
+check_placement
+global_connect
+
+# ROUTES
+# Nets on a new, resized or moved cell lose their wires and are routed again; all others keep theirs
+set changed 0
+set nets [dict create]
+foreach inst [$block getInsts] {
+    set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $inst] && [dict get $before $inst] eq $state} {
+        continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets $net 1
+        }
+    }
+}
+foreach net [dict keys $nets] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "ECO $changed cells new, resized or moved; [dict size $nets] nets routed again"
+global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+file mkdir $build/reports
+detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -verbose 1
+check_antennas -report_file $build/reports/eco_antennas.rpt
+
+# ECO TIMING
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco.spef
+read_spef $build/eco.spef
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+
+write_db $build/eco.odb
+write_def $build/eco.def
