@@ -617,43 +617,42 @@ set at 38,500.
 Setup repair margin
 ~~~~~~~~~~~~~~~~~~~
 
-**Placeholder.** The figure below is provisional until the release 1.1 margins record confirms its spread
-allowance.
-
-Setup repair works to a margin on the flow's own timing, and power recovery downsizes cells only on paths
-whose slack stays above it. The margin is derived from the difference between the flow's global-route
-estimate and sign-off's extraction in release 1.0, whose worst setup slack at the slow corner read:
+Setup is repaired twice: on the global routes, where power recovery also downsizes cells, and in the ECO stage
+on the extracted routes, which sizes cells only. Each works to a margin over the sign-off bar of +0.376 ns, and
+each margin comes from the release 1.0 layout timed three ways at the slow corner: the flow's global-route
+estimate and its own extraction, both with the kit's library (revision 0.1.4), and sign-off's extraction with
+the platform's library (revision 0.1.3).
 
 .. list-table::
    :header-rows: 1
 
    * - timing view
      - worst setup slack
-     - source
-   * - flow, global-route estimate, kit library (revision 0.1.4)
+     - sign-off less this view, worst slack
+     - sign-off less this view, 14 endpoints within 1 ns of zero
+   * - flow, global-route estimate
      - +0.653 ns
-     - global-route stage log of the release 1.0 layout
-   * - flow, its own extraction after routing, kit library (revision 0.1.4)
+     - +0.169 ns
+     - -0.089 to +0.235 ns, median +0.108 ns
+   * - flow, extraction after routing
      - +0.685 ns
-     - finishing stage log of the release 1.0 layout
-   * - sign-off extraction, platform library (revision 0.1.3)
+     - +0.137 ns
+     - -0.082 to +0.136 ns, median +0.104 ns
+   * - sign-off extraction
      - +0.822 ns
-     - sign-off ``slack``, run record ``release_1_0``
+     -
+     -
 
-The estimate read 0.822 - 0.653 = 0.169 ns pessimistic. This difference holds both the wire estimate and the
-two library revisions (run record ``margins``). The margin is the bar, less that difference, plus an
-allowance for the spread of the difference over endpoints.
+The endpoint figures compare each endpoint's slack in the two views, over the endpoints whose sign-off slack
+is under 1 ns (``scripts/endpoint_slacks.tcl`` on the release 1.0 databases and the SPEF of its release check,
+then ``scripts/compare_slacks.py``; run record ``clock_recovery_1_1``).
 
-.. list-table::
-   :header-rows: 1
+- The ECO stage's margin is the bar plus the largest shortfall of sign-off against the flow's extraction:
+  0.376 + 0.082 = 0.458, so 0.46 ns. An endpoint that the ECO stage leaves at its margin then meets the bar at
+  sign-off in every case that release 1.0 showed.
+- The global-route margin is the bar less the median gain of sign-off over the estimate, 0.376 - 0.108 =
+  0.268, so 0.30 ns. It is lower than the ECO stage's because the estimate misses the detours that detailed
+  routing adds to some long nets (a tenth of the nets over 50 fF gain half their capacitance or more), which
+  no margin at global route predicts. The ECO stage repairs those on the extracted routes.
+- Power recovery downsizes cells on the global routes only where the slack stays above 0.30 ns.
 
-   * - term
-     - ns
-   * - setup bar of release 1.1
-     - 0.376
-   * - less the pessimism of the estimate in release 1.0
-     - -0.169
-   * - plus the spread allowance, to be confirmed by the release 1.1 margins record
-     - +0.093
-   * - **setup repair margin**
-     - **0.30**

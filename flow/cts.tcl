@@ -248,7 +248,7 @@ repair_design -cap_margin $cap_margin -slew_margin $slew_margin -max_wire_length
 repair_timing -setup
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin -max_wire_length $wire_limit
 
-# Hold margin as for the SRAM inputs, whose hold at the slow corner reaches 1.09 ns
+# Hold at both corners, the SRAM inputs binding at the slow one; the ECO stage mends what extraction moves
 set hold_margin 0.05
 repair_timing -hold -hold_margin $hold_margin
 

@@ -45,9 +45,10 @@ dict for {driver target} $targets {
 }
 
 # SIZING
-# Limits are repaired on the extracted wires, and cells on paths under the margin are sized up,
-# without new buffers; hold is repaired last, at the ends that miss
-set eco_setup_margin 0.35
+# Limits are repaired on the extracted wires, and cells on paths under the ECO margin of the
+# specification (section Setup repair margin) are sized up, without new buffers; hold is repaired
+# last, at the ends that miss
+set eco_setup_margin 0.46
 set eco_hold_margin 0.05
 set cap_margin 15
 set slew_margin 10

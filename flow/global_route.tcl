@@ -54,16 +54,18 @@ dict for {driver target} $targets {
 }
 
 # REPAIR ON GLOBAL ROUTES
-# Hold margin as for the SRAM inputs, whose hold at the slow corner reaches 1.09 ns. Sign-off extracts
-# at 1.12 times the nominal capacitance, so repairs keep a margin under the limits, and wires over
-# 1 mm, such as the candidate bus between its stages, get repeaters.
+# Setup works to the global-route margin of the specification (section Setup repair margin), and power
+# recovery downsizes cells only above it. Hold is repaired at both corners with the SRAM pads in place,
+# the SRAM inputs binding at the slow one. Sign-off extracts at 1.12 times the nominal capacitance, so
+# repairs keep a margin under the limits, and wires over 1 mm, such as the candidate bus between its
+# stages, get repeaters.
+set setup_margin 0.30
 set hold_margin 0.07
 set cap_margin 15
 set slew_margin 10
 set wire_limit 1000
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-set setup_margin 0.30
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin -max_wire_length $wire_limit
 # Setup repair on a design that already meets the margin would only rebuild it for area
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
