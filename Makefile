@@ -70,8 +70,8 @@ $(eval $(call layout_stage,pins,$(BUILD)/macros.odb))
 $(eval $(call layout_stage,scan_swap,$(BUILD)/pins.odb))
 $(eval $(call layout_stage,power,$(BUILD)/scan_swap.odb))
 $(eval $(call layout_stage,place_global,$(BUILD)/power.odb))
-$(eval $(call layout_stage,scan_stitch,$(BUILD)/place_global.odb flow/gate_copies.tcl))
-$(eval $(call layout_stage,place_detail,$(BUILD)/scan_stitch.odb))
+$(eval $(call layout_stage,scan_stitch,$(BUILD)/place_global.odb))
+$(eval $(call layout_stage,place_detail,$(BUILD)/scan_stitch.odb flow/scan_enable.tcl))
 
 include flow/backend.mk
 

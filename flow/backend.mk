@@ -23,7 +23,7 @@ $(BUILD)/$(2).def: $(BUILD)/$(2).odb ;
 $(1): $(BUILD)/$(2).odb
 endef
 
-$(eval $(call backend_stage,cts,cts,$(BUILD)/place_detail.odb flow/sram_clocks.tcl))
+$(eval $(call backend_stage,cts,cts,$(BUILD)/place_detail.odb flow/sram_clocks.tcl flow/gate_copies.tcl flow/scan_enable.tcl))
 $(eval $(call backend_stage,global_route,global_route,$(BUILD)/cts.odb flow/sram_clocks.tcl))
 $(eval $(call backend_stage,route,route,$(BUILD)/global_route.odb))
 $(eval $(call backend_stage,eco,eco,$(BUILD)/route.odb))

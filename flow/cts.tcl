@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/corners.tcl
 source flow/constraints.tcl
+source flow/scan_enable.tcl
 source flow/sram_clocks.tcl
 source tools/layout_options.tcl
 read_db $build/place_detail.odb
@@ -15,6 +16,10 @@ set_dont_use $layout_dont_use
 unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
 
 set block [ord::get_db_block]
+
+source flow/gate_copies.tcl
+global_connect
+detailed_placement
 
 # SRAM CLOCK PINS
 # The 40 SRAM clock pins leave the tree while it is built and join it afterwards at their targets. A
@@ -245,6 +250,7 @@ detailed_placement
 read_constraints constraints/func.sdc
 estimate_parasitics -placement
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin -max_wire_length $wire_limit
+keep_scan_enable_tree
 repair_timing -setup
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin -max_wire_length $wire_limit
 

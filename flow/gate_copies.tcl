@@ -59,7 +59,24 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Scan enable pins of a gate and its copies, within the tree that the scan stage built and kept:
+# the gate's leaf of that tree gets one buffer of its own in place of the gate's pin, which drives the
+# gate and its copies, eight pins a buffer.
+set enable_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set enable_fanout 8
+proc enable_buffer {name net location} {
+    global block enable_buffer
+    set buffer [odb::dbInst_create $block $enable_buffer $name]
+    [$buffer findITerm A] connect $net
+    set output [odb::dbNet_create $block $name]
+    [$buffer findITerm X] connect $output
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    return $output
+}
+
 set copies 0
+set enable_buffers 0
 foreach entry [lsort -integer -decreasing -index 0 $gates] {
     set gate [lindex $entry 1]
     set name [$gate getName]
@@ -85,6 +102,7 @@ foreach entry [lsort -integer -decreasing -index 0 $gates] {
 
     # The largest group keeps the gate, every other group gets a copy
     set index 0
+    set made {}
     foreach group $groups {
         if {$index == 0} {
             set driver $gate
@@ -92,10 +110,11 @@ foreach entry [lsort -integer -decreasing -index 0 $gates] {
         } else {
             set driver [odb::dbInst_create $block [$gate getMaster] "${name}_leaf_$index"]
             foreach input [$gate getITerms] {
-                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getMTerm] getName] ne "SCE"} {
                     [$driver findITerm [[$input getMTerm] getName]] connect [$input getNet]
                 }
             }
+            lappend made $driver
             set net [odb::dbNet_create $block "${name}_leaf_${index}_clock"]
             $net setSigType CLOCK
             [$driver findITerm GCLK] connect $net
@@ -120,6 +139,31 @@ foreach entry [lsort -integer -decreasing -index 0 $gates] {
         $driver setPlacementStatus PLACED
         incr index
     }
+    # SCAN ENABLE OF THE COPIES
+    set pins [list [$gate findITerm SCE]]
+    foreach copy $made {
+        lappend pins [$copy findITerm SCE]
+    }
+    if {[llength $pins] > 1} {
+        set leaf [[$gate findITerm SCE] getNet]
+        $leaf setDoNotTouch 0
+        [$gate findITerm SCE] disconnect
+        set location [$gate getLocation]
+        set branch [enable_buffer "scan_en_buffer_gate_$enable_buffers" $leaf $location]
+        $leaf setDoNotTouch 1
+        incr enable_buffers
+        set groups [expr {([llength $pins] + $enable_fanout - 1) / $enable_fanout}]
+        for {set group 0} {$group < [llength $pins]} {incr group $enable_fanout} {
+            set net $branch
+            if {$groups > 1} {
+                set net [enable_buffer "scan_en_buffer_gate_$enable_buffers" $branch $location]
+                incr enable_buffers
+            }
+            foreach pin [lrange $pins $group [expr {$group + $enable_fanout - 1}]] {
+                $pin connect $net
+            }
+        }
+    }
     puts "GATES $name: [llength $logic] logic loads in [expr {$index - [dict size $macros]}] regions, [dict size $macros] macros, [expr {$index - 1}] copies"
 }
-puts "GATES [llength $gates] clock gates, $copies copies"
+puts "GATES [llength $gates] clock gates, $copies copies, $enable_buffers scan enable buffers"

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/libraries.tcl
 source flow/constraints.tcl
+source flow/scan_enable.tcl
 read_db $build/scan_stitch.odb
 read_constraints constraints/func.sdc
 source $platform/setRC.tcl
@@ -13,32 +14,9 @@ set_dont_use $layout_dont_use
 estimate_parasitics -placement
 repair_design -case_ports
 
-# The scan stage built the scan_en tree and repair has finished it. Later repairs keep its nets and
-# buffers, since setup repair and power recovery would otherwise rebuild or shrink them for area while
-# scan_en is held.
+# The scan stage built the scan_en tree and repair has finished it
 set block [ord::get_db_block]
-set port_net [[$block findBTerm scan_en] getNet]
-set branches [list $port_net]
-set kept 0
-while {[llength $branches]} {
-    set branches [lassign $branches net]
-    if {$net ne $port_net} {
-        $net setDoNotTouch 1
-        [[$net getFirstOutput] getInst] setDoNotTouch 1
-        incr kept
-    }
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
-            foreach output [[$iterm getInst] getITerms] {
-                if {[$output isOutputSignal]} {
-                    lappend branches [$output getNet]
-                }
-            }
-        }
-    }
-}
-puts "SCAN scan_en tree: $kept nets kept"
+keep_scan_enable_tree
 
 # TIE CELLS
 # Repair gives every tied pin a tie cell of its own. Here the pins of each tie level are grouped

@@ -145,8 +145,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-source flow/gate_copies.tcl
-
 # SCAN ENABLE TREE
 # One tree of eight loads a buffer, grouped by place, for the flops and the clock gates. The buffers
 # and inverter pairs that placement put on scan_en give way to it; a load behind an odd number of
