@@ -49,6 +49,9 @@ set flop_resets [get_pins -of_objects $flops -filter {name == RESET_B}]
 set flop_clocks [get_pins -of_objects $flops -filter {is_clock == 1}]
 set sram_inputs [get_pins -of_objects $srams -filter {direction == input && is_clock == 0}]
 set sram_clocks [get_pins -of_objects $srams -filter {is_clock == 1}]
+set gates [get_cells -hier -filter {ref_name =~ sg13g2_slgcp*}]
+set gate_enables [get_pins -of_objects $gates -filter {direction == input && is_clock == 0}]
+set scan_enables [get_pins -of_objects [concat $flops $gates] -filter {name == SCE}]
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
 
@@ -62,6 +65,8 @@ set classes [list \
     "candidate bus out" [list -to [get_ports cand_out*]] \
     "SRAM read" [list -from $sram_clocks] \
     "SRAM inputs" [list -to $sram_inputs] \
+    "clock-gate enables" [list -to $gate_enables] \
+    "scan enable" [list -from [get_ports scan_en] -to $scan_enables] \
     "fabric to core" [list -from [get_clocks fabric_clk] -to [get_clocks core_clk]] \
     "core to fabric" [list -from [get_clocks core_clk] -to [get_clocks fabric_clk]] \
 ]
