@@ -61,17 +61,25 @@ foreach inst [$block getInsts] {
 
 # Scan enable pins of a gate and its copies, within the tree that the scan stage built and kept:
 # the gate's leaf of that tree gets one buffer of its own in place of the gate's pin, which drives the
-# gate and its copies, eight pins a buffer.
-set enable_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+# gate and its copies, eight pins a buffer, placed amid them and kept like the rest of the tree.
+set enable_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 set enable_fanout 8
-proc enable_buffer {name net location} {
+proc enable_buffer {name net pins} {
     global block enable_buffer
     set buffer [odb::dbInst_create $block $enable_buffer $name]
     [$buffer findITerm A] connect $net
     set output [odb::dbNet_create $block $name]
     [$buffer findITerm X] connect $output
-    $buffer setLocation {*}$location
+    set x 0
+    set y 0
+    foreach pin $pins {
+        lassign [centre [$pin getInst]] pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+    }
+    $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
     $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
     return $output
 }
 
@@ -148,21 +156,23 @@ foreach entry [lsort -integer -decreasing -index 0 $gates] {
         set leaf [[$gate findITerm SCE] getNet]
         $leaf setDoNotTouch 0
         [$gate findITerm SCE] disconnect
-        set location [$gate getLocation]
-        set branch [enable_buffer "scan_en_buffer_gate_$enable_buffers" $leaf $location]
+        set branch [enable_buffer "scan_en_buffer_gate_$enable_buffers" $leaf $pins]
         $leaf setDoNotTouch 1
         incr enable_buffers
         set groups [expr {([llength $pins] + $enable_fanout - 1) / $enable_fanout}]
         for {set group 0} {$group < [llength $pins]} {incr group $enable_fanout} {
             set net $branch
             if {$groups > 1} {
-                set net [enable_buffer "scan_en_buffer_gate_$enable_buffers" $branch $location]
+                set net [enable_buffer "scan_en_buffer_gate_$enable_buffers" $branch \
+                    [lrange $pins $group [expr {$group + $enable_fanout - 1}]]]
                 incr enable_buffers
             }
             foreach pin [lrange $pins $group [expr {$group + $enable_fanout - 1}]] {
                 $pin connect $net
             }
+            $net setDoNotTouch 1
         }
+        $branch setDoNotTouch 1
     }
     puts "GATES $name: [llength $logic] logic loads in [expr {$index - [dict size $macros]}] regions, [dict size $macros] macros, [expr {$index - 1}] copies"
 }
