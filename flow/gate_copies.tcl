@@ -68,7 +68,7 @@ proc enable_buffer {name net pins} {
     global block enable_buffer
     set buffer [odb::dbInst_create $block $enable_buffer $name]
     [$buffer findITerm A] connect $net
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block "${name}_net"]
     [$buffer findITerm X] connect $output
     set x 0
     set y 0
