@@ -286,7 +286,8 @@ The period 7.518 ns is the longest that still gives 133 MHz.
   never gated.
 - Each clock gate sits at the root of its own subtree, ahead of its registers by that subtree's delay. A gate is
   copied only where its group spans regions far apart (for a lane gate, its channel and each of its two banks),
-  which gives about 150 copies or fewer. A gate behind another gate stays behind it.
+  which gives about 150 copies or fewer (49 in release 1.1, for regions over 600 um apart). A gate behind
+  another gate stays behind it.
 - A gate's enable and test enable are timed by the clock-gating setup and hold checks at its clock pin, in
   every mode and at both corners. The enable loses the subtree delay (about 0.5 to 1 ns) against the gate's
   earlier clock and must meet the same margins as any other path. An enable that fails is registered, or taken
@@ -329,6 +330,21 @@ was built to that rule, which release 1.1 replaces with the rules above.
 - The same layout under the release 1.1 sink set (run record ``clock_check_1_1``): skew 0.404 ns slow and
   0.165 ns fast over 5,945 sinks. The SRAM clock pins lead the mean of their driving registers by 0.09 to
   0.29 ns at the slow corner, and the gate copies lead their registers by 0.14 to 0.37 ns.
+
+Clock tree of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Measured on the release 1.1 flow's full sign-off run (run record ``signoff_1_1``):
+
+- The 24 gates took 49 copies, for groups of registers more than 600 um apart, and the copies come in the
+  clock tree stage, so the placed netlist still matches the RTL gate for gate. The tree holds 1,132 buffers.
+- The trunk buffer stays at the die centre. Leaves hold at most eight sinks.
+- The SRAM drivers join the ungated tree 0.2 ns ahead of their targets and take or lose 0.07 ns pads on the
+  global routes and again in the ECO stage on the extracted routes.
+- Insertion delay 1.83 ns slow and 0.79 ns fast, skew 0.52 and 0.24 ns over 5,945 sinks, port registers at most
+  0.08 ns from the mean, gate leads 0.24 to 1.09 ns (slow), worst gating setup +0.43 ns at the seed unit's
+  gate, whose enable comes from ``seed_valid``. The SRAM leads are 0.278 to 0.393 ns at the slow corner, one
+  bank under the aim.
 
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~

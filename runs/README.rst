@@ -165,3 +165,20 @@ shown unrepaired. Area is the cells and macros as placed.
      - 0
      - 0 (router, DRC deck without extra rules)
      - 1,727,270
+   * - `clock_recovery_1_1 <clock_recovery_1_1.rst>`_
+     - release 1.1 flow chosen over twelve layout runs; run 3 missed setup at sign-off (+0.308 ns) on
+       detours of long nets, which the ECO stage now repairs
+     - +0.308 to +0.550
+     - 0
+     - +0.052 to +0.080 (fast corner)
+     - 0
+     - 0 (router)
+     - not recorded; 38,148 to 39,855 placed cells
+   * - `signoff_1_1 <signoff_1_1.rst>`_
+     - full make signoff of the release 1.1 flow at e4ddee8 in the working checkout: SIGNOFF PASS
+     - +0.472
+     - 0
+     - +0.058 (fast corner)
+     - 0
+     - 0 (router, DRC deck without extra rules)
+     - 1,661,244
