@@ -11,64 +11,69 @@ AHB-Lite clock, four vote lanes and twelve SRAM macros, with full scan and memor
 
 ## Status
 
-**Release 1.0, at commit `01b2976`.** The frozen RTL (commit `ef3e9f3`) is laid out by the scripts of that
-commit. The release run (`runs/release_1_0.rst`) built everything from a clean checkout with an empty `build/`
-at 8 threads: `make signoff SIGNOFF_FLAGS=--release` printed SIGNOFF PASS (30 checks, with the release bars)
-and MAKE SIGNOFF PASS, and `make handoff` built the hand-off folder. Every figure below comes from that run
-unless its source names another record.
+**Release 1.0 stands at commit `01b2976`** and is rebuilt from that commit (`runs/release_1_0.rst`). **Release
+1.1 is not declared yet.** Its flow (clock gates at their subtree roots, shared tie cells, one fanout-8 scan
+enable tree timed in `shift`, derived setup margins and an ECO stage on the extracted routes) is in place from
+commit `e4ddee8`, and one full `make signoff` of that commit with an empty `build/jujuy_sf` at 8 threads gave
+SIGNOFF PASS (29 checks) and passed the project's own checks (`runs/signoff_1_1.rst`). The release run from a
+clean clone with `--release`, and `make handoff` for release 1.1, have not been made. The release 1.1 column
+below comes from that full run; how the flow was chosen is in `runs/clock_recovery_1_1.rst`.
 
-| target | specification | measured | source |
-|---|---|---|---|
-| core clock, setup at slow corner | 7.518 ns (133 MHz) | WNS +0.822 ns in every mode | sign-off `slack` |
-| hold, slow and fast corners | 0 ns | WNS +0.069 ns (fast) | sign-off `slack` |
-| uncertainty, derates, port budgets | as specified | held | sign-off `sdc` |
-| seed period, 32-hit seeds | 470 cycles | 453 cycles | bench `sustained`, `virus` |
-| latency, last hit to segment | 560 cycles | 525 cycles | bench, every run without stalls |
-| core clock skew over all sinks | 0.6 ns | 0.507 ns slow, 0.225 ns fast | `make check-clocks` |
-| core insertion delay | 3.0 ns | 1.596 ns slow | `make check-clocks` |
-| port registers from the mean arrival | 0.3 ns | 0.18 ns | sign-off `clocks` |
-| static IR drop at 1.25 x the virus power | 24 mV (2%) per rail | 17.77 mV VDD, 18.62 mV VSS | `make ir-drop` |
-| static IR drop at the virus power | 19.2 mV (1.6%) | 14.9 mV (1.24%) | sign-off `ir` |
-| current density, straps, rails and vias | the technology LEF's limits | 0.773 of the limit at worst (Metal1 rail) | `make em-check` |
-| power virus over sustained power | at least 1.3 | 1.978 (111.05 and 56.13 mW, typical) | `make power-ratio` |
-| utilization at the floorplan | 46% | 46.0% (53.2% routed) | floorplan log, sign-off `placement` |
-| die area | at most 3,440,000 um2 | 3,437,054 um2 | sign-off `goals` |
-| placed cells | about 32,000 (corrected to about 42,000 from the layout's counts) | 42,036 | sign-off `placement`, `runs/cell_count.rst` |
-| DRC, LVS, antennas | clean | clean | sign-off `drc`, `lvs`, `antenna`; extra rules in `runs/drc_full_deck.rst` |
-| equivalence, routed netlist | proved | proved through the placed netlist, refit products register by register | `make equivalence-final`, `runs/equivalence.rst` |
-| scan chains and memory BIST, final netlist | every chain, all 12 macros | 8 chains and 12 macros pass; a broken chain and a stuck bit are found | `make dft-checks`, `runs/test_records.rst` |
-| coverage | 90% of lines and branches | 100% and 100%, 4 reasoned exclusions | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93%), 14 of 20 (70%) | sign-off `mutants`, `runs/mutants.rst` |
+| target | specification | release 1.0 | release 1.1 flow | source |
+|---|---|---|---|---|
+| core clock, setup at slow corner, every mode | 7.518 ns; 1.1 goal WNS at least +0.376 ns | WNS +0.822 ns | WNS +0.472 ns | sign-off `slack`, `goals` |
+| hold, every mode, clock-gating checks included | 0 ns; 1.1 goal at least +0.050 ns | WNS +0.069 ns (fast) | WNS +0.058 ns (fast) | sign-off `slack`, `goals` |
+| placed standard cells | 1.1 goal at most 38,500 | 42,036 | 38,151 | sign-off `goals`, `scripts/cell_breakdown.py` |
+| sustained clock network power, typical | 1.1 goal at most 12.3 mW | 17.29 mW | 8.47 mW | `make power-ratio` |
+| sustained total power, typical | 1.1 goal below 56.13 mW | 56.13 mW | 47.25 mW | `make power-ratio` |
+| power virus over sustained power | at least 1.3 | 1.978 | 2.173 (102.65 and 47.25 mW) | `make power-ratio` |
+| seed period, 32-hit seeds | 470 cycles | 453 cycles | 453 cycles | bench `sustained`, `virus` |
+| latency, last hit to segment | 560 cycles | 525 cycles | 525 cycles | bench |
+| core clock skew | 0.6 ns | 0.507 ns over all sinks (0.404 ns over flops and SRAM pins) | 0.522 ns over flops and SRAM pins (0.240 ns fast) | `make check-clocks` |
+| core insertion delay | 3.0 ns | 1.596 ns slow | 1.829 ns slow | `make check-clocks` |
+| port registers from the mean arrival | 0.3 ns | 0.18 ns | 0.11 ns | sign-off `clocks` |
+| SRAM clock lead over the driving registers, slow | 0.3 to 0.4 ns | 0.09 to 0.29 ns | 0.278 to 0.393 ns | `make check-clocks` |
+| static IR drop at 1.25 x the virus power | 24 mV (2%) per rail | 17.77 mV VDD, 18.62 mV VSS | 16.29 mV VDD, 17.21 mV VSS | `make ir-drop` |
+| static IR drop at the virus power | 19.2 mV (1.6%) | 14.9 mV | 13.8 mV | sign-off `ir` |
+| current density | the technology LEF's limits | 0.773 of the limit | 0.728 of the limit | `make em-check` |
+| die area | at most 3,440,000 um2 | 3,437,054 um2 | 3,437,054 um2 | sign-off `goals` |
+| DRC, LVS, antennas | clean | clean | clean (extra rules not run on 1.1) | sign-off `drc`, `lvs`, `antenna` |
+| equivalence, routed netlist | proved | proved through the placed netlist | proved through the placed netlist | `make equivalence-final` |
+| scan chains and memory BIST, final netlist | every chain, all 12 macros | pass, with fault runs | pass, with fault runs | `make dft-checks` |
+| coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 14 of 20 | 28 of 30, 14 of 20 | sign-off `mutants` |
+| abstract | the 1.1 LEF replaces the 1.0 LEF | | same SIZE, pins and pin shapes | `scripts/compare_lef.py` |
 
-The hand-off folder (`build/jujuy_sf/handoff/`, listed in its `MANIFEST`) holds the GDS, LEF, netlist, SPEF
-at both corners, Liberty models and SDC of each mode, the power-virus activity, the IR maps and the scan and
-BIST simulation logs. The integration notes (`doc/integration.rst`) say how to use each view, and
-`runs/handoff_readback.rst` reads every view back against the final database.
+The hand-off folder of release 1.0 (`make handoff` at commit `01b2976`) holds the GDS, LEF, netlist, SPEF at
+both corners, Liberty models and SDC of each mode, the power-virus activity, the IR maps and the scan and BIST
+simulation logs; the integration notes (`doc/integration.rst`) say how to use each view.
 
 ### Open points
 
 None of these fails a check, so there is no `signoff/pending` list.
 
+- Release 1.1: the clean-clone release run with `--release`, `make handoff` and the read-back of the 1.1 views
+  are not made; the figures above come from a full run in the working checkout.
+- Release 1.1: lane 1's negative bank leads its registers by 0.278 ns, under the 0.3 to 0.4 ns aim; the
+  other eleven SRAMs are within it (`runs/signoff_1_1.rst`).
+- Release 1.1: the cell count sits 349 under its goal, and settings that differ in one detail moved it by up to
+  600 cells (`runs/clock_recovery_1_1.rst`); no other placement seed was tried.
+- Release 1.1: the kit's extra DRC rules were not run on its layout.
 - Mutants (`runs/mutants.rst`): the first draw's control figure is exactly on its bar (14 of 20), with six
-  survivors that are equivalent, each with its argument. Seeds 2 and 3 catch 28 and 26 of 30 and 18 of 20.
-  Seed 1 cannot be judged: the sign-off's mutant harness gives the core reset synchronizer a reset that the
-  simulator never updates, so the unmutated design fails the reset run. An indicative run outside sign-off
-  caught 23 of 30 and 14 of 20. Three survivors of seed 3 change figures that the interface leaves open (BIST
-  length, vote-read grid).
+  survivors that are equivalent, each with its argument. Seed 1 cannot be judged: the sign-off's mutant
+  harness gives the core reset synchronizer a reset that the simulator never updates. Three survivors of
+  seed 3 change figures that the interface leaves open (BIST length, vote-read grid).
 - Equivalence: the routed netlist is proved against the placed one and the placed one against the RTL; the
-  direct proof of the routed netlist against the RTL ran out of time three times (`runs/equivalence.rst`).
-  Sign-off's own rtl check still rests the refit's 59 product points on random cycles; they are proved apart.
-- DRC: the kit's extra rules passed once on this layout (862 rules, no marker) and are left out of the
-  everyday run, as at a release of this size. Density rules are not run, since the block carries no fill.
-- The SRAM clock pins lead the register mean by 0.11 to 0.31 ns instead of the planned 0.3 to 0.4 ns.
-- OpenSTA understates the sustained bank power by about 28%; the corrected power ratio is about 1.76.
+  direct proof of the routed netlist against the RTL ran out of time three times on release 1.0
+  (`runs/equivalence.rst`) and was not tried on 1.1.
+- Density rules are not run, since the block carries no fill.
+- OpenSTA understates the sustained bank power by about 28% (release 1.0's corrected power ratio about 1.76).
 - The flow times with the kit's standard-cell library (revision 0.1.4), sign-off with the flow platform's copy
-  (0.1.3); the kit's is 0.22 ns slower on the worst path (`runs/margins.rst`). The hand-off models and SPEF
-  follow the flow and are more pessimistic than sign-off (+0.497 ns setup, +0.046 ns hold on the hand-off SPEF).
-- Current density is judged on straps, rails and vias at the virus power without temperature derating; cell pin
-  metal and the SRAMs' insides are not judged (`runs/power_integrity.rst`).
-- `scan_en` was held by case analysis in every mode (at 1 in shift, at 0 in func and mbist), so its buffer tree
-  was never timed.
+  (0.1.3); the kit's is 0.22 ns slower on release 1.0's worst path (`runs/margins.rst`). The hand-off models and
+  SPEF of release 1.0 follow the flow and are more pessimistic than sign-off.
+- Current density is judged on straps, rails and vias at the virus power without temperature derating.
+- Release 1.0 held `scan_en` by case analysis in every mode (at 1 in shift, at 0 in func and mbist), so its
+  buffer tree was never timed. Release 1.1 times it in `shift`.
 
 ## Using the repository
 
@@ -78,7 +83,7 @@ OpenROAD, KLayout, Verilator, zstd, Python 3 and the IHP SG13G2 kit under `$PDK_
 | command | what it does |
 |---|---|
 | `make` | synthesis and the layout stages through detailed placement |
-| `make finish gds picture` | clock tree, routing, final database, GDS and picture |
+| `make finish gds picture` | clock tree, global and detailed routing, the ECO stage on the extracted routes, final database, GDS and picture |
 | `make signoff` | every stage to GDS, the sign-off command and the project's own checks (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make handoff` | the hand-off folder with its manifest |
 | `make simulate TEST=name` | one run of the testbench in the four-state simulator |
