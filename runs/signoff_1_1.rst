@@ -154,6 +154,8 @@ Findings
 Not run
 -------
 
-- ``make handoff`` was not run on this layout, so the hand-off views of release 1.1 are not rebuilt or read
-  back.
+- ``make handoff`` was run on this layout afterwards and built the 50-file folder with its MANIFEST; its LEF
+  passes the same comparison with release 1.0's (``LEF COMPARE PASS``, 0 differences), and the generated pin
+  table changed in one cell only (``scan_en`` is no longer held in ``shift``). The read-back of the other views
+  (``scripts/handoff_readback.py``) was not run on release 1.1.
 - The clean-checkout release run with ``--release`` was not made for release 1.1.

@@ -16,7 +16,7 @@ AHB-Lite clock, four vote lanes and twelve SRAM macros, with full scan and memor
 enable tree timed in `shift`, derived setup margins and an ECO stage on the extracted routes) is in place from
 commit `e4ddee8`, and one full `make signoff` of that commit with an empty `build/jujuy_sf` at 8 threads gave
 SIGNOFF PASS (29 checks) and passed the project's own checks (`runs/signoff_1_1.rst`). The release run from a
-clean clone with `--release`, and `make handoff` for release 1.1, have not been made. The release 1.1 column
+clean clone with `--release` has not been made for release 1.1. The release 1.1 column
 below comes from that full run; how the flow was chosen is in `runs/clock_recovery_1_1.rst`.
 
 | target | specification | release 1.0 | release 1.1 flow | source |
@@ -52,8 +52,9 @@ simulation logs; the integration notes (`doc/integration.rst`) say how to use ea
 
 None of these fails a check, so there is no `signoff/pending` list.
 
-- Release 1.1: the clean-clone release run with `--release`, `make handoff` and the read-back of the 1.1 views
-  are not made; the figures above come from a full run in the working checkout.
+- Release 1.1: the clean-clone release run with `--release` and the read-back of the 1.1 views are not made;
+  the figures above come from a full run in the working checkout, after which `make handoff` built the 1.1
+  folder and its LEF matched release 1.0's in SIZE, pins and pin shapes.
 - Release 1.1: lane 1's negative bank leads its registers by 0.278 ns, under the 0.3 to 0.4 ns aim; the
   other eleven SRAMs are within it (`runs/signoff_1_1.rst`).
 - Release 1.1: the cell count sits 349 under its goal, and settings that differ in one detail moved it by up to
