@@ -39,6 +39,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 pad_drivers $targets -extracted
+size_pads $targets
 dict for {driver target} $targets {
     puts [format "ECO %s: SRAM pins %.3f ns ahead of the mean of their registers, target %.3f ns" \
         [$driver getName] [expr {$target + $sram_lead - [sram_arrival $driver]}] $sram_lead]
@@ -99,6 +100,10 @@ report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
+dict for {driver target} $targets {
+    puts [format "ECO routed %s: SRAM pins %.3f ns ahead of the mean of their registers" \
+        [$driver getName] [expr {[driving_mean [driver_macro $driver]] - [sram_arrival $driver]}]]
+}
 
 write_db $build/eco.odb
 write_def $build/eco.def

@@ -9,6 +9,15 @@ set pad_tolerance 0.02
 # Delay of one pad at the slow corner; a port takes or loses a pad where that brings it nearer its target
 set pad_step 0.07
 set pad_rounds 10
+# Sizes that a pad may take on the extracted routes. On release 1.1's routes a buf_1 pad held its SRAM
+# pins back by 0.09 to 0.12 ns, more than the 0.1 ns width of the aim, while buf_2, buf_4, buf_8 and
+# buf_16 in its place changed the lead by +0.01, -0.03, -0.03 and -0.09 ns, which sets a lead finer
+set pad_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The aim of the specification, and the band inside its edges where a pad is resized: a resized pad
+# moves in legalisation and its nets are routed again, which shifted leads by up to 0.04 ns, so pads
+# well inside the aim stay as they are
+set sram_aim {0.30 0.40}
+set pad_band 0.02
 
 # Rising arrival at a pin at the slow corner, midway between early and late
 proc arrival_at {pin} {
@@ -77,10 +86,31 @@ proc driver_input {driver} {
     return $input
 }
 
+# Pad that drives a driver's clock input, or NULL
+proc last_pad {driver} {
+    set pad [[[driver_input $driver] getNet] getFirstOutput]
+    if {$pad eq "NULL" || ![string match *_pad* [[$pad getInst] getName]]} {
+        return NULL
+    }
+    return [$pad getInst]
+}
+
+# Delay that a driver's last pad adds, from its input to the driver's clock input, or the nominal step
+proc pad_gain {driver} {
+    global pad_step
+    set pad [last_pad $driver]
+    if {$pad eq "NULL"} {
+        return $pad_step
+    }
+    set input [driver_input $driver]
+    expr {[arrival_at "[$driver getName]/[[$input getMTerm] getName]"] - [arrival_at "[$pad getName]/A"]}
+}
+
 # Pads each driver in the targets dictionary, one small buffer a round, while its SRAM pins come more
 # than half a pad ahead of its target; a late driver first loses a pad where it has one and that
 # brings it nearer. Wires are estimated as the option of estimate_parasitics says; with -extracted the
-# extracted wires stay, and the short nets of the pads go without.
+# extracted wires stay, the short nets of the pads go without, and a pad's step is what the driver's
+# last pad adds on those wires.
 proc pad_drivers {targets wires} {
     global pad_buffer pad_step pad_rounds
 
@@ -112,7 +142,11 @@ proc pad_drivers {targets wires} {
     for {set round 1} {$round <= $pad_rounds} {incr round} {
         set padded 0
         dict for {driver target} $targets {
-            if {$target - [sram_arrival $driver] > $pad_step / 2} {
+            set step $pad_step
+            if {$wires eq "-extracted"} {
+                set step [pad_gain $driver]
+            }
+            if {$target - [sram_arrival $driver] > $step / 2} {
                 set input [driver_input $driver]
                 lassign [$input getAvgXY] found x y
                 set pad_name [string map {"\\\[" _ "\\\]" _} "[$driver getName]_pad"]
@@ -128,5 +162,38 @@ proc pad_drivers {targets wires} {
             estimate_parasitics $wires
         }
         puts "SRAM pad round $round: $padded SRAM ports padded"
+    }
+}
+
+# Gives the last pad of each driver whose SRAM pins lie within pad_band of the aim's edges, or beyond
+# them, the size in pad_sizes that brings those pins nearest their target, measured on the wires in
+# hand; the pad's place and nets stay
+proc size_pads {targets} {
+    global pad_sizes sram_lead sram_aim pad_band
+    lassign $sram_aim low high
+    dict for {driver target} $targets {
+        set pad [last_pad $driver]
+        if {$pad eq "NULL"} {
+            continue
+        }
+        set lead [expr {$target + $sram_lead - [sram_arrival $driver]}]
+        if {$lead >= $low + $pad_band && $lead <= $high - $pad_band} {
+            continue
+        }
+        set first [[$pad getMaster] getName]
+        set best $first
+        set best_error [expr {abs($target - [sram_arrival $driver])}]
+        foreach size $pad_sizes {
+            replace_cell [$pad getName] $size
+            set error [expr {abs($target - [sram_arrival $driver])}]
+            if {$error < $best_error - 0.001} {
+                set best $size
+                set best_error $error
+            }
+        }
+        replace_cell [$pad getName] $best
+        if {$best ne $first} {
+            puts [format "SRAM pad %s: %s for %s, %.3f ns from its target" [$pad getName] $best $first $best_error]
+        }
     }
 }
