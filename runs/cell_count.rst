@@ -2,7 +2,7 @@ Cells added by layout
 =====================
 
 Synthesis of the frozen RTL (commit ef3e9f3) gives 30,380 standard cells and the 12 SRAM macros. The routed
-layout of the flow at commit 7deec1e holds 42,036 placed standard cells, fillers not counted. We counted where
+layout of the flow at commit 7deec1e holds 42,036 placed standard cells, fillers not counted. This record counts where
 the 11,656 extra cells come from, to replace the planned figure with one that is derived from the layout.
 
 The count compares the synthesized netlist with the final one by instance name. A synthesized cell that is

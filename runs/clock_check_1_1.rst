@@ -2,7 +2,7 @@ Clock check under the release 1.1 sink set
 ==========================================
 
 Release 1.1 measures skew and insertion delay over the flop and SRAM clock pins only (specification, Clocks,
-resets and modes). We changed ``flow/check_clocks.tcl`` to that rule in commit ``b30d3d4`` and ran it on the
+resets and modes). ``flow/check_clocks.tcl`` follows that rule from commit ``b30d3d4`` and was run on the
 release 1.0 layout, whose final DEF has the sha256 of the release run (961691d0...), with the flow's own SPEF
 and the constraints of commit ``01b2976``. The script now also prints, without failing, the lead of each clock
 gate over the registers and SRAM pins behind it, the lead of each macro's clock pins over the registers that
@@ -168,8 +168,8 @@ corner the leads are 0.44 to 0.52 times those at the slow corner.
 Seen to fail
 ------------
 
-We delayed the clock pin of one lane 3 register with two delay cells in a copy of the final DEF, outside the
-repository, and ran the check on it with the release SPEF. The script that made the copy, run from the
+The clock pin of one lane 3 register was delayed by two delay cells in a copy of the final DEF, outside the
+repository, and the check was run on it with the release SPEF. The script that made the copy, run from the
 repository's root with the same ``MACROS``::
 
    set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2

@@ -3,7 +3,7 @@ Full DRC deck
 
 Sign-off's drc check leaves the kit's extra rules out of a release of over 10,000 cells, and the everyday
 configuration does the same (``[decks] extra_rules = false``), so the extra rules had never run on this block.
-We ran the drc check once with them, on the layout of commit 7deec1e that the release check judged (run record
+The drc check was run once with them, on the layout of commit 7deec1e that the release check judged (run record
 ``release_check``), from a copy of the configuration that differs only in that key::
 
    make drc-full-deck

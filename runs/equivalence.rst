@@ -15,7 +15,7 @@ and ``d_y_square[16:12]`` (y squared). Its folder's ``points.txt`` gives them as
 multipliers of 9 to 17 bits, which a SAT solver does not decide when the two sides are built differently.
 The project's own equivalence check, until now, covered only the placed netlist, in CI.
 
-We proved the 59 points on the routed netlist, and added the routed netlist to the project's own checks.
+The 59 points were proved on the routed netlist, and the routed netlist joined the project's own checks.
 
 Proof of the refit's products
 -----------------------------
@@ -100,7 +100,7 @@ gates of the placed netlist are 1,799 leaf copies in the routed one, and the pro
 of its gate.
 Every copy latches the same enable at the first clock edge, and the reset is held far longer than that.
 
-We tried the routed netlist against the RTL directly first. With registers free, the search for a relation
+The routed netlist was first tried against the RTL directly. With registers free, the search for a relation
 ran out of its share of the time budget after 1,294 s. With both resets named and two reset cycles it ran
 out after 2,690 s, and noted that the two clocks need not tick in step during the reset. A third run, with
 the clock gates taken as enables as well, ran out after 2,693 s.

@@ -1,8 +1,8 @@
 Read-back of the hand-off views
 ===============================
 
-We built the hand-off folder of the signed-off layout (frozen RTL, 6 um straps) with ``make handoff`` and
-read every view back against the final database, without rebuilding any layout stage. The LEF matches the
+The hand-off folder of the signed-off layout (frozen RTL, 6 um straps) was built with ``make handoff``, and
+every view was read back against the final database, without rebuilding any layout stage. The LEF matches the
 DEF exactly. The hand-off constraints read alike in the router and in ``sta`` and match the project's own on
 inputs, and are up to 117 ps more pessimistic on outputs. The Liberty models match flat timing within 17 ps
 on every port that a clock times.
@@ -219,7 +219,7 @@ The largest difference on a clocked port is 16.5 ps, at ``scan_in[3]`` (func and
   1.4 ns apart, and their model pins have no launching clock (one unconstrained endpoint in every model run).
   The chip must bound their spread itself.
 - The models hold no OCV derate on their delay arcs. They match flat timing with the constraints' 5% cell
-  derates applied to the model instance too. Without them, in a session we tried, ``cand_out[0]`` and
+  derates applied to the model instance too. Without them, in one trial session, ``cand_out[0]`` and
   ``seg_valid`` read 0.11 and 0.14 ns better than flat timing.
 - The mbist model, written the same way, equals the func model line for line except for the library's name
   (45,420 lines slow, 45,942 fast), so the hand-off has none and mbist takes the func model.
@@ -246,9 +246,9 @@ Checks seen to fail
 After the shift mode holds mbist_en
 -----------------------------------
 
-``constraints/shift.sdc`` now holds ``mbist_en`` at 0 by case analysis and drops its max delay. We built the
-hand-off again from a clean checkout at commit 2145f95 (same final DEF, sha256 961691d0...) and repeated the
-read-back (``python3 scripts/handoff_readback.py --cpus 8-11 --work build/jujuy_sf/handoff/readback/final``)::
+``constraints/shift.sdc`` now holds ``mbist_en`` at 0 by case analysis and drops its max delay. The
+hand-off was built again from a clean checkout at commit 2145f95 (same final DEF, sha256 961691d0...) and the
+read-back repeated (``python3 scripts/handoff_readback.py --cpus 8-11 --work build/jujuy_sf/handoff/readback/final``)::
 
    SDC shift_slow core_clk       setup    23.655    23.647    23.655    23.648
    SDC shift_slow core_clk       hold      0.091     0.091     0.091     0.091

@@ -1,7 +1,7 @@
 Worst path of each class
 ========================
 
-We listed the worst setup and hold path of each path class on the routed layout of commit 7deec1e, in every
+This record lists the worst setup and hold path of each path class on the routed layout of commit 7deec1e, in every
 mode at both corners, to see where the margins of the sign-off figures (+0.822 ns setup at the slow corner,
 +0.069 ns hold at the fast corner) sit. ``scripts/worst_paths.tcl`` reads the routed DEF, the mode's
 constraints and the SPEF that sign-off extracted for the corner in the release check (run record

@@ -3,9 +3,10 @@ Mutant draws on the frozen RTL
 
 The sign-off's ``mutants`` check draws 30 mutants over all modules and 20 more in control logic, runs every
 bench run on each of them in Verilator, and asks that the runs catch 85% and 70% of them. The first draw,
-which CI uses, caught 27 of 30 and 14 of 20, and a second draw caught only 24 of 30. We ran three more draws on
-the frozen RTL (commit ``ef3e9f3``), wrote a test for every survivor that a test derived from the interface or
-the specification can catch, and wrote the argument for those that no port can tell apart from the design.
+which CI uses, caught 27 of 30 and 14 of 20, and a second draw caught only 24 of 30. Three more draws were run on
+the frozen RTL (commit ``ef3e9f3``); every survivor that a test derived from the interface or the
+specification can catch got a test, and each survivor that no port can tell apart from the design got
+its argument.
 
 Commands, each pinned to four cores::
 
@@ -53,7 +54,7 @@ Results
      - 15 of 20, 75%
      - 18 of 20, 90%
 
-The first draw's figures before are those of the last CI-style run; we did not repeat it on ``9406789``. The
+The first draw's figures before are those of the last CI-style run; it was not repeated on ``9406789``. The
 earlier seed 2 record predates the check that BIST overwrites both tables, which catches one more.
 ``--only bench,coverage`` passes after the change: every run passes on the RTL, with 1,324 of 1,324 lines and
 503 of 503 branches covered. The slowest run (``edges``, ``mbist``) takes under 2 s of the 40 s a run may take.
@@ -80,7 +81,7 @@ No bench change can meet this without dropping the check that the ports close at
 fault lies in the sign-off's harness with this Verilator. The check's own message suggests ``jsf_reset_sync``
 under ``[[mutants.keep]]``, which is a configuration change outside the bench.
 
-To see what the draw holds, we ran it once more on an uncommitted copy of the project whose scoreboard lets the
+To see what the draw holds, it was run once more on an uncommitted copy of the project whose scoreboard lets the
 ports close one edge after ``rst_n`` falls. That copy gives 23 of 30 and 14 of 20. Its survivors and their
 arguments are in the last table below. With a working harness the real bench would also catch "stage2 is never
 reset" (the check above), which gives 24 of 30, 80%. The five other survivors of that draw are equivalent and

@@ -1,7 +1,7 @@
 Power integrity of the final layout
 ===================================
 
-We checked the supply grid of the final layout in ``build/jujuy_sf`` (6 um TopMetal1 straps, the layout of the
+This record checks the supply grid of the final layout in ``build/jujuy_sf`` (6 um TopMetal1 straps, the layout of the
 last row of ``power_ir`` and of the passing sign-off) for static drop, current density and local hot spots. The
 grid is fed only at its five TopMetal1 taps a rail, as the specification's Power section places them, and the
 power is the power-virus workload's on the routed netlist with extracted parasitics at the typical corner.
@@ -92,7 +92,7 @@ The limits are the ``DCCURRENTDENSITY AVERAGE`` values of the technology LEF: 1 
 2 on Metal2 to Metal5, 15 on TopMetal1, and per cut 0.4 mA on Via1 to Via4 and 1.4 mA on TopVia1. The LEF names
 no temperature. The kit's process specification lists the same values in its Maximum Current Densities table,
 per via for the cuts, with the heading 105 C. By the LEF's own units a cut layer's value would be per square
-micron, which would allow a Via1 cut 0.014 mA. We take the specification's reading, per cut.
+micron, which would allow a Via1 cut 0.014 mA. The specification's reading, per cut, applies.
 
 ``scripts/em_check.py`` places every current of the solver on a shape. A segment on a routing layer takes the
 narrower side of the grid wire, via enclosure or SRAM pin that holds both its ends. A via connection is matched
@@ -179,7 +179,7 @@ Hot spots
 ---------
 
 A clock cell here is a buffer or inverter that drives a clock net (558) or a clock-gate copy (1,799). Together
-they draw 18.6 mW of the 111.0 mW. We took the worst drop in each 10 um tile and, as its background, the mean of
+they draw 18.6 mW of the 111.0 mW. The worst drop in each 10 um tile was taken and, as its background, the mean of
 tiles in opposite pairs one strap pitch (60 um) away along the rails, across them and on the diagonals. The
 slope from the taps cancels in such pairs, and so does the strap pattern. The local drop is the tile's drop
 above that background. Tiles within 150 um of a tap are left out, because there the drop rises steeply along the

@@ -1,7 +1,7 @@
 Power ratio and IR drop on the routed layout
 ============================================
 
-We measured the two power targets of the specification (section Power) on the routed layout of the frozen
+This record measures the two power targets of the specification (section Power) on the routed layout of the frozen
 RTL, the same layout as the whole sign-off run (``signoff_full``): the power-virus power against the
 sustained workload's, and the static drop of each rail at 1.25 times the power-virus power.
 
@@ -12,7 +12,7 @@ and straps of twice the width bring both rails under the limit.
 How it was run
 --------------
 
-``tools/power.mk`` holds the targets. With it included after the rest of the Makefile, we ran::
+``tools/power.mk`` holds the targets. With it included after the rest of the Makefile, the commands were::
 
    make power-ratio ir-drop ROUTED=<folder of final.def, final.v and final.spef> CPUS=11-14
 
@@ -43,7 +43,7 @@ The eight accumulator banks draw 7.9 mW each under the virus workload and 2.3 mW
 The hit buffers and the radius-time tables draw the same in both (0.58 and 0.1 mW each). The clock tree
 draws about the same in both, since the lane clocks run in both workloads.
 
-We counted the bank accesses in the windows for lane 0's positive bank. The sustained run reads and writes
+The bank accesses were counted in the windows for lane 0's positive bank. The sustained run reads and writes
 it at 10,742 clock edges (0.39 a cycle, 179 a seed), and the virus run at 34,048 (0.98 a cycle, 448 a seed).
 Over 16 bank ports, this agrees with the 2,808 and 7,161 accesses a seed of the model.
 
@@ -91,7 +91,7 @@ straps over the SRAMs and the 5 um Metal5 ring. The west taps reach the east onl
 rails. The south-east corner has no tap, so the lower east banks, which draw 7.9 mW each, are fed from the
 far end of the straps.
 
-We widened every TopMetal1 strap about its centre in a copy of the database and solved again:
+Every TopMetal1 strap was widened about its centre in a copy of the database and the grid solved again:
 
 .. list-table::
    :header-rows: 1
@@ -161,7 +161,7 @@ Sign-off figures
 
 The sign-off's own ir check read 14.2 and 15.4 mV at 74.6 mW on this layout and passed. Its ``[power]`` table
 gives no window, so it averages the whole bench run, whose first 93 us (reset, table loading) leave the banks
-idle. Scaled to this check's 109.8 mW, its drop would be 20.9 mV, near our 20.5 mV, and over its 19.2 mV
+idle. Scaled to this check's 109.8 mW, its drop would be 20.9 mV, near the project's 20.5 mV, and over its 19.2 mV
 limit. Setting ``from_ns = "workload_start_ns"`` and ``to_ns = "workload_end_ns"`` there would make it judge
 the power-virus workload itself.
 

@@ -2,7 +2,7 @@ Test records of the final netlist
 =================================
 
 The block has full scan in eight chains (seven on ``clk``, one on ``hclk``) and a memory BIST that tests all
-twelve SRAM macros at once. We simulated both on the routed netlist of the signed-off layout (flow scripts of
+twelve SRAM macros at once. Both were simulated on the routed netlist of the signed-off layout (flow scripts of
 commit ``7deec1e``, ``build/jujuy_sf/final.v``) with the kit's cell and SRAM models, in four states and
 without delays. Every chain shifts, captures and unloads without a mismatch, and every macro passes BIST in
 5,648 core cycles. Each check was also run once on a broken input and found the fault where it was put.
@@ -229,7 +229,7 @@ Fault runs
 ----------
 
 Both fault targets pass only if the check fails on exactly the chain or memory that was broken, and fail
-otherwise. We ran each once more without the fault to see that: the scan fault target reported "chain 3 not
+otherwise. Each was run once more without the fault to see that: the scan fault target reported "chain 3 not
 found alone" and the BIST fault target "memories none reported failing" (a stuck bit placed outside the
 32-bit word).
 
