@@ -187,6 +187,17 @@ def largest(pairs):
     return best
 
 
+def most_optimistic(pairs):
+    # pairs of (name, reference, model); the largest amount by which the model reads the better slack
+    best = (0.0, "none")
+    for name, reference, model in pairs:
+        if reference is None or model is None:
+            continue
+        if model - reference > best[0]:
+            best = (model - reference, name)
+    return best
+
+
 def slack(value):
     return "untimed" if value is None else "%.3f" % value
 
@@ -232,6 +243,10 @@ for mode in modes:
         own_flat = session("own_sta_" + name, timer, {"VIEW": "netlist", "CORNER": corner, "SDC": "constraints/%s.sdc" % mode},
                            judged=False)
         routed = session("handoff_router_" + name, router, {"VIEW": "database", "CORNER": corner, "SDC": handoff_sdc})
+        # The router's timer takes a gate's inputs that carry one signal as switching together, plain OpenSTA
+        # one by one; the comparison with OpenSTA uses a router session with the inputs timed apart
+        plain = session("handoff_router_plain_" + name, router, {"VIEW": "database", "CORNER": corner, "SDC": handoff_sdc,
+                                                               "GATE_INPUTS": "apart"})
         extra = {"CANDIDATES": "1"} if mode == "func" else {}
         flat = session("handoff_sta_" + name, timer, dict(VIEW="netlist", CORNER=corner, SDC=handoff_sdc, **extra))
         abstract = session("model_" + name, timer, {"VIEW": "model", "CORNER": corner, "SDC": handoff_sdc,
@@ -253,14 +268,15 @@ for mode in modes:
             elif mine["check_setup"]:
                 faults.append("%s %s: check_setup: %s" % (label, name, " ".join(mine["check_setup"].split())))
         print("\nSDC %s: worst slack of each path group (ns): own constraints in the router and in sta, "
-              "hand-off in the router and in sta" % name)
+              "hand-off in the router, in the router with a gate's inputs timed apart, and in sta" % name)
         for key in sorted(set(own["groups"]) | set(routed["groups"]) | set(flat["groups"])):
-            values = [result["groups"].get(key) for result in (own, own_flat, routed, flat)]
+            values = [result["groups"].get(key) for result in (own, own_flat, routed, plain, flat)]
             print("SDC %s %-14s %s %s" % (name, key[0], "setup" if key[1] == "max" else "hold ",
                                           " ".join("%9s" % slack(value) for value in values)))
-            if None in (values[0], values[2], values[3]) or abs(values[2] - values[3]) > arguments.tolerance \
+            if None in (values[0], values[2], values[3], values[4]) or abs(values[3] - values[4]) > arguments.tolerance \
                     or values[2] - values[0] > arguments.tolerance:
-                faults.append("SDC %s group %s %s: own %s, hand-off %s and %s" % (name, key[0], key[1], *map(slack, values[:1] + values[2:])))
+                faults.append("SDC %s group %s %s: own %s, hand-off %s, %s apart and %s in sta"
+                              % (name, key[0], key[1], *map(slack, values[:1] + values[2:])))
         for side, index in (("setup", 1), ("hold", 2)):
             ports = sorted(set(own["ports"]) & set(routed["ports"]))
             inputs = [port for port in ports if own["ports"][port][0] == "input"]
@@ -268,10 +284,10 @@ for mode in modes:
             against_own = largest([(port, own["ports"][port][index], routed["ports"][port][index]) for port in inputs])
             gains = [(routed["ports"][port][index] - own["ports"][port][index], port) for port in outputs
                      if None not in (own["ports"][port][index], routed["ports"][port][index])]
-            against_sta = largest([(port, routed["ports"][port][index], flat["ports"].get(port, (0, None, None))[index])
-                                   for port in ports])
+            against_sta = largest([(port, plain["ports"].get(port, (0, None, None))[index],
+                                    flat["ports"].get(port, (0, None, None))[index]) for port in ports])
             print("SDC %s ports %s: inputs own to hand-off %.4f ns (%s); outputs hand-off minus own %.4f to %.4f ns; "
-                  "hand-off router to sta %.4f ns (%s)" % (name, side, against_own[0], against_own[1], min(gains)[0],
+                  "hand-off router (inputs apart) to sta %.4f ns (%s)" % (name, side, against_own[0], against_own[1], min(gains)[0],
                                                            max(gains)[0], against_sta[0], against_sta[1]))
             if against_own[0] > arguments.tolerance or max(gains)[0] > arguments.tolerance:
                 faults.append("SDC %s ports %s: the hand-off's constraints read up to %.3f ns apart on inputs and %.3f ns "
@@ -286,28 +302,40 @@ for mode in modes:
                 faults.append("model_%s: unconstrained: %s" % (name, " ".join(listed)))
             else:
                 notes.append("model_%s: unconstrained model pins of asynchronous inputs: %s" % (name, " ".join(listed)))
-        print("LIB %s (model %s): largest slack difference from flat timing by port class (ns)" % (name, pathlib.Path(model).name))
+        # The model was written by the router's timer, so it is held to flat timing in that timer (the
+        # hand-off constraints on the final database); against plain OpenSTA on the hand-off netlist it may
+        # read worse, by the early delays of gate inputs that switch together, but never better
+        print("LIB %s (model %s): largest slack difference from flat timing by port class (ns): in the router, "
+              "and the most the model reads better than sta" % (name, pathlib.Path(model).name))
         classes = {}
-        for port, (direction, late, early) in flat["ports"].items():
+        for port, (direction, late, early) in routed["ports"].items():
             model_port = abstract["ports"].get(port)
             if model_port is None:
                 faults.append("LIB %s: port %s is missing from the model" % (name, port))
                 continue
-            classes.setdefault(port_class(port, direction), []).append((port, (late, model_port[1]), (early, model_port[2])))
+            plain_port = flat["ports"].get(port, (direction, None, None))
+            classes.setdefault(port_class(port, direction), []).append(
+                (port, (late, model_port[1]), (early, model_port[2]), (plain_port[1], plain_port[2])))
         for group, rows in sorted(classes.items()):
-            late = largest([(port, pair[0], pair[1]) for port, pair, _ in rows])
-            early = largest([(port, pair[0], pair[1]) for port, _, pair in rows])
-            untimed = [port for port, pair, other in rows if (pair[0] is None) != (pair[1] is None) or (other[0] is None) != (other[1] is None)]
-            worst_flat = min((pair[0] for _, pair, _ in rows if pair[0] is not None), default=None)
-            print("LIB %s %-20s setup or late %.4f (%s), hold or early %.4f (%s), worst flat setup %s%s"
-                  % (name, group, late[0], late[1], early[0], early[1], slack(worst_flat),
+            late = largest([(port, pair[0], pair[1]) for port, pair, _, _ in rows])
+            early = largest([(port, pair[0], pair[1]) for port, _, pair, _ in rows])
+            better = max(most_optimistic([(port, sta[0], pair[1]) for port, pair, _, sta in rows]),
+                         most_optimistic([(port, sta[1], pair[1]) for port, _, pair, sta in rows]))
+            untimed = [port for port, pair, other, _ in rows if (pair[0] is None) != (pair[1] is None) or (other[0] is None) != (other[1] is None)]
+            worst_flat = min((pair[0] for _, pair, _, _ in rows if pair[0] is not None), default=None)
+            print("LIB %s %-20s setup or late %.4f (%s), hold or early %.4f (%s), worst flat setup %s; better than sta "
+                  "%.4f (%s)%s"
+                  % (name, group, late[0], late[1], early[0], early[1], slack(worst_flat), better[0], better[1],
                      ", timed in one view only: %s" % " ".join(untimed[:4]) if untimed else ""))
-            if max(late[0], early[0]) > arguments.tolerance:
-                if all(port in asynchronous for port, _, _ in rows):
-                    notes.append("LIB %s %s differs by %.3f ns: an asynchronous input under a max delay that "
-                                 "ignores clock latency, which the model's arcs include" % (name, group, max(late[0], early[0])))
+            for difference, what in ((max(late[0], early[0]), "differs from flat timing in the router by"),
+                                     (better[0], "reads better than flat timing in sta by")):
+                if difference <= arguments.tolerance:
+                    continue
+                if all(port in asynchronous for port, _, _, _ in rows):
+                    notes.append("LIB %s %s %s %.3f ns: an asynchronous input under a max delay that "
+                                 "ignores clock latency, which the model's arcs include" % (name, group, what, difference))
                 else:
-                    faults.append("LIB %s %s differs by %.3f ns" % (name, group, max(late[0], early[0])))
+                    faults.append("LIB %s %s %s %.3f ns" % (name, group, what, difference))
 
         if mode == "func":
             arcs = candidate_arcs(model)

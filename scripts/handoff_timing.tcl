@@ -49,6 +49,17 @@ if {$view ne "model"} {
     read_spef $handoff/jujuy_sf_$corner.spef
 }
 
+# Paths from the reset inputs get a group of their own: under a max delay, the router files a path that
+# ends at a recovery check under asynchronous and plain OpenSTA under path delay, so their group figures
+# would not compare
+group_path -name {reset inputs} -from [get_ports {rst_n hresetn}]
+
+# Delay semantics: with GATE_INPUTS=apart the router times a gate's inputs one by one, as plain OpenSTA does
+if {[info exists ::env(GATE_INPUTS)] && $::env(GATE_INPUTS) eq "apart"} {
+    source tools/timing_semantics.tcl
+    time_gate_inputs_apart
+}
+
 puts "CHECK_SETUP BEGIN"
 check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
 puts "CHECK_SETUP END"
