@@ -334,17 +334,20 @@ was built to that rule, which release 1.1 replaces with the rules above.
 Clock tree of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Measured on the release 1.1 flow's full sign-off run (run record ``signoff_1_1``):
+Measured on the release run of release 1.1 (run record ``release_1_1``):
 
 - The 24 gates took 49 copies, for groups of registers more than 600 um apart, and the copies come in the
   clock tree stage, so the placed netlist still matches the RTL gate for gate. The tree holds 1,132 buffers.
 - The trunk buffer stays at the die centre. Leaves hold at most eight sinks.
 - The SRAM drivers join the ungated tree 0.2 ns ahead of their targets and take or lose 0.07 ns pads on the
-  global routes and again in the ECO stage on the extracted routes.
-- Insertion delay 1.83 ns slow and 0.79 ns fast, skew 0.52 and 0.24 ns over 5,945 sinks, port registers at most
-  0.08 ns from the mean, gate leads 0.24 to 1.09 ns (slow), worst gating setup +0.43 ns at the seed unit's
-  gate, whose enable comes from ``seed_valid``. The SRAM leads are 0.278 to 0.393 ns at the slow corner, one
-  bank under the aim.
+  global routes. The ECO stage pads them again on the extracted routes, where a pad holds its SRAM pins back
+  by what the driver's last pad adds there (0.09 to 0.12 ns with a buf_1), and resizes the last pad of any
+  driver whose SRAMs lie within 0.02 ns of the aim's edges or beyond them, to the size that brings them
+  nearest the 0.36 ns target.
+- Insertion delay 1.83 ns slow and 0.79 ns fast, skew 0.51 and 0.23 ns over 5,945 sinks, port registers at most
+  0.08 ns from the mean, gate leads 0.23 to 1.09 ns (slow), worst gating setup +0.43 ns at the seed unit's
+  gate, whose enable comes from ``seed_valid``. The SRAM leads are 0.310 to 0.358 ns at the slow corner and
+  0.115 to 0.162 ns at the fast corner.
 
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -10,8 +10,8 @@ set pad_tolerance 0.02
 set pad_step 0.07
 set pad_rounds 10
 # Sizes that a pad may take on the extracted routes. On release 1.1's routes a buf_1 pad held its SRAM
-# pins back by 0.09 to 0.12 ns, more than the 0.1 ns width of the aim, while buf_2, buf_4, buf_8 and
-# buf_16 in its place changed the lead by +0.01, -0.03, -0.03 and -0.09 ns, which sets a lead finer
+# pins back by 0.09 to 0.12 ns, more than the 0.1 ns width of the aim, while buf_2 to buf_16 in its
+# place changed the lead by +0.01 to -0.09 ns, which sets a lead finer
 set pad_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # The aim of the specification, and the band inside its edges where a pad is resized: a resized pad
 # moves in legalisation and its nets are routed again, which shifted leads by up to 0.04 ns, so pads

@@ -92,8 +92,15 @@ Runs
      - +0.473 / +0.052
      - full sign-off run
      - the flow of release 1.1; scan_en slew at most 0.30 ns
+   * - 13
+     - ECO stage: a new pad takes the step of the driver's last pad on the extracted routes; last pads near or
+       beyond the aim's edges resized
+     - 38,134
+     - +0.473 / +0.052
+     - release run
+     - the flow of release 1.1; SRAM leads 0.310 to 0.358 ns, skew 0.506 ns
 
-Runs 1 to 11 each reran from the stage that changed, so their placements differ only from that stage on. The
+Runs 1 to 11 and 13 each reran from the stage that changed, so their placements differ only from that stage on. The
 repairs of the flow are not smooth in their settings: two runs that differ only in the SRAM drivers' aim
 (runs 2 and 3) differ by 500 cells and 0.2 ns of setup slack, so every decision below rests on a cause read in
 the reports, not on one figure.
@@ -140,6 +147,18 @@ was only ever added and the extraction moved each lead by up to 0.04 ns. Pads ar
 that brings a port nearer its target, the tree stage aims the drivers 0.2 ns early so that every port has pads
 to give, and the ECO stage repeats the padding on the extracted wires. Run 9 put all 40 pins between 0.313 and
 0.393 ns at skew 0.546 ns.
+
+Run 12 left lane 1's negative bank at 0.278 ns. Its ECO stage had read that bank 0.401 ns ahead on the
+extracted routes and padded it by the nominal 0.07 ns step, but on routed wires a buf_1 pad held the SRAM pins
+back by 0.124 ns (0.093 and 0.114 ns for the two other pads of that stage): a step wider than the aim itself.
+With the pad of run 12 swapped in place on its routed database, buf_2, buf_4, buf_8 and buf_16 moved that
+bank's lead by +0.009, -0.016, -0.017 and -0.074 ns against buf_1. Run 13 reran the ECO stage on run 12's
+routed database: a new pad now takes the step that the driver's last pad adds on the extracted routes, and a
+driver whose SRAMs lie within 0.02 ns of the aim's edges or beyond them has its last pad resized to the size
+nearest the target. Two pads went from buf_1 to buf_8, and all twelve SRAMs came out between 0.310 and 0.358
+ns on the ECO stage's own extraction and on the final one. Resizing every pad, also those well inside the aim,
+had first moved three leads by 0.03 to 0.04 ns once the resized pads were legalised and routed again, one of
+them to 0.289 ns, hence the band.
 
 Gate copies and cells
 ---------------------
