@@ -162,8 +162,8 @@ and the release 1.0 run records as input. The plan was fixed as below.
      - medium
      - The lead stays, for the read path. Every driven data and mask pin keeps a delay cell, the slow corner is
        named as the binding one, and the hold-buffer aim is about 1,800.
-     - worst SRAM-input hold path at both corners in the release 1.1 margins record; hold buffers counted by
-       endpoint class in the release 1.1 cell breakdown record
+     - worst SRAM-input hold path at both corners and hold buffers counted by endpoint class, in run record
+       ``release_1_1`` (section Review items)
    * - 12
      - Once ``scan_en`` is timed in ``shift``, its nets fall under the library's fanout limit of 8, which a
        constant net escapes. About 6,011 scan flops and up to 150 gate test-enable pins need at least 884
@@ -172,8 +172,8 @@ and the release 1.0 run records as input. The plan was fixed as below.
      - high
      - The scan enable tree is planned at fanout 8 (about 880 buffers). Electrical repair may finish it but
        does not build a second tree on it.
-     - sign-off ``electrical`` in mode ``shift``; ``scan_en`` arrival and slew at every load in the release 1.1
-       clock-tree record
+     - sign-off ``electrical`` in mode ``shift``; ``scan_en`` arrival and slew at every load, in run record
+       ``release_1_1`` (section Review items)
    * - 13
      - The first cell goal of 36,000 does not follow from the release 1.0 breakdown. The aims as first written
        give 36,564 cells with the setup repeaters unchanged. The leaf clock buffers that replace the gate
@@ -181,7 +181,7 @@ and the release 1.0 run records as input. The plan was fixed as below.
        380) and tie cells limited by the pin pitch (about 50) bring it to about 38,400.
      - medium
      - The goal is at most 38,500 placed standard cells, and the plan's table of aims carries the recount.
-     - cell breakdown of the release 1.1 layout in its cell breakdown record, by the same script as release
+     - cell breakdown of the release 1.1 layout in run record ``release_1_1``, by the same script as release
        1.0's (``scripts/cell_breakdown.py``, run record ``cell_count``)
 
 Checked and found sound: gate enables at the roots of their subtrees (the tightest, the seed unit's enable
@@ -190,3 +190,11 @@ the lead; skew of about 0.54 ns with the lead, and port registers within 300 ps;
 ``shift``; antenna ratios of shared tie nets; the 12.3 mW clock-power target (the gate copies alone cost about
 5.3 mW); the power ratio and IR drop, which both improve; the kept outline, pins, supply taps and macro
 placement.
+
+Outcome on the release 1.1 layout (run record ``release_1_1``): every driven SRAM data and mask pin kept its
+delay cell (1,220 hold buffers on SRAM inputs, 1,690 in all). The tightest SRAM-input hold is +0.144 ns at the
+slow corner and +0.058 ns at the fast corner, so with both corners repaired to their margins the fast corner,
+not the slow one, binds at these pins (finding 11). The ``scan_en`` tree has 880 buffers at fanout 8, every
+one of its 6,084 loads has an arrival, its slew is at most 0.51 ns slow and 0.30 ns fast, and sign-off's
+``electrical`` passes in ``shift`` (finding 12). The layout holds 38,134 placed standard cells (finding 13).
+The seed unit's gate enable has +0.506 ns of setup slack on the sign-off's parasitics.

@@ -182,3 +182,30 @@ shown unrepaired. Area is the cells and macros as placed.
      - 0
      - 0 (router, DRC deck without extra rules)
      - 1,661,244
+   * - `release_1_1 <release_1_1.rst>`_
+     - make signoff with the release bars and make handoff from a clean clone of 8c3a4fb: MAKE SIGNOFF PASS,
+       38,134 cells, SRAM leads 0.310 to 0.358 ns, LEF as release 1.0's
+     - +0.472
+     - 0
+     - +0.058 (fast corner)
+     - 0
+     - 0 (router, DRC deck without extra rules)
+     - 1,661,128
+   * - `drc_full_deck <drc_full_deck.rst>`_, release 1.1
+     - the kit's whole DRC deck with the extra rules on the release 1.1 layout (same final DEF): no marker
+     - +0.472
+     - 0
+     - +0.058 (fast corner)
+     - 0
+     - 0 (all 862 rules; density not run)
+     - 1,661,128
+   * - `handoff_readback <handoff_readback.rst>`_, release 1.1
+     - hand-off views of release 1.1 read back: LEF exact, constraints alike in both timers once a gate's
+       inputs are timed apart, models within 18.7 ps of the router's flat timing and never over 16.7 ps better
+       than OpenSTA's
+     - +0.112 (hand-off SPEF)
+     - 0
+     - +0.035 (hand-off SPEF, fast corner)
+     - 0
+     - 0 (all 862 rules; density not run)
+     - 1,661,128

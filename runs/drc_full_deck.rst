@@ -54,3 +54,26 @@ Not checked
 - Density: the block carries no metal or active fill, which the chip adds over its whole area, so the kit's
   density rules were not run.
 - The SRAM macros are the kit's black boxes; only spacing to them and shorts to their metal are checked.
+
+Release 1.1
+-----------
+
+The same check ran once on the release 1.1 layout, from a copy of the configuration that differs only in that
+key and in the layout folder (``build/t9``, the trial that chose the ECO stage's pad rule, whose final DEF has
+the sha256 of the release run, 223fe79a...)::
+
+   sed -e 's/^extra_rules = false$/extra_rules = true/' -e 's|^layout = "build/jujuy_sf"$|layout = "build/t9"|' \
+       signoff/jujuy_sf.toml > build/t9_full_deck.toml
+   taskset -c 8-14 signoff run build/t9_full_deck.toml --only drc -j 1 --out build/signoff/drc_full_deck_t9
+
+It took 65 minutes (15:25 to 16:30 UTC) on one core, 4.7 GB at most; the maximal rule set alone took 51
+minutes. Its GDS (34fefa14...) differs from the release run's (0628c219...) in 1,620 bytes, all of them dates in
+the library and structure headers (BGNLIB and BGNSTR records), so the layout judged is the released one::
+
+   Number of DRC errors for maximum rule set: 0
+   KLayout DRC run for maximum ruleSet completed in 3085.76 seconds
+   PASS  drc          3 of 3 items passed, 3917 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x16_c2_bm_bist, RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+No marker in any part of the deck (main deck tiled, wells, extra rules). Density stays unchecked, as above.

@@ -260,6 +260,59 @@ unconstrained pin. The notes that remain are the 76 unread inputs under the proj
 router, warning 1010 under the project's own constraints in ``sta``, and ``rst_n`` as the one unconstrained
 model pin in func and mbist.
 
+Release 1.1
+-----------
+
+The hand-off of the release 1.1 run (run record ``release_1_1``, final DEF 223fe79a...) was read back with the
+script as it stands from the commit after that run::
+
+   BUILD=<release>/build/jujuy_sf python3 scripts/handoff_readback.py --cpus 0-7 \
+       --handoff <release>/build/jujuy_sf/handoff --work <release>/build/jujuy_sf/handoff/readback/final2
+   READBACK PASS: 0 faults
+
+The script of the release commit had read the same views with 13 faults (``READBACK FAIL``). None was a fault
+of a view; each came from the two timers, and the script now separates them:
+
+- Max-delay group, func and mbist: the router put the path from ``rst_n`` to the AHB side's core-ready
+  synchronizer (a recovery check under the input's max delay) into the asynchronous group, OpenSTA into the
+  path-delay group, so the path-delay group read 5.919 ns in one and 5.471 ns in the other. Both timers gave
+  that path the same slack (5.4705 and 5.4707 ns). The sessions now put the paths from ``rst_n`` and
+  ``hresetn`` into a group of their own, which reads alike in all five columns.
+- Input hold at ``hit_valid`` and ``ahb_hready``, slow corner (0.033 to 0.035 ns): on their hold paths one net
+  drives two inputs of an ``a22oi_1``, and the router's timer takes such inputs as switching together, which
+  shortened that gate's early delay by 0.031 ns; OpenSTA times them one by one. The comparison with OpenSTA
+  now uses a fifth session, the router with a gate's inputs timed apart (``tools/timing_semantics.tcl``), and
+  the two then agree within 2 ps on every port.
+- The Liberty models were written by the router's timer with its default delays, so they are now held to
+  flat timing in the router (within 18.7 ps on every port, ``scan_in[3]`` at func, slow), and against OpenSTA
+  on the hand-off netlist they may read worse but must not read better than the tolerance: they read at most
+  16.7 ps better (``scan_in[3]``) and at most 35.0 ps worse (``ahb_hready`` hold, slow corner; 16.4 ps fast).
+  ``rst_n`` stays a note, as before: its max delay ignores clock latency, which the model's arcs include.
+
+The changed checks were seen to fail: with the fast corner's models read at the slow corner
+(``--modes func --corners slow --model '{handoff}/jujuy_sf_{model}_fast.lib'``) the script gave
+``READBACK FAIL: 23 faults``, each port class both off flat timing in the router and better than flat timing in
+OpenSTA by 0.67 to 3.05 ns, and the mbist model off the func model.
+
+The rest reads as for release 1.0: the LEF against the DEF 0.0000 um on 691 pins, the mbist models equal to
+the func models, all 192 candidate bits through one stage-1 and one stage-2 register with no model arc from
+``cand_in``, inputs within 0.1 ps of the project's own constraints, outputs 17 to 191 ps worse with the
+hand-off's at the slow corner (8 to 46 ps at the fast corner), never better. The worst slack of each group, in ns (own constraints in the router
+and in OpenSTA; the hand-off's in the router, in the router with inputs timed apart, and in OpenSTA)::
+
+   SDC func_slow core_clk       setup     0.112     0.112     0.112     0.112     0.112
+   SDC func_slow core_clk       hold      0.118     0.118     0.118     0.118     0.118
+   SDC func_slow reset inputs   setup     5.471     5.471     5.471     5.471     5.471
+   SDC func_slow path delay     setup     5.919     5.919     5.919     5.919     5.919
+   SDC func_fast core_clk       setup     2.687     2.762     2.670     2.670     2.670
+   SDC func_fast core_clk       hold      0.035     0.035     0.035     0.035     0.035
+   SDC shift_slow core_clk      setup    25.706    25.707    25.706    25.706    25.707
+   SDC shift_fast core_clk      hold      0.035     0.035     0.035     0.035     0.035
+
+These are the hand-off SPEFs' figures (rules scaled by 1.11 and 0.89), more pessimistic than the sign-off's
++0.472 ns setup and +0.058 ns hold. The full output is the script's; the read-back took 17 minutes on eight
+CPUs.
+
 Not checked
 -----------
 

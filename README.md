@@ -11,40 +11,46 @@ AHB-Lite clock, four vote lanes and twelve SRAM macros, with full scan and memor
 
 ## Status
 
-**Release 1.0 stands at commit `01b2976`** and is rebuilt from that commit (`runs/release_1_0.rst`). **Release
-1.1 is not declared yet.** Its flow (clock gates at their subtree roots, shared tie cells, one fanout-8 scan
-enable tree timed in `shift`, derived setup margins and an ECO stage on the extracted routes) is in place from
-commit `e4ddee8`, and one full `make signoff` of that commit with an empty `build/jujuy_sf` at 8 threads gave
-SIGNOFF PASS (29 checks) and passed the project's own checks (`runs/signoff_1_1.rst`). The release run from a
-clean clone with `--release` has not been made for release 1.1. The release 1.1 column
-below comes from that full run; how the flow was chosen is in `runs/clock_recovery_1_1.rst`.
+**Release 1.1 stands at commit `8c3a4fb`.** From a clean clone of that commit, `make signoff
+SIGNOFF_FLAGS=--release` at 8 threads gave SIGNOFF PASS (30 checks, the release bars, the goals of release
+1.1) and MAKE SIGNOFF PASS, and `make handoff` built the 50-file hand-off folder, whose LEF matches release
+1.0's in SIZE, pins and pin shapes (`runs/release_1_1.rst`). Release 1.1 lays out the same frozen RTL with the
+clock gates at their subtree roots, shared tie cells, one fanout-8 scan enable tree timed in `shift`, derived
+setup margins and an ECO stage on the extracted routes; how the flow was chosen is in
+`runs/clock_recovery_1_1.rst`. The figures below come from that release run. The commits after it change
+documents, run records, the hand-off read-back and one comment in a flow script; `make` at the head of main
+gives the same final DEF. The kit's extra DRC rules found no marker on that layout, and its hand-off views
+read back with no fault (`runs/drc_full_deck.rst`, `runs/handoff_readback.rst`).
 
-| target | specification | release 1.0 | release 1.1 flow | source |
+**Release 1.0 stands at commit `01b2976`** and is rebuilt from that commit (`runs/release_1_0.rst`).
+
+| target | specification | release 1.0 | release 1.1 | source |
 |---|---|---|---|---|
 | core clock, setup at slow corner, every mode | 7.518 ns; 1.1 goal WNS at least +0.376 ns | WNS +0.822 ns | WNS +0.472 ns | sign-off `slack`, `goals` |
 | hold, every mode, clock-gating checks included | 0 ns; 1.1 goal at least +0.050 ns | WNS +0.069 ns (fast) | WNS +0.058 ns (fast) | sign-off `slack`, `goals` |
-| placed standard cells | 1.1 goal at most 38,500 | 42,036 | 38,151 | sign-off `goals`, `scripts/cell_breakdown.py` |
-| sustained clock network power, typical | 1.1 goal at most 12.3 mW | 17.29 mW | 8.47 mW | `make power-ratio` |
-| sustained total power, typical | 1.1 goal below 56.13 mW | 56.13 mW | 47.25 mW | `make power-ratio` |
-| power virus over sustained power | at least 1.3 | 1.978 | 2.173 (102.65 and 47.25 mW) | `make power-ratio` |
+| placed standard cells | 1.1 goal at most 38,500 | 42,036 | 38,134 | sign-off `goals`, `scripts/cell_breakdown.py` |
+| sustained clock network power, typical | 1.1 goal at most 12.3 mW | 17.29 mW | 8.48 mW | `make power-ratio` |
+| sustained total power, typical | 1.1 goal below 56.13 mW | 56.13 mW | 47.27 mW | `make power-ratio` |
+| power virus over sustained power | at least 1.3 | 1.978 | 2.172 (102.67 and 47.27 mW) | `make power-ratio` |
 | seed period, 32-hit seeds | 470 cycles | 453 cycles | 453 cycles | bench `sustained`, `virus` |
 | latency, last hit to segment | 560 cycles | 525 cycles | 525 cycles | bench |
-| core clock skew | 0.6 ns | 0.507 ns over all sinks (0.404 ns over flops and SRAM pins) | 0.522 ns over flops and SRAM pins (0.240 ns fast) | `make check-clocks` |
+| core clock skew | 0.6 ns | 0.507 ns over all sinks (0.404 ns over flops and SRAM pins) | 0.506 ns over flops and SRAM pins (0.225 ns fast) | `make check-clocks` |
 | core insertion delay | 3.0 ns | 1.596 ns slow | 1.829 ns slow | `make check-clocks` |
 | port registers from the mean arrival | 0.3 ns | 0.18 ns | 0.11 ns | sign-off `clocks` |
-| SRAM clock lead over the driving registers, slow | 0.3 to 0.4 ns | 0.09 to 0.29 ns | 0.278 to 0.393 ns | `make check-clocks` |
-| static IR drop at 1.25 x the virus power | 24 mV (2%) per rail | 17.77 mV VDD, 18.62 mV VSS | 16.29 mV VDD, 17.21 mV VSS | `make ir-drop` |
+| SRAM clock lead over the driving registers, slow | 0.3 to 0.4 ns | 0.09 to 0.29 ns | 0.310 to 0.358 ns | `make check-clocks` |
+| static IR drop at 1.25 x the virus power | 24 mV (2%) per rail | 17.77 mV VDD, 18.62 mV VSS | 16.30 mV VDD, 17.22 mV VSS | `make ir-drop` |
 | static IR drop at the virus power | 19.2 mV (1.6%) | 14.9 mV | 13.8 mV | sign-off `ir` |
 | current density | the technology LEF's limits | 0.773 of the limit | 0.728 of the limit | `make em-check` |
 | die area | at most 3,440,000 um2 | 3,437,054 um2 | 3,437,054 um2 | sign-off `goals` |
-| DRC, LVS, antennas | clean | clean | clean (extra rules not run on 1.1) | sign-off `drc`, `lvs`, `antenna` |
+| DRC, LVS, antennas | clean | clean | clean, also under the kit's extra rules | sign-off `drc`, `lvs`, `antenna`; `make drc-full-deck` |
 | equivalence, routed netlist | proved | proved through the placed netlist | proved through the placed netlist | `make equivalence-final` |
 | scan chains and memory BIST, final netlist | every chain, all 12 macros | pass, with fault runs | pass, with fault runs | `make dft-checks` |
 | coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 14 of 20 | 28 of 30, 14 of 20 | sign-off `mutants` |
 | abstract | the 1.1 LEF replaces the 1.0 LEF | | same SIZE, pins and pin shapes | `scripts/compare_lef.py` |
+| hand-off views read back | LEF, constraints and models agree with the layout | pass | pass | `scripts/handoff_readback.py` |
 
-The hand-off folder of release 1.0 (`make handoff` at commit `01b2976`) holds the GDS, LEF, netlist, SPEF at
+The hand-off folder of each release (`make handoff` at its commit) holds the GDS, LEF, netlist, SPEF at
 both corners, Liberty models and SDC of each mode, the power-virus activity, the IR maps and the scan and BIST
 simulation logs; the integration notes (`doc/integration.rst`) say how to use each view.
 
@@ -52,14 +58,13 @@ simulation logs; the integration notes (`doc/integration.rst`) say how to use ea
 
 None of these fails a check, so there is no `signoff/pending` list.
 
-- Release 1.1: the clean-clone release run with `--release` and the read-back of the 1.1 views are not made;
-  the figures above come from a full run in the working checkout, after which `make handoff` built the 1.1
-  folder and its LEF matched release 1.0's in SIZE, pins and pin shapes.
-- Release 1.1: lane 1's negative bank leads its registers by 0.278 ns, under the 0.3 to 0.4 ns aim; the
-  other eleven SRAMs are within it (`runs/signoff_1_1.rst`).
-- Release 1.1: the cell count sits 349 under its goal, and settings that differ in one detail moved it by up to
+- Release 1.1: the cell count sits 366 under its goal, and settings that differ in one detail moved it by up to
   600 cells (`runs/clock_recovery_1_1.rst`); no other placement seed was tried.
-- Release 1.1: the kit's extra DRC rules were not run on its layout.
+- Release 1.1: the tightest SRAM input hold is at the fast corner (+0.058 ns, against +0.144 ns at the slow
+  corner), where the design review expected the slow corner to bind; both corners are repaired to their
+  margins (`runs/release_1_1.rst`).
+- Release 1.1: the SRAM clock lead shrinks with the tree at the fast corner, to 0.115 to 0.162 ns; the aim of
+  0.3 to 0.4 ns is set at the slow corner only.
 - Mutants (`runs/mutants.rst`): the first draw's control figure is exactly on its bar (14 of 20), with six
   survivors that are equivalent, each with its argument. Seed 1 cannot be judged: the sign-off's mutant
   harness gives the core reset synchronizer a reset that the simulator never updates. Three survivors of
@@ -71,7 +76,7 @@ None of these fails a check, so there is no `signoff/pending` list.
 - OpenSTA understates the sustained bank power by about 28% (release 1.0's corrected power ratio about 1.76).
 - The flow times with the kit's standard-cell library (revision 0.1.4), sign-off with the flow platform's copy
   (0.1.3); the kit's is 0.22 ns slower on release 1.0's worst path (`runs/margins.rst`). The hand-off models and
-  SPEF of release 1.0 follow the flow and are more pessimistic than sign-off.
+  SPEF of both releases follow the flow and are more pessimistic than sign-off.
 - Current density is judged on straps, rails and vias at the virus power without temperature derating.
 - Release 1.0 held `scan_en` by case analysis in every mode (at 1 in shift, at 0 in func and mbist), so its
   buffer tree was never timed. Release 1.1 times it in `shift`.
