@@ -58,6 +58,11 @@ simulation logs; the integration notes (`doc/integration.rst`) say how to use ea
 
 None of these fails a check, so there is no `signoff/pending` list.
 
+- Release 1.1, aims by class (specification, Release 1.1 targets): the gate copies (49), hold buffers (1,690)
+  and scan enable tree (880) are within their aims. The clock tree holds 1,132 buffers, 659 more than release
+  1.0's 473 against an aim of about 400 more. The tie cells are 265 against about 130: the 1,696 tied pins fall
+  into 25 groups by macro and tie level, which at eight pins a cell take at least 224 cells, and the 60 um span
+  splits some runs further. The cell goal and the clock-power target hold.
 - Release 1.1: the cell count sits 366 under its goal, and settings that differ in one detail moved it by up to
   600 cells (`runs/clock_recovery_1_1.rst`); no other placement seed was tried.
 - Release 1.1: the tightest SRAM input hold is at the fast corner (+0.058 ns, against +0.144 ns at the slow
