@@ -159,3 +159,6 @@ Not run
   table changed in one cell only (``scan_en`` is no longer held in ``shift``). The read-back of the other views
   (``scripts/handoff_readback.py``) was not run on release 1.1.
 - The clean-checkout release run with ``--release`` was not made for release 1.1.
+
+Both were made later on the layout of commit ``8c3a4fb``, whose ECO stage also set lane 1's negative bank back
+into the aim: run records ``release_1_1`` and ``handoff_readback`` (section Release 1.1).
