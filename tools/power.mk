@@ -15,10 +15,10 @@ ANNOTATION_MIN ?= 95
 RATIO_MIN ?= 1.3
 IR_SCALE ?= 1.25
 
-# Release 1.1 targets on the sustained run: clock network power 25% below release 1.0's, and a total
-# below release 1.0's 56.13 mW
-CLOCK_MAX ?= 12.3
-SUSTAINED_MAX ?= 56.13
+# Release 1.2 targets on the sustained run: the clock network at most 9.2 mW and the total at most
+# 48.5 mW, release 1.1's layout spread with the spare flops' clock pins on top
+CLOCK_MAX ?= 9.2
+SUSTAINED_MAX ?= 48.5
 
 POWER_ENV = ROUTED=$(ROUTED) POWER_IR=$(POWER_IR) POWER_THREADS=$(POWER_THREADS) ANNOTATION_MIN=$(ANNOTATION_MIN)
 
