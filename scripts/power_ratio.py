@@ -67,7 +67,7 @@ print("POWER RATIO %s: virus %.3f mW / sustained %.3f mW = %.3f, minimum %.2f"
 clock = 1e3 * sustained["power"]["clock"]
 total = 1e3 * sustained["power"]["total"]
 clock_verdict = "PASS" if clock <= arguments.clock_max else "FAIL"
-total_verdict = "PASS" if total < arguments.sustained_max else "FAIL"
+total_verdict = "PASS" if total <= arguments.sustained_max else "FAIL"
 print("CLOCK POWER %s: sustained clock network %.3f mW, limit %.2f mW" % (clock_verdict, clock, arguments.clock_max))
-print("SUSTAINED POWER %s: sustained total %.3f mW, below %.2f mW" % (total_verdict, total, arguments.sustained_max))
+print("SUSTAINED POWER %s: sustained total %.3f mW, limit %.2f mW" % (total_verdict, total, arguments.sustained_max))
 sys.exit(0 if verdict == clock_verdict == total_verdict == "PASS" else 1)
