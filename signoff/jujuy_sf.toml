@@ -135,12 +135,13 @@ reason = "the clamp at 262143 (8192 mm) is out of reach: the peak bin holds a vo
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
-# RELEASE 1.1 TARGETS
-# Placed standard cells after the clock-gate, tie-cell, hold and scan enable recovery, and the
-# margins over the slack check's zero: 5% of the period for setup, 50 ps for hold, in every mode
+# RELEASE TARGETS
+# Placed standard cells: release 1.1's 38,500 and the 532 spare cells of 28 clusters, which the
+# project's cell breakdown also counts apart. Margins over the slack check's zero: 5% of the period
+# for setup, 50 ps for hold, in every mode.
 [[goal]]
 figure = "placed_cells"
-max = 38500
+max = 39032
 
 [[goal]]
 figure = "setup_slack_ns"
