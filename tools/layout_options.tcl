@@ -15,3 +15,9 @@ proc repair_setup_by_sizing {margin} {
 proc repair_missed_hold {margin} {
     repair_timing -hold -hold_margin $margin -hold_missed_only -skip_cell_moves
 }
+
+# Detailed routing of a metal-only change: antenna violations are cured by metal bridges alone, since
+# the cure by repeaters or diodes would add cells
+proc route_metal_only {args} {
+    detailed_route -bridge_antennas {*}$args
+}
