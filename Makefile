@@ -11,7 +11,7 @@ DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open
 BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 MACROS := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/constraints.tcl constraints/func.sdc
-STAGES := floorplan macros pins scan_swap power place_global scan_stitch place_detail
+STAGES := floorplan macros pins scan_swap power place_global spares scan_stitch place_detail
 
 include tools/tools.mk
 include tools/dft.mk
@@ -70,7 +70,8 @@ $(eval $(call layout_stage,pins,$(BUILD)/macros.odb))
 $(eval $(call layout_stage,scan_swap,$(BUILD)/pins.odb))
 $(eval $(call layout_stage,power,$(BUILD)/scan_swap.odb))
 $(eval $(call layout_stage,place_global,$(BUILD)/power.odb))
-$(eval $(call layout_stage,scan_stitch,$(BUILD)/place_global.odb))
+$(eval $(call layout_stage,spares,$(BUILD)/place_global.odb))
+$(eval $(call layout_stage,scan_stitch,$(BUILD)/spares.odb))
 $(eval $(call layout_stage,place_detail,$(BUILD)/scan_stitch.odb flow/scan_enable.tcl))
 
 include flow/backend.mk

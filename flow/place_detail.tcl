@@ -22,6 +22,7 @@ keep_scan_enable_tree
 # Repair gives every tied pin a tie cell of its own. Here the pins of each tie level are grouped
 # again, eight at most within the span, one group a macro or a region of logic, and each group gets
 # one tie cell at its middle. Later repairs would split the groups again, so their nets are kept.
+# The ties of the spare clusters stay with their own cluster.
 set tie_span 60.0
 set tie_fanout 8
 
@@ -63,7 +64,7 @@ set tied [dict create]
 set masters [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![string match sg13g2_tie* [$master getName]]} {
+    if {![string match sg13g2_tie* [$master getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     foreach output [$inst getITerms] {

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/libraries.tcl
 source flow/constraints.tcl
-read_db $build/place_global.odb
+read_db $build/spares.odb
 read_constraints constraints/func.sdc
 
 set block [ord::get_db_block]
