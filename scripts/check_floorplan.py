@@ -15,6 +15,19 @@ ORIENTATION = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY"}
 
 failures = []
 
+# SPARE CELLS
+# Each cluster's cells by kind, the number of clusters, and the clusters on the fabric clock
+SPARE_PLAN = {
+    "inv": ("sg13g2_inv_2", 2), "nand2": ("sg13g2_nand2_1", 2), "nor2": ("sg13g2_nor2_1", 2),
+    "nand3": ("sg13g2_nand3_1", 1), "a21oi": ("sg13g2_a21oi_1", 1), "o21ai": ("sg13g2_o21ai_1", 1),
+    "mux2": ("sg13g2_mux2_1", 1), "xor2": ("sg13g2_xor2_1", 1), "buf": ("sg13g2_buf_4", 1),
+    "delay": ("sg13g2_dlygate4sd3_1", 1), "flop": ("sg13g2_sdfrbp_1", 2), "tielo": ("sg13g2_tielo", 1),
+    "tiehi": ("sg13g2_tiehi", 1), "diode": ("sg13g2_antennanp", 2),
+}
+SPARE_CLUSTERS = 28
+SPARE_FABRIC_CLUSTERS = ("ahb",)
+SPARE_NAME = re.compile(r"^spare_(\w+)_(%s)_(\d+)$" % "|".join(SPARE_PLAN))
+
 
 def check(condition, text):
     print(("pass  " if condition else "FAIL  ") + text)
@@ -364,6 +377,18 @@ def main():
             net = pin_net.get((source[0], "CLK" if "CLK" in pins else "A"))
         return None
 
+    def ungated_clock_port(instance):
+        """Clock port behind the flop's clock pin through buffers and inverters only; None behind a gate."""
+        net = pin_net.get((instance, "CLK"))
+        for depth in range(64):
+            source = driver(net)
+            if source is None or (source[0] != "PIN" and "A" not in masters[components[source[0]][0]]["pins"]):
+                return None
+            if source[0] == "PIN":
+                return source[1]
+            net = pin_net.get((source[0], "A"))
+        return None
+
     flops = {name for name, entry in components.items() if "SCD" in masters[entry[0]]["pins"]}
     unswapped = [name for name, entry in components.items()
                  if "D" in masters[entry[0]]["pins"] and "SCD" not in masters[entry[0]]["pins"] and "Q" in masters[entry[0]]["pins"]]
@@ -372,14 +397,16 @@ def main():
     seen = set()
     core_chains = int(settings["core_chains"])
     def behind_buffers(net):
-        """The loads of a net and of the buffers and inverter pairs that repair put on it."""
+        """The loads of a net and of the buffers, delay cells and inverters that repair put on it."""
         found = []
         branches = [net]
         while branches:
             branch = branches.pop()
             for instance, pin in nets.get(branch, []):
-                if instance != "PIN" and pin == "A" and components[instance][0].startswith("sg13g2_buf"):
+                if instance != "PIN" and pin == "A" and components[instance][0].startswith(("sg13g2_buf", "sg13g2_dlygate")):
                     branches.append(pin_net.get((instance, "X")))
+                elif instance != "PIN" and pin == "A" and components[instance][0].startswith("sg13g2_inv"):
+                    branches.append(pin_net.get((instance, "Y")))
                 else:
                     found.append((instance, pin))
         return found
@@ -423,6 +450,81 @@ def main():
                 tree.append(pin_net.get((instance, "X")))
     check(enables >= flops and widest <= 8,
           "scan_en reaches %d scan flops through a buffer tree of fanout %d at most" % (len(enables & flops), widest))
+
+    # SPARE CELLS
+    spares = {}
+    for name, entry in components.items():
+        match = SPARE_NAME.match(name)
+        if match:
+            spares[name] = match.groups()
+    clusters = sorted({cluster for cluster, kind, index in spares.values()})
+    counts = {kind: sum(1 for entry in spares.values() if entry[1] == kind) for kind in SPARE_PLAN}
+    wrong_masters = [name for name, (cluster, kind, index) in spares.items() if components[name][0] != SPARE_PLAN[kind][0]]
+    check(len(clusters) == SPARE_CLUSTERS and not wrong_masters
+          and all(counts[kind] == SPARE_CLUSTERS * count for kind, (master, count) in SPARE_PLAN.items()),
+          "spare cells by type as planned: %d clusters, %d cells (%s)%s" % (
+              len(clusters), len(spares), " ".join("%s %d" % (kind, counts[kind]) for kind in SPARE_PLAN),
+              ", wrong cells: " + " ".join(wrong_masters[:4]) if wrong_masters else ""))
+
+    def tie_driven(net, tie, pin):
+        return net is not None and net in nets and (tie, pin) in nets[net]
+
+    wrong = []
+    used = 0
+    for name, (cluster, kind, index) in sorted(spares.items()):
+        pins = masters[components[name][0]]["pins"]
+        low = "spare_%s_low" % cluster
+        high = "spare_%s_high" % cluster
+        if kind == "tielo":
+            if not tie_driven(pin_net.get((name, "L_LO")), name, "L_LO") or pin_net.get((name, "L_LO")) != low:
+                wrong.append("%s drives no %s" % (name, low))
+            continue
+        if kind == "tiehi":
+            if pin_net.get((name, "L_HI")) != high:
+                wrong.append("%s drives no %s" % (name, high))
+            continue
+        if kind in ("diode", "flop"):
+            continue
+        inputs = [pin for pin, direction in pins.items() if direction == "INPUT"]
+        outputs = [pin for pin, direction in pins.items() if direction == "OUTPUT"]
+        in_use = any(pin_net.get((name, pin)) is not None and len(nets.get(pin_net[(name, pin)], [])) > 1 for pin in outputs)
+        used += in_use
+        for pin in inputs:
+            net = pin_net.get((name, pin))
+            if net is None:
+                wrong.append("%s/%s floating" % (name, pin))
+            elif not in_use and (net != low or not tie_driven(net, "spare_%s_tielo_0" % cluster, "L_LO")):
+                wrong.append("%s/%s on %s, not its cluster's tie net" % (name, pin, net))
+    gates = sum(1 for entry in spares.values() if entry[1] not in ("flop", "diode", "tielo", "tiehi"))
+    check(not wrong, "spare gates: %d unused with every input on their cluster's tie net and the output open, "
+          "%d in use with every input connected (%d wrong%s)" % (gates - used, used, len(wrong),
+                                                                ": " + ", ".join(wrong[:4]) if wrong else ""))
+
+    diodes = [name for name, entry in spares.items() if entry[1] == "diode" and (name, "A") in pin_net]
+    check(not diodes, "spare diodes unconnected (%d connected%s)" % (len(diodes), ": " + " ".join(diodes[:4]) if diodes else ""))
+
+    chain_of = {member: index for index, chain in enumerate(chains) for member in chain}
+    wrong = []
+    spare_flops = [name for name, entry in spares.items() if entry[1] == "flop"]
+    for name in sorted(spare_flops):
+        cluster = spares[name][0]
+        domain = settings["fabric_clock_port"] if cluster in SPARE_FABRIC_CLUSTERS else settings["core_clock_port"]
+        chain = chain_of.get(name)
+        chain_domain = settings["core_clock_port"] if chain is not None and chain < core_chains else settings["fabric_clock_port"]
+        if chain is None:
+            wrong.append("%s on no chain" % name)
+        elif chain_domain != domain:
+            wrong.append("%s on chain %d of %s" % (name, chain, chain_domain))
+        if ungated_clock_port(name) != domain:
+            wrong.append("%s clocked from %s, not the ungated %s" % (name, ungated_clock_port(name), domain))
+        if name not in enables:
+            wrong.append("%s takes SCE from outside the scan_en tree" % name)
+        if (name, "D") not in pin_net or (name, "RESET_B") not in pin_net:
+            wrong.append("%s has D or RESET_B floating" % name)
+        elif pin_net[(name, "D")] == "spare_%s_low" % cluster and pin_net[(name, "RESET_B")] != "spare_%s_high" % cluster:
+            wrong.append("%s unused with its reset not on %s" % (name, "spare_%s_high" % cluster))
+    check(spare_flops and not wrong, "spare flops: %d, each on a chain of its ungated clock domain with SCE from the "
+          "scan_en tree (%d wrong%s)" % (len(spare_flops), len(wrong), ": " + ", ".join(wrong[:4]) if wrong else ""))
 
     print("CHECK FLOORPLAN %s: %d failed" % ("FAIL" if failures else "PASS", len(failures)))
     return 1 if failures else 0

@@ -40,6 +40,28 @@ foreach iterm $second {
     $iterm disconnect
 }
 
+# SPARE GATE INPUT LEFT FLOATING
+set spare_gate [$block findInst spare_lane0_channel_nand2_0]
+if {$spare_gate eq "NULL"} {
+    error "no spare gate spare_lane0_channel_nand2_0 in $::env(GOOD_DEF)"
+}
+[$spare_gate findITerm B] disconnect
+
+# SPARE FLOP LEFT OFF ITS CHAIN
+# The chain runs on past the flop, whose own scan input is left open
+set spare_flop [$block findInst spare_ahb_flop_0]
+if {$spare_flop eq "NULL"} {
+    error "no spare flop spare_ahb_flop_0 in $::env(GOOD_DEF)"
+}
+set scan_input [[$spare_flop findITerm SCD] getNet]
+foreach iterm [[[$spare_flop findITerm Q] getNet] getITerms] {
+    if {[$iterm getInst] ne $spare_flop} {
+        $iterm disconnect
+        $iterm connect $scan_input
+    }
+}
+[$spare_flop findITerm SCD] disconnect
+
 # VDD PIN ON TOPMETAL2
 set vdd [$block findBTerm VDD]
 set extra [odb::dbBPin_create $vdd]
