@@ -48,7 +48,10 @@ def is_flop(cell):
 # ADDED CELLS
 # Each added cell falls in the first class whose name rule matches; the rules follow the names
 # that the flow's stages give their cells
+SPARE = re.compile(r"^spare_(\w+)_(inv|nand2|nor2|nand3|a21oi|o21ai|mux2|xor2|buf|delay|flop|tielo|tiehi|diode)_\d+$")
+
 CLASSES = [
+    ("spare cells", lambda n, c: SPARE.match(n) is not None),
     ("clock-gate copies", lambda n, c: c == "sg13g2_slgcp_1" and ".u_cell_leaf_" in n),
     ("clock tree buffers", lambda n, c: n.startswith("clkbuf") or n.startswith("clock_trunk")),
     ("SRAM clock drivers and lead buffers", lambda n, c: "_clock_driver" in n),
@@ -156,8 +159,25 @@ def main():
     for label, _ in CLASSES + [("other", None)]:
         print(f"  added: {label:36s} {by_class[label]:6d}")
     print(f"placed standard cells               {len(placed_cells):7d}")
+    print(f"  without spare cells               {len(placed_cells) - by_class['spare cells']:7d}")
     print(f"SRAM macros                         {len(placed) - len(placed_cells):7d}")
     print(f"filler cells (not counted)          {fillers:7d}")
+    spares = [SPARE.match(n).groups() for n in added if classify(n, placed_cells[n][0]) == "spare cells"]
+    if spares:
+        print()
+        print("SPARE CELLS BY CLUSTER")
+        for cluster, count in sorted(collections.Counter(cluster for cluster, kind in spares).items()):
+            print(f"  {cluster:28s} {count:6d}")
+        print()
+        print("SPARE CELLS BY TYPE")
+        spare_masters = {}
+        for n in added:
+            match = SPARE.match(n)
+            if match:
+                spare_masters.setdefault(match.group(2), collections.Counter())[placed_cells[n][0]] += 1
+        for kind, masters in sorted(spare_masters.items()):
+            for cell, count in masters.most_common():
+                print(f"  {kind:6s} {cell:21s} {count:6d}")
     print()
     print("REMOVED SYNTHESIZED CELLS")
     for cell, count in removed_cells.most_common():

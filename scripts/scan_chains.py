@@ -226,6 +226,13 @@ def escaped(name):
     return f"\\{name} "
 
 
+def instance_name(name):
+    """Pattern of an instance name as the netlist writes it: escaped, or plain where it is an identifier."""
+    if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name):
+        return rf"(?:{re.escape(escaped(name))}|(?<![\w$\\]){re.escape(name)}\b)"
+    return re.escape(escaped(name))
+
+
 def hex_bits(bits):
     value = sum(1 << index for index, bit in enumerate(bits) if bit)
     return f"{len(bits)}'h{value:x}" if bits else "1'b0"
@@ -281,8 +288,8 @@ def break_chain(netlist_path, chains, chain_index, position, output):
     removed = flops[position]
     follower = flops[position + 1]
     text = Path(netlist_path).read_text()
-    source = re.search(rf"{re.escape(escaped(removed))}\s*\((.*?)\);", text, flags=re.S)
-    target = re.search(rf"{re.escape(escaped(follower))}\s*\((.*?)\);", text, flags=re.S)
+    source = re.search(rf"{instance_name(removed)}\s*\((.*?)\);", text, flags=re.S)
+    target = re.search(rf"{instance_name(follower)}\s*\((.*?)\);", text, flags=re.S)
     if not source or not target:
         raise SystemExit(f"instances {removed} and {follower} not found in {netlist_path}")
     scan_input = re.search(r"\.SCD\((.*?)\)\s*[,)]", source.group(0), flags=re.S).group(1)
