@@ -209,3 +209,12 @@ shown unrepaired. Area is the cells and macros as placed.
      - 0
      - 0 (all 862 rules; density not run)
      - 1,661,128
+   * - `spares_1_2 <spares_1_2.rst>`_
+     - extracted route and GDS of the flow with 532 spare cells in 28 clusters (38,775 placed cells, 532 of
+       them spares); the flow's final report, no sign-off timing
+     - +0.498
+     - 0
+     - +0.051 (fast corner)
+     - 0
+     - 0 (router)
+     - 1,675,043
