@@ -149,3 +149,4 @@ FORCE:
 include tools/power.mk
 include tools/equivalence.mk
 include flow/handoff.mk
+include flow/metal_eco.mk

@@ -1,0 +1,143 @@
+# METAL-ONLY ECO
+# A released layout and a patch to the RTL give a layout whose base layers equal the release's. The
+# patch is applied to a copy of the project, which is synthesized with the release's settings; the
+# difference between the two netlists is mapped onto free spare cells, and the router connects them
+# and routes the changed nets of a copy of the released database. This file needs PINNED, PYTHON,
+# PLACE_AND_ROUTE, SYNTHESIZE's settings and the backend stages, so it is included after flow/backend.mk.
+#   make metal-eco ECO_BASE=build/NAME [ECO_PATCH=...] [ECO_BUILD=...]
+ECO_BASE ?= build/$(TOP)
+ECO_PATCH ?= tests/cases/eco_trial.patch
+ECO_BUILD ?= build/eco_trial
+ECO_PROJECT := $(ECO_BUILD)/project
+ECO_RELEASED := $(ECO_BUILD)/released
+ECO_NETLIST := $(ECO_BUILD)/synth/$(TOP).v
+# The mapped edits by default; hand-written edit files may stand in their place, and ECO_REPAIR adds a
+# second pass of rewiring, spare buffers and spare delay cells that mends timing
+ECO_EDITS ?= $(ECO_BUILD)/edits.json
+ECO_REPAIR ?=
+# Goals of the ECO result, as in its sign-off configuration
+ECO_SETUP_GOAL := 0.376
+ECO_HOLD_GOAL := 0.050
+
+.PHONY: metal-eco metal-eco-checks
+
+# The release is only read: a base or result folder that is also the build folder would have its
+# layout stages remade by the stage rules
+ifneq ($(filter metal-eco metal-eco-checks,$(MAKECMDGOALS)),)
+ifeq ($(abspath $(ECO_BASE)),$(abspath $(BUILD)))
+$(error ECO_BASE $(ECO_BASE) is the build folder; give the released folder as ECO_BASE and leave BUILD apart)
+endif
+endif
+
+# The checks below run make again with the result as the build folder, which then has the stage rules
+ifneq ($(abspath $(ECO_BUILD)),$(abspath $(BUILD)))
+
+# RELEASED LAYOUT
+# A copy, so that the result and its comparisons rest on one state of the release
+$(ECO_RELEASED)/final.odb: $(ECO_BASE)/final.odb $(ECO_BASE)/final.def $(ECO_BASE)/final.v $(ECO_BASE)/final.spef
+	@mkdir -p $(@D)
+	cp -p $(ECO_BASE)/final.def $(ECO_BASE)/final.v $(ECO_BASE)/final.spef $(@D)/
+	cp $(ECO_BASE)/final.odb $@
+
+$(ECO_RELEASED)/final.def $(ECO_RELEASED)/final.v $(ECO_RELEASED)/final.spef: $(ECO_RELEASED)/final.odb ;
+
+# PATCHED COPY
+# The committed project with the patch applied, synthesized by its own make. Every synthesis input
+# that the patch leaves alone must hash as in the release's synthesis stamp, so that the copy is
+# synthesized with the release's settings.
+$(ECO_NETLIST): $(ECO_PATCH) $(ECO_BASE)/synth.inputs
+	rm -rf $(ECO_PROJECT) $(ECO_BUILD)/synth
+	mkdir -p $(ECO_PROJECT)
+	git archive HEAD | tar -x -C $(ECO_PROJECT)
+	patch -p1 --batch --forward -d $(ECO_PROJECT) < $(ECO_PATCH)
+	sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(ECO_PATCH) > $(ECO_BUILD)/patched_files.txt
+	grep -v ' build/' $(ECO_BASE)/synth.inputs | grep -v -F -f $(ECO_BUILD)/patched_files.txt \
+		> $(ECO_BUILD)/released_synth_inputs.txt
+	cd $(ECO_PROJECT) && sha256sum --check --quiet $(abspath $(ECO_BUILD))/released_synth_inputs.txt
+	$(MAKE) -C $(ECO_PROJECT) BUILD=build/$(TOP) THREADS=$(THREADS) CPUS=$(CPUS) synth
+	cp -r $(ECO_PROJECT)/build/$(TOP)/synth $(ECO_BUILD)/synth
+
+# EDITS
+# The difference between the released and the patched netlist, mapped onto spare cell types, then
+# assigned to the nearest free spares of the released layout
+ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+
+$(ECO_BUILD)/patch.json: $(ECO_NETLIST) $(ECO_RELEASED)/final.odb scripts/eco_map.py scripts/eco_netlist.py
+	@mkdir -p $(ECO_BUILD)/logs
+	$(PINNED) $(PYTHON) scripts/eco_map.py --released $(ECO_RELEASED)/final.v --patched $(ECO_NETLIST) \
+		$(addprefix --liberty ,$(ECO_LIBERTY)) --work $(ECO_BUILD)/map --output $@ > $(ECO_BUILD)/logs/map.log 2>&1 \
+		|| (tail -30 $(ECO_BUILD)/logs/map.log; exit 1)
+
+$(ECO_BUILD)/edits.json: $(ECO_BUILD)/patch.json $(ECO_RELEASED)/final.def scripts/eco_assign.py
+	$(PINNED) $(PYTHON) scripts/eco_assign.py --patch $(ECO_BUILD)/patch.json --def $(ECO_RELEASED)/final.def \
+		--liberty $(firstword $(ECO_LIBERTY)) --output $@ > $(ECO_BUILD)/logs/assign.log 2>&1 \
+		|| (tail -30 $(ECO_BUILD)/logs/assign.log; exit 1)
+
+$(ECO_BUILD)/edits.txt: $(ECO_EDITS) $(ECO_REPAIR) scripts/eco_edit_list.py FORCE
+	$(call stamp,$(ECO_EDITS) $(ECO_REPAIR) scripts/eco_edit_list.py)
+	$(PYTHON) scripts/eco_edit_list.py $(ECO_EDITS) $(ECO_REPAIR) --output $(ECO_BUILD)/edits.list
+
+# ROUTER
+# Spare pins connected, pins rewired and the changed nets routed on the copy of the released database
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/edits.txt $(ECO_RELEASED)/final.odb flow/metal_eco.tcl $(BACKEND_COMMON)
+	@mkdir -p $(ECO_BUILD)/logs
+	BUILD=$(ECO_BUILD) ECO_RELEASED=$(ECO_RELEASED) ECO_EDIT_LIST=$(ECO_BUILD)/edits.list \
+		$(PINNED) $(PLACE_AND_ROUTE) flow/metal_eco.tcl > $(ECO_BUILD)/logs/metal_eco.log 2>&1 \
+		|| (tail -30 $(ECO_BUILD)/logs/metal_eco.log; exit 1)
+
+$(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef: $(ECO_BUILD)/final.odb ;
+
+# Nets whose wires changed: those of the edit, and those that the router moved to make way
+$(ECO_BUILD)/route_changes.txt: $(ECO_BUILD)/final.def $(ECO_RELEASED)/final.def scripts/route_changes.py
+	$(PYTHON) scripts/route_changes.py $(ECO_RELEASED)/final.def $(ECO_BUILD)/final.def \
+		--edited $(ECO_BUILD)/metal_eco_nets.txt --list $@.new > $(ECO_BUILD)/logs/route_changes.log 2>&1 \
+		|| (cat $(ECO_BUILD)/logs/route_changes.log; exit 1)
+	mv $@.new $@
+
+# TIMING
+# Setup and hold of the released and the changed layout in every mode at both corners, on their
+# extracted wires, with the hold of the data and mask pins of each SRAM that the edit reaches
+ECO_TIMING_LOGS := $(foreach label,released eco,$(foreach mode,$(MODES),$(ECO_BUILD)/logs/timing_$(label)_$(mode).log))
+
+$(ECO_BUILD)/logs/timing_released_%.log: $(ECO_RELEASED)/final.odb $(ECO_BUILD)/final.odb flow/metal_eco_timing.tcl
+	BUILD=$(ECO_BUILD) TIMING_LAYOUT=$(ECO_RELEASED) TIMING_LABEL=released MODE=$* \
+		BANKS_FILE=$(ECO_BUILD)/metal_eco_banks.txt $(PINNED) $(PLACE_AND_ROUTE) flow/metal_eco_timing.tcl > $@.new 2>&1 \
+		|| (tail -30 $@.new; exit 1)
+	mv $@.new $@
+
+$(ECO_BUILD)/logs/timing_eco_%.log: $(ECO_BUILD)/final.odb flow/metal_eco_timing.tcl
+	BUILD=$(ECO_BUILD) TIMING_LAYOUT=$(ECO_BUILD) TIMING_LABEL=eco MODE=$* \
+		BANKS_FILE=$(ECO_BUILD)/metal_eco_banks.txt $(PINNED) $(PLACE_AND_ROUTE) flow/metal_eco_timing.tcl > $@.new 2>&1 \
+		|| (tail -30 $@.new; exit 1)
+	mv $@.new $@
+
+$(ECO_BUILD)/timing.txt: $(ECO_TIMING_LOGS) scripts/eco_timing.py
+	$(PYTHON) scripts/eco_timing.py $(ECO_TIMING_LOGS) --setup $(ECO_SETUP_GOAL) --hold $(ECO_HOLD_GOAL) > $@.new \
+		|| (cat $@.new; rm $@.new; exit 1)
+	mv $@.new $@
+
+# GDS
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py $(ECO_BUILD)/final.def $@ --macros $(MACROS) > $(ECO_BUILD)/logs/gds.log 2>&1 \
+		|| (tail -30 $(ECO_BUILD)/logs/gds.log; exit 1)
+
+metal-eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/route_changes.txt $(ECO_BUILD)/timing.txt
+	@grep -h '^ECO \(edit\|cells\|SRAM\)' $(ECO_BUILD)/logs/metal_eco.log
+	@head -2 $(ECO_BUILD)/logs/route_changes.log
+	@cat $(ECO_BUILD)/timing.txt
+
+# CHECKS ON THE RESULT
+# The project's own clock, scan shift and memory BIST checks, with the ECO folder as the build folder.
+# Its final database is taken as it stands (-o), so that make does not rebuild the layout stages
+# there; the chains must stay as in the released netlist. Each step runs, and the target fails if one does.
+metal-eco-checks: $(ECO_BUILD)/final.odb $(ECO_RELEASED)/final.v
+	@failed=""; \
+	$(MAKE) BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/final.odb check-clocks CHECK_STAGE=final || failed="$$failed clocks"; \
+	for check in scan-shift mbist-netlist; do \
+		$(MAKE) BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/final.odb $$check DFT_STAGE=final \
+			DFT_REFERENCE=$(ECO_RELEASED)/final.v || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ECO CHECKS FAIL:$$failed"; exit 1; fi; \
+	echo "ECO CHECKS PASS"
+endif

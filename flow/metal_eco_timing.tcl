@@ -1,0 +1,44 @@
+source flow/settings.tcl
+source flow/corners.tcl
+source flow/constraints.tcl
+set layout $::env(TIMING_LAYOUT)
+set mode $::env(MODE)
+read_db $layout/final.odb
+set ::clock_tree_built 1
+read_constraints constraints/$mode.sdc
+read_spef $layout/final.spef
+set_thread_count $::env(THREADS)
+
+# WORST SLACKS
+foreach corner {slow fast} {
+    puts [format "TIMING %s %s %s setup %+.3f tns %.3f hold %+.3f tns %.3f" $::env(TIMING_LABEL) $mode $corner \
+        [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+        [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+}
+
+# CHANGED SRAM BANKS
+# Hold at every data and mask pin of each bank that the edit reaches
+set handle [open $::env(BANKS_FILE)]
+set banks [lsearch -all -inline -not [split [read $handle] "\n"] ""]
+close $handle
+foreach bank $banks {
+    set pins [get_pins -quiet [list $bank/*_DIN* $bank/*_BM*]]
+    if {![llength $pins]} {
+        error "no data or mask pins on $bank"
+    }
+    foreach corner {slow fast} {
+        set worst ""
+        foreach path_end [find_timing_paths -path_delay min -to $pins -scenes $corner -group_path_count [llength $pins] \
+            -endpoint_path_count 1] {
+            if {$worst eq "" || [get_property $path_end slack] < [get_property $worst slack]} {
+                set worst $path_end
+            }
+        }
+        if {$worst eq ""} {
+            puts [format "TIMING %s %s %s bank %s hold untimed" $::env(TIMING_LABEL) $mode $corner $bank]
+            continue
+        }
+        puts [format "TIMING %s %s %s bank %s hold %+.3f at %s" $::env(TIMING_LABEL) $mode $corner $bank \
+            [get_property $worst slack] [get_full_name [get_property $worst endpoint]]]
+    }
+}
