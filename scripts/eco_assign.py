@@ -1,0 +1,418 @@
+import argparse
+import json
+import math
+import re
+import sys
+from pathlib import Path
+
+import eco_netlist
+
+# SPARE KINDS
+# Instance names are spare_<cluster>_<kind>_<n>; each kind has one master and one output.
+KINDS = {
+    "inv": ("sg13g2_inv_2", "Y"),
+    "nand2": ("sg13g2_nand2_1", "Y"),
+    "nor2": ("sg13g2_nor2_1", "Y"),
+    "nand3": ("sg13g2_nand3_1", "Y"),
+    "a21oi": ("sg13g2_a21oi_1", "Y"),
+    "o21ai": ("sg13g2_o21ai_1", "Y"),
+    "mux2": ("sg13g2_mux2_1", "X"),
+    "xor2": ("sg13g2_xor2_1", "X"),
+    "buf": ("sg13g2_buf_4", "X"),
+    "delay": ("sg13g2_dlygate4sd3_1", "X"),
+    "flop": ("sg13g2_sdfrbp_1", "Q"),
+    "tielo": ("sg13g2_tielo", "L_LO"),
+    "tiehi": ("sg13g2_tiehi", "L_HI"),
+    "diode": ("sg13g2_antennanp", None),
+}
+KIND_OF_MASTER = {master: kind for kind, (master, output) in KINDS.items()}
+SPARE_NAME = re.compile(rf"^spare_(?P<cluster>.+)_(?P<kind>{'|'.join(KINDS)})_(?P<index>\d+)$")
+PLACEMENT_ROUNDS = 30
+
+
+class AssignError(Exception):
+    pass
+
+
+def distance(first, second):
+    return math.hypot(first[0] - second[0], first[1] - second[1])
+
+
+# SPARES IN THE RELEASED LAYOUT
+class Spare:
+    def __init__(self, name, cluster, kind, master, location):
+        self.name = name
+        self.cluster = cluster
+        self.kind = kind
+        self.master = master
+        self.location = location
+        self.pins = {}
+        self.free = False
+        self.clock = None
+
+
+def clock_domain(layout, net, cells):
+    """Clock port that drives a net through buffers and inverters, or None behind a clock gate or logic."""
+    for _ in range(1000):
+        pins = layout.nets.get(net, [])
+        ports = [pin for instance, pin in pins if instance == "PIN"]
+        if ports:
+            return ports[0]
+        drivers = []
+        for instance, pin in pins:
+            master = layout.components[instance][0]
+            cell = cells.get(master)
+            if cell and pin in cell.outputs:
+                drivers.append((instance, pin, cell))
+        if len(drivers) != 1:
+            return None
+        instance, pin, cell = drivers[0]
+        if not cell.combinational or len(cell.inputs) != 1:
+            return None
+        input_pin = cell.inputs[0]
+        net = layout.instance_pins.get((instance, input_pin))
+        if net is None:
+            return None
+    return None
+
+
+def find_spares(layout, cells):
+    spares = {}
+    for name, (master, x, y) in layout.components.items():
+        match = SPARE_NAME.match(name)
+        if not match:
+            continue
+        kind = match.group("kind")
+        if KINDS[kind][0] != master:
+            raise AssignError(f"spare {name} is a {master}, not the {KINDS[kind][0]} that its name says")
+        if x is None:
+            raise AssignError(f"spare {name} is not placed")
+        spares[name] = Spare(name, match.group("cluster"), kind, master, (x, y))
+    if not spares:
+        raise AssignError(f"{layout.path}: no spare cells (spare_<cluster>_<kind>_<n>)")
+    for (instance, pin), net in layout.instance_pins.items():
+        if instance in spares:
+            spares[instance].pins[pin] = net
+    for spare in spares.values():
+        low = f"spare_{spare.cluster}_low"
+        if low not in layout.nets or f"spare_{spare.cluster}_high" not in layout.nets:
+            raise AssignError(f"cluster {spare.cluster} has no tie nets {low} and spare_{spare.cluster}_high")
+        output = KINDS[spare.kind][1]
+        if spare.kind == "flop":
+            spare.free = spare.pins.get("D") == low
+            spare.clock = clock_domain(layout, spare.pins.get("CLK"), cells)
+        elif spare.kind not in ("tielo", "tiehi", "diode"):
+            spare.free = output not in spare.pins
+    return spares
+
+
+# PATCH GRAPH
+def internal(signal):
+    return signal.startswith("m:") or re.fullmatch(r"f\d+", signal) is not None
+
+
+class Node:
+    def __init__(self, name, kind, pins, clock=None):
+        self.name = name
+        self.kind = kind
+        self.pins = pins            # pin -> signal
+        self.clock = clock
+        self.position = None
+        self.spare = None
+
+
+def patch_nodes(patch):
+    nodes = []
+    for cell in patch["cells"]:
+        if cell["master"] not in KIND_OF_MASTER:
+            raise AssignError(f"patch cell {cell['name']} is a {cell['master']}, which is no spare type")
+        nodes.append(Node(cell["name"], KIND_OF_MASTER[cell["master"]], dict(cell["pins"])))
+    for flop in patch["flops"]:
+        pins = {"D": flop["d"], "Q": flop["name"]}
+        if flop["reset"] != "1":
+            pins["RESET_B"] = flop["reset"]
+        nodes.append(Node(flop["name"], "flop", pins, flop["clock"]))
+    return nodes
+
+
+def components(nodes, rewires):
+    parent = {}
+
+    def find(item):
+        while parent.setdefault(item, item) != item:
+            parent[item] = parent[parent[item]]
+            item = parent[item]
+        return item
+
+    def join(first, second):
+        parent[find(first)] = find(second)
+
+    for node in nodes:
+        find(("node", node.name))
+        for signal in node.pins.values():
+            if internal(signal):
+                join(("node", node.name), ("signal", signal))
+    for index, rewire in enumerate(rewires):
+        find(("rewire", index))
+        if internal(rewire["signal"]):
+            join(("rewire", index), ("signal", rewire["signal"]))
+    groups = {}
+    for item in list(parent):
+        if item[0] != "signal":
+            groups.setdefault(find(item), []).append(item)
+    return list(groups.values())
+
+
+# PLACES
+class Places:
+    def __init__(self, layout, patch):
+        self.layout = layout
+        self.boundaries = {boundary["name"]: boundary["candidates"] for boundary in patch["boundaries"]}
+
+    def of_driver(self, driver):
+        if driver.startswith("PIN:"):
+            port = driver[4:]
+            if port not in self.layout.pins:
+                raise AssignError(f"port {port} has no place in the DEF")
+            return self.layout.pins[port]
+        if driver not in self.layout.components:
+            raise AssignError(f"released net driver {driver} is not in the DEF")
+        master, x, y = self.layout.components[driver]
+        return (x, y)
+
+    def candidate(self, boundary, near):
+        """Released net of a boundary nearest to a point, plain drivers before hold cells and outputs."""
+        candidates = self.boundaries[boundary]
+        if not candidates:
+            raise AssignError(f"boundary {boundary} has no released net")
+        best_rank = min(1 if candidate["rank"] < 2 else 2 for candidate in candidates)
+        usable = [candidate for candidate in candidates if (1 if candidate["rank"] < 2 else 2) == best_rank]
+        return min(usable, key=lambda candidate: (distance(self.of_driver(candidate["driver"]), near), candidate["net"]))
+
+
+def place_nodes(nodes, rewires, places):
+    by_signal = {}
+    for node in nodes:
+        for pin, signal in node.pins.items():
+            if internal(signal):
+                by_signal.setdefault(signal, []).append(node)
+    sinks = {}
+    for rewire in rewires:
+        if internal(rewire["signal"]):
+            location = places.of_driver(rewire["instance"])
+            sinks.setdefault(rewire["signal"], []).append(location)
+    for group in components(nodes, rewires):
+        names = {item[1] for item in group if item[0] == "node"}
+        points = [places.of_driver(rewires[item[1]]["instance"]) for item in group if item[0] == "rewire"]
+        if not points:
+            raise AssignError(f"patch cells {sorted(names)[:3]} reach no rewired pin")
+        centre = (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
+        for node in nodes:
+            if node.name in names:
+                node.position = centre
+    # Each cell moves to the mean of the pins that it connects, the released nets taken at their
+    # nearest copy, for a fixed number of rounds.
+    for _ in range(PLACEMENT_ROUNDS):
+        for node in nodes:
+            points = []
+            for signal in node.pins.values():
+                if internal(signal):
+                    points += [other.position for other in by_signal[signal] if other is not node]
+                    points += sinks.get(signal, [])
+                elif re.fullmatch(r"b\d+", signal):
+                    points.append(places.of_driver(places.candidate(signal, node.position)["driver"]))
+            if points:
+                node.position = (sum(point[0] for point in points) / len(points),
+                                 sum(point[1] for point in points) / len(points))
+
+
+# ASSIGNMENT
+def assign_kind(kind, wanted, spares, reach):
+    """Spares for the nodes of one kind: nearest pairs first, then augmenting paths for the rest."""
+    options = {}
+    for node in wanted:
+        options[node.name] = sorted(
+            (distance(node.position, spare.location), spare.name) for spare in spares
+            if distance(node.position, spare.location) <= reach and (kind != "flop" or spare.clock == node.clock))
+    in_reach = {name for choices in options.values() for _, name in choices}
+    pairs = sorted((gap, node.name, spare) for node in wanted for gap, spare in options[node.name])
+    taken = {}
+    owner = {}
+    for gap, node_name, spare in pairs:
+        if node_name not in taken and spare not in owner:
+            taken[node_name] = spare
+            owner[spare] = node_name
+
+    def augment(node_name, seen):
+        for gap, spare in options[node_name]:
+            if spare in seen:
+                continue
+            seen.add(spare)
+            if spare not in owner or augment(owner[spare], seen):
+                taken[node_name] = spare
+                owner[spare] = node_name
+                return True
+        return False
+
+    for node in wanted:
+        if node.name not in taken:
+            augment(node.name, set())
+    return taken, len(in_reach)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Assign the mapped patch to free spare cells and write the edit file")
+    parser.add_argument("--patch", required=True, help="patch description from the mapping (JSON)")
+    parser.add_argument("--def", dest="def_file", required=True, help="released routed DEF with spare cells")
+    parser.add_argument("--liberty", required=True, help="standard cell Liberty, for pin directions")
+    parser.add_argument("--reach", type=float, default=200.0, help="largest distance from a cell's place to its spare, um")
+    parser.add_argument("--output", required=True, help="edit file (JSON)")
+    arguments = parser.parse_args()
+    try:
+        edits = build(arguments)
+    except (AssignError, ValueError, OSError, KeyError) as error:
+        print(f"eco_assign: error: {error}", file=sys.stderr)
+        return 1
+    Path(arguments.output).parent.mkdir(parents=True, exist_ok=True)
+    Path(arguments.output).write_text(json.dumps(edits, indent=1, sort_keys=True) + "\n")
+    report(edits)
+    return 0
+
+
+def build(arguments):
+    patch = json.loads(Path(arguments.patch).read_text())
+    cells = eco_netlist.read_cells([arguments.liberty])
+    layout = eco_netlist.Layout(arguments.def_file)
+    spares = find_spares(layout, cells)
+    places = Places(layout, patch)
+    rewires = patch["rewire"]
+    for rewire in rewires:
+        master = layout.components.get(rewire["instance"], (None,))[0]
+        if master is None:
+            raise AssignError(f"rewired instance {rewire['instance']} is not in the DEF")
+        if master not in cells:
+            raise AssignError(f"rewire of {rewire['instance']}/{rewire['pin']} is onto a macro pin ({master})")
+
+    nodes = patch_nodes(patch)
+    place_nodes(nodes, rewires, places)
+
+    # SPARES BY KIND
+    failures = []
+    for kind in sorted({node.kind for node in nodes}):
+        wanted = sorted((node for node in nodes if node.kind == kind), key=lambda node: node.name)
+        free = [spare for spare in spares.values() if spare.kind == kind and spare.free]
+        taken, in_reach = assign_kind(kind, wanted, free, arguments.reach)
+        if len(taken) < len(wanted):
+            domain = f" on clock {wanted[0].clock}" if kind == "flop" else ""
+            shared = f"; only {len(taken)} of the cells can each have one of their own" if in_reach >= len(wanted) else ""
+            failures.append(f"the patch needs {len(wanted)} {kind} spares ({KINDS[kind][0]}){domain} and "
+                            f"{in_reach} free ones are within {arguments.reach:g} um of the cells that need them{shared}")
+            continue
+        for node in wanted:
+            node.spare = spares[taken[node.name]]
+    if failures:
+        raise AssignError("not enough spares in reach:\n  " + "\n  ".join(failures))
+
+    # NETS
+    new_nets = []
+    names = {}
+
+    def net_of(signal, consumer_position, cluster):
+        if signal in ("0", "1"):
+            return f"spare_{cluster}_{'low' if signal == '0' else 'high'}"
+        if re.fullmatch(r"b\d+", signal):
+            return places.candidate(signal, consumer_position)["net"]
+        if signal not in names:
+            raise AssignError(f"patch signal {signal} has no driver among the assigned spares")
+        return names[signal]
+
+    for node in sorted(nodes, key=lambda node: node.name):
+        output = KINDS[node.kind][1]
+        signal = node.pins[output]
+        if node.kind == "flop" and node.spare.pins.get("Q"):
+            # The flop's Q already feeds the next scan flop; the patch logic joins that net.
+            names[signal] = node.spare.pins["Q"]
+            continue
+        names[signal] = f"eco_net_{len(new_nets)}"
+        new_nets.append(names[signal])
+
+    spare_edits = []
+    register_map = {}
+    for node in sorted(nodes, key=lambda node: node.spare.name):
+        output = KINDS[node.kind][1]
+        connect = {}
+        for pin, signal in sorted(node.pins.items()):
+            if pin == output:
+                if not (node.kind == "flop" and node.spare.pins.get("Q")):
+                    connect[pin] = names[signal]
+                continue
+            if signal == "0" and node.kind != "flop":
+                continue
+            connect[pin] = net_of(signal, node.spare.location, node.spare.cluster)
+        spare_edits.append({"instance": node.spare.name, "master": node.spare.master, "connect": connect})
+        if node.kind == "flop":
+            flop = next(flop for flop in patch["flops"] if flop["name"] == node.name)
+            register_map[flop["register"]] = node.spare.name
+
+    rewire_edits = []
+    for rewire in rewires:
+        location = places.of_driver(rewire["instance"])
+        signal = rewire["signal"]
+        if signal in ("0", "1"):
+            nearest = min(spares.values(), key=lambda spare: (distance(spare.location, location), spare.name))
+            net = net_of(signal, location, nearest.cluster)
+        else:
+            net = net_of(signal, location, None)
+        rewire_edits.append({"instance": rewire["instance"], "pin": rewire["pin"], "net": net})
+
+    # SUMMARY
+    used = {}
+    gaps = []
+    for node in nodes:
+        used.setdefault(node.spare.cluster, {}).setdefault(node.kind, 0)
+        used[node.spare.cluster][node.kind] += 1
+        gaps.append(distance(node.position, node.spare.location))
+    by_type = {}
+    for node in nodes:
+        by_type[node.kind] = by_type.get(node.kind, 0) + 1
+    free_left = {}
+    for spare in spares.values():
+        if spare.free and spare.name not in {node.spare.name for node in nodes}:
+            free_left[spare.kind] = free_left.get(spare.kind, 0) + 1
+    return {
+        "new_nets": new_nets,
+        "spares": spare_edits,
+        "rewire": rewire_edits,
+        "compare_points": patch["compare_points"]["changed"],
+        "register_map": register_map,
+        "summary": {
+            "net_names": "as the released DEF spells them (escaped brackets, e.g. g_lane\\[1\\])",
+            "compare_points": patch["compare_points"]["counts"],
+            "patch_cells_by_type": dict(sorted(by_type.items())),
+            "spares_by_cluster": {cluster: dict(sorted(kinds.items())) for cluster, kinds in sorted(used.items())},
+            "reach_um": arguments.reach,
+            "largest_distance_um": round(max(gaps), 1) if gaps else 0.0,
+            "free_spares_left": dict(sorted(free_left.items())),
+            "released_def": str(arguments.def_file),
+            "patch": str(arguments.patch),
+        },
+    }
+
+
+def report(edits):
+    summary = edits["summary"]
+    counts = summary["compare_points"]
+    print("Compare points changed: " + ", ".join(f"{kind} {entry['changed']} of {entry['compared']}"
+                                                for kind, entry in sorted(counts.items())))
+    new_registers = sum(1 for point in edits["compare_points"] if point["kind"] == "new_register")
+    if new_registers:
+        print(f"  and {new_registers} new registers")
+    print("Patch cells by type: " + ", ".join(f"{kind} {count}" for kind, count in summary["patch_cells_by_type"].items()))
+    print(f"Spares used by cluster (reach {summary['reach_um']:g} um, farthest {summary['largest_distance_um']:g} um):")
+    for cluster, kinds in summary["spares_by_cluster"].items():
+        print(f"  {cluster:16s} " + ", ".join(f"{kind} {count}" for kind, count in kinds.items()))
+    print(f"Edits: {len(edits['new_nets'])} new nets, {len(edits['spares'])} spares, {len(edits['rewire'])} rewired pins")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
