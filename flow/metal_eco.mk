@@ -69,10 +69,15 @@ $(ECO_BUILD)/patch.json: $(ECO_NETLIST) $(ECO_RELEASED)/final.odb scripts/eco_ma
 		$(addprefix --liberty ,$(ECO_LIBERTY)) --work $(ECO_BUILD)/map --output $@ > $(ECO_BUILD)/logs/map.log 2>&1 \
 		|| (tail -30 $(ECO_BUILD)/logs/map.log; exit 1)
 
-$(ECO_BUILD)/edits.json: $(ECO_BUILD)/patch.json $(ECO_RELEASED)/final.def scripts/eco_assign.py
+# The edit file applied to the released netlist is proved equal to the patched netlist before the
+# router takes it
+$(ECO_BUILD)/edits.json: $(ECO_BUILD)/patch.json $(ECO_RELEASED)/final.def scripts/eco_assign.py scripts/eco_check.py
 	$(PINNED) $(PYTHON) scripts/eco_assign.py --patch $(ECO_BUILD)/patch.json --def $(ECO_RELEASED)/final.def \
 		--liberty $(firstword $(ECO_LIBERTY)) --output $@ > $(ECO_BUILD)/logs/assign.log 2>&1 \
 		|| (tail -30 $(ECO_BUILD)/logs/assign.log; exit 1)
+	$(PINNED) $(PYTHON) scripts/eco_check.py --released $(ECO_RELEASED)/final.v --patched $(ECO_NETLIST) \
+		$(addprefix --liberty ,$(ECO_LIBERTY)) --edits $@ --work $(ECO_BUILD)/check > $(ECO_BUILD)/logs/check.log 2>&1 \
+		|| (tail -30 $(ECO_BUILD)/logs/check.log; exit 1)
 
 $(ECO_BUILD)/edits.txt: $(ECO_EDITS) $(ECO_REPAIR) scripts/eco_edit_list.py FORCE
 	$(call stamp,$(ECO_EDITS) $(ECO_REPAIR) scripts/eco_edit_list.py)

@@ -16,16 +16,26 @@ foreach corner {slow fast} {
         [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
 }
 
-# CHANGED SRAM BANKS
-# Hold at every data and mask pin of each bank that the edit reaches
+# SRAM BANKS
+# Hold at the data and mask pins of every SRAM, with those that the edit reaches marked
 set handle [open $::env(BANKS_FILE)]
-set banks [lsearch -all -inline -not [split [read $handle] "\n"] ""]
+set changed [lsearch -all -inline -not [split [read $handle] "\n"] ""]
 close $handle
+set banks {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend banks [$inst getName]
+    }
+}
+if {![llength $banks]} {
+    error "no SRAM found"
+}
 foreach bank $banks {
     set pins [get_pins -quiet [list $bank/*_DIN* $bank/*_BM*]]
     if {![llength $pins]} {
         error "no data or mask pins on $bank"
     }
+    set state [expr {$bank in $changed ? "changed" : "kept"}]
     foreach corner {slow fast} {
         set worst ""
         foreach path_end [find_timing_paths -path_delay min -to $pins -scenes $corner -group_path_count [llength $pins] \
@@ -35,10 +45,10 @@ foreach bank $banks {
             }
         }
         if {$worst eq ""} {
-            puts [format "TIMING %s %s %s bank %s hold untimed" $::env(TIMING_LABEL) $mode $corner $bank]
+            puts [format "TIMING %s %s %s bank %s %s hold untimed" $::env(TIMING_LABEL) $mode $corner $bank $state]
             continue
         }
-        puts [format "TIMING %s %s %s bank %s hold %+.3f at %s" $::env(TIMING_LABEL) $mode $corner $bank \
+        puts [format "TIMING %s %s %s bank %s %s hold %+.3f at %s" $::env(TIMING_LABEL) $mode $corner $bank $state \
             [get_property $worst slack] [get_full_name [get_property $worst endpoint]]]
     }
 }

@@ -3,7 +3,7 @@ import re
 import sys
 
 WORST = re.compile(r"^TIMING (\S+) (\S+) (\S+) setup (\S+) tns (\S+) hold (\S+) tns (\S+)$")
-BANK = re.compile(r"^TIMING (\S+) (\S+) (\S+) bank (\S+) hold (?:(\S+) at (\S+)|untimed)$")
+BANK = re.compile(r"^TIMING (\S+) (\S+) (\S+) bank (\S+) (changed|kept) hold (?:(\S+) at (\S+)|untimed)$")
 MODES = ("func", "shift", "mbist")
 CORNERS = ("slow", "fast")
 
@@ -36,8 +36,8 @@ def main():
                 continue
             match = BANK.match(line)
             if match:
-                label, mode, corner, bank = match.group(1, 2, 3, 4)
-                banks[label, mode, corner, bank] = (float(match.group(5)) if match.group(5) else None, match.group(6))
+                label, mode, corner, bank, state = match.group(1, 2, 3, 4, 5)
+                banks[label, mode, corner, bank] = (float(match.group(6)) if match.group(6) else None, match.group(7), state)
 
     failures = []
     print(f"{'mode':6} {'corner':6} {'setup before':>12} {'after':>8} {'hold before':>12} {'after':>8} "
@@ -56,17 +56,32 @@ def main():
             if after[2] < arguments.hold:
                 failures.append(f"hold {after[2]:+.3f} ns in {mode} at {corner}, under {arguments.hold:+.3f}")
 
-    for (label, mode, corner, bank), (slack, pin) in sorted(banks.items()):
+    # Every SRAM's data and mask pins; those that the edit reaches are listed one by one
+    if not any(label == arguments.after for label, _, _, _ in banks):
+        failures.append("no hold of SRAM data and mask pins after the ECO")
+    changed = sorted({bank for (label, _, _, bank), (_, _, state) in banks.items() if state == "changed"})
+    if not changed:
+        print("SRAM banks: the edit reaches no data or mask pin")
+    for (label, mode, corner, bank), (slack, pin, state) in sorted(banks.items()):
         if label != arguments.after:
             continue
-        before = banks.get((arguments.before, mode, corner, bank), (None, None))[0]
         if slack is None:
             failures.append(f"data and mask pins of {bank} untimed in {mode} at {corner}")
             continue
-        before_text = f"{before:+.3f}" if before is not None else "-"
-        print(f"bank {bank} {mode} {corner}: hold {before_text} before, {slack:+.3f} after, worst at {pin}")
         if slack < arguments.hold:
             failures.append(f"hold {slack:+.3f} ns at {pin} in {mode} at {corner}")
+        if state != "changed":
+            continue
+        before = banks.get((arguments.before, mode, corner, bank), (None, None, None))[0]
+        before_text = f"{before:+.3f}" if before is not None else "-"
+        print(f"changed bank {bank} {mode} {corner}: hold {before_text} before, {slack:+.3f} after, worst at {pin}")
+    for mode in MODES:
+        for corner in CORNERS:
+            kept = [(slack, pin) for (label, m, c, _), (slack, pin, state) in banks.items()
+                    if label == arguments.after and m == mode and c == corner and slack is not None]
+            if kept:
+                slack, pin = min(kept)
+                print(f"SRAM data and mask pins {mode} {corner}: worst hold {slack:+.3f} ns at {pin}")
 
     for failure in failures:
         print(f"TIMING FAIL: {failure}")
