@@ -62,8 +62,9 @@ set clusters {
 }
 
 # A cluster beside a pin row stands this far outside the halo, leaving the first rows there to the
-# SRAM input hold cells
-set cluster_gap 25.0
+# SRAM input hold cells. A layout with 25 um here and the candidate clusters held outside their fences
+# got larger leaf clock buffers and 1.5 mW more sustained clock power.
+set cluster_gap 12.0
 
 # QUERIES
 proc plain_name {object} {
@@ -157,8 +158,8 @@ foreach {kind master count} $contents {
 set outline_width [tcl::mathfunc::max {*}[lmap entry $offsets {expr {[lindex $entry 3] + [[[ord::get_db] findMaster [lindex $entry 1]] getWidth]}}]]
 set outline_height [expr {($row + 1) * $row_height}]
 
-# Macros with their edge halo, the placement blockages of the pin halos, and the exclusive fences of the
-# candidate stages, whose clusters stand beside them
+# Macros with their edge halo and the placement blockages of the pin halos. A candidate stage's cluster
+# starts inside the stage's exclusive fence and is legalized out of it, beside the stage.
 set obstacles {}
 set halo [ord::microns_to_dbu $edge_halo]
 foreach inst [$block getInsts] {
@@ -170,11 +171,6 @@ foreach inst [$block getInsts] {
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-foreach region [$block getRegions] {
-    foreach box [$region getBoundaries] {
-        lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
 }
 
 # Lower left corner of the outline centred on the point, moved the shortest way out of every obstacle and into the core
