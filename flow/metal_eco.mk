@@ -50,7 +50,7 @@ $(ECO_NETLIST): $(ECO_PATCH) $(ECO_BASE)/synth.inputs
 	mkdir -p $(ECO_PROJECT)
 	git archive HEAD | tar -x -C $(ECO_PROJECT)
 	patch -p1 --batch --forward -d $(ECO_PROJECT) < $(ECO_PATCH)
-	sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(ECO_PATCH) > $(ECO_BUILD)/patched_files.txt
+	sed -n 's|^+++ [^/[:space:]]*/\([^[:space:]]*\).*|\1|p' $(ECO_PATCH) > $(ECO_BUILD)/patched_files.txt
 	grep -v ' build/' $(ECO_BASE)/synth.inputs | grep -v -F -f $(ECO_BUILD)/patched_files.txt \
 		> $(ECO_BUILD)/released_synth_inputs.txt
 	cd $(ECO_PROJECT) && sha256sum --check --quiet $(abspath $(ECO_BUILD))/released_synth_inputs.txt
