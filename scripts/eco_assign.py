@@ -257,7 +257,24 @@ def assign_kind(kind, wanted, spares, reach):
     for node in wanted:
         if node.name not in taken:
             augment(node.name, set())
-    return taken, len(in_reach)
+
+    # Where the matching falls short, the cells reached from an unmatched one by alternating paths
+    # outnumber the spares that they can reach between them; that group names the crowded place.
+    crowded = None
+    for node in wanted:
+        if node.name in taken:
+            continue
+        cells, reached, stack = {node.name}, set(), [node.name]
+        while stack:
+            for gap, spare in options[stack.pop()]:
+                if spare not in reached:
+                    reached.add(spare)
+                    if spare in owner and owner[spare] not in cells:
+                        cells.add(owner[spare])
+                        stack.append(owner[spare])
+        crowded = (sorted(cells), sorted(reached))
+        break
+    return taken, len(in_reach), crowded
 
 
 def main():
@@ -265,6 +282,9 @@ def main():
     parser.add_argument("--patch", required=True, help="patch description from the mapping (JSON)")
     parser.add_argument("--def", dest="def_file", required=True, help="released routed DEF with spare cells")
     parser.add_argument("--liberty", required=True, help="standard cell Liberty, for pin directions")
+    # A lane's three clusters lie within 90 um of each other and 408 um from the nearest cluster of
+    # another lane, so 200 um, half that gap, reaches a lane's own clusters from its channel and never
+    # the clusters of two lanes at once.
     parser.add_argument("--reach", type=float, default=200.0, help="largest distance from a cell's place to its spare, um")
     parser.add_argument("--output", required=True, help="edit file (JSON)")
     arguments = parser.parse_args()
@@ -301,12 +321,17 @@ def build(arguments):
     for kind in sorted({node.kind for node in nodes}):
         wanted = sorted((node for node in nodes if node.kind == kind), key=lambda node: node.name)
         free = [spare for spare in spares.values() if spare.kind == kind and spare.free]
-        taken, in_reach = assign_kind(kind, wanted, free, arguments.reach)
+        taken, in_reach, crowded = assign_kind(kind, wanted, free, arguments.reach)
         if len(taken) < len(wanted):
             domain = f" on clock {wanted[0].clock}" if kind == "flop" else ""
-            shared = f"; only {len(taken)} of the cells can each have one of their own" if in_reach >= len(wanted) else ""
+            cells, reached = crowded
+            places_of = [node.position for node in wanted if node.name in cells]
+            centre = (sum(x for x, y in places_of) / len(places_of), sum(y for x, y in places_of) / len(places_of))
+            clusters = sorted({spares[name].cluster for name in reached})
             failures.append(f"the patch needs {len(wanted)} {kind} spares ({KINDS[kind][0]}){domain} and "
-                            f"{in_reach} free ones are within {arguments.reach:g} um of the cells that need them{shared}")
+                            f"{in_reach} free ones are within {arguments.reach:g} um of the cells that need them; "
+                            f"{len(cells)} cells near ({centre[0]:.0f}, {centre[1]:.0f}) um have {len(reached)} in reach"
+                            f"{' (' + ', '.join(clusters) + ')' if clusters else ''}")
             continue
         for node in wanted:
             node.spare = spares[taken[node.name]]
