@@ -720,10 +720,12 @@ class Side:
             value |= self.simulation.values[instance.pins[pin]]
         return value
 
-    def next_value(self, name):
-        """Next state as the register sees it: its clock gates' enables hold the old state."""
+    def next_value(self, name, gated):
+        """Next state of a register, with gated as the register sees it: its clock gates' enables hold the old state."""
         cell = self.netlist.cells[self.netlist.instances[name].cell]
         value = self.simulation.expression(name, cell.register[1])
+        if not gated:
+            return value
         key, inverted = self.simulation.cut_source(name, cell, next(iter(cell.outputs)))
         state = self.simulation.patterns.value(key)
         for gate in self.clock(name)[1]:
@@ -761,7 +763,9 @@ def compare_points(gold, gate, ignored_outputs, same_gates):
             problems.append(f"register {key} moves from clock {gate_clock[0]} {gate_gates} to {gold_clock[0]} "
                             f"{gold_gates}; only a new register can be built on another clock")
             continue
-        changed = gold.next_value(gold_name) != gate.next_value(gate_name)
+        # With the same clock gates on both sides the enables are compare points of their own, so D alone
+        # is compared; otherwise the next state as each register sees it.
+        changed = gold.next_value(gold_name, not same_gates) != gate.next_value(gate_name, not same_gates)
         points.append(Point("register", key, changed, gold_name, gate_name))
         if gold_cell.register[3] or gate_cell.register[3]:
             problems.append(f"register {key} has a set input, which the stage does not handle")
