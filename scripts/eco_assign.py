@@ -52,12 +52,13 @@ class Spare:
 
 
 def clock_domain(layout, net, cells):
-    """Clock port that drives a net through buffers and inverters, or None behind a clock gate or logic."""
+    """Clock port that drives a net through buffers and inverter pairs, or None behind a clock gate or logic."""
+    inverted = False
     for _ in range(1000):
         pins = layout.nets.get(net, [])
         ports = [pin for instance, pin in pins if instance == "PIN"]
         if ports:
-            return ports[0]
+            return f"{'~' if inverted else ''}{ports[0]}"
         drivers = []
         for instance, pin in pins:
             master = layout.components[instance][0]
@@ -67,8 +68,10 @@ def clock_domain(layout, net, cells):
         if len(drivers) != 1:
             return None
         instance, pin, cell = drivers[0]
-        if not cell.combinational or len(cell.inputs) != 1:
+        table = eco_netlist.truth_table(cell)
+        if table not in ((0, 1), (1, 0)):
             return None
+        inverted ^= table == (1, 0)
         input_pin = cell.inputs[0]
         net = layout.instance_pins.get((instance, input_pin))
         if net is None:

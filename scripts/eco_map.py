@@ -479,6 +479,8 @@ def map_difference(arguments, cells, released, patched):
         if cell.register[2] not in (None, "!RESET_B"):
             raise MappingError(f"new register {key} has a reset form ({cell.register[2]}) that the spare flop lacks")
         clock, gates = patched.clock(name)
+        if clock.startswith("~"):
+            raise MappingError(f"new register {key} takes the falling edge of {clock[1:]}, which no spare flop does")
         record = {"name": f"f{position}", "register": name, "clock": clock,
                   "gated_by": [eco_netlist.gate_key(gate) for gate in gates]}
         # A clock gate's enables are ORed (GATE or SCE), the gates on the way are ANDed.

@@ -657,24 +657,27 @@ def single_input(cell):
 
 
 def clock_path(netlist, instance_name):
-    """Clock port of a register and the clock gate instances on the way."""
+    """Clock port of a register, with ~ before it for the falling edge, and the clock gate instances on the way."""
     gates = []
+    inverted = False
     net = netlist.instances[instance_name].pins.get("CLK")
     for _ in range(10000):
         if net is None or net not in netlist.drivers:
             raise CompareError(f"{netlist.path}: clock of {instance_name} is undriven")
         driver, pin = netlist.drivers[net]
         if driver == "":
-            return pin, tuple(gates)
+            return f"{'~' if inverted else ''}{pin}", tuple(gates)
         cell = netlist.cells[netlist.instances[driver].cell]
         if cell.clock_gate:
             gates.append(driver)
             net = netlist.instances[driver].pins.get("CLK")
             continue
-        through = single_input(cell)
-        if through is None:
+        # The clock tree may use inverter pairs as well as buffers; only the count of inversions matters.
+        table = truth_table(cell)
+        if table not in ((0, 1), (1, 0)):
             raise CompareError(f"{netlist.path}: clock of {instance_name} comes from logic at {driver}")
-        net = netlist.instances[driver].pins[through]
+        inverted ^= table == (1, 0)
+        net = netlist.instances[driver].pins[cell.inputs[0]]
     raise CompareError(f"{netlist.path}: clock loop at {instance_name}")
 
 
