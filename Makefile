@@ -19,7 +19,7 @@ include tools/dft.mk
 export BUILD MACROS THREADS
 export NETLIST := $(BUILD)/synth/$(TOP).v
 
-.PHONY: all synth $(STAGES) simulate equivalence early power-estimate check-floorplan picture signoff final drc-full-deck readme-picture clean FORCE
+.PHONY: all synth $(STAGES) simulate equivalence early power-estimate check-floorplan picture signoff final drc-full-deck readme-picture release-picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: place_detail
@@ -140,6 +140,12 @@ drc-full-deck: gds
 readme-picture: $(BUILD)/final.def flow/picture.tcl
 	PICTURE_STAGE=final PICTURE_WIDTH=420 PICTURE=runs/layout_small.png QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init flow/picture.tcl > $(BUILD)/logs/readme_picture.log 2>&1
+
+# Final layout with the spare clusters marked and named. RELEASE_DEF may name the final DEF of another build.
+RELEASE_DEF ?= $(BUILD)/final.def
+RELEASE_PICTURE ?= runs/release_1_2.png
+release-picture: $(RELEASE_DEF) scripts/picture_spares.py scripts/eco_assign.py
+	$(PINNED) $(PYTHON_EXE) scripts/picture_spares.py $(RELEASE_DEF) $(RELEASE_PICTURE) --macros $(MACROS)
 
 clean:
 	rm -rf $(BUILD)
