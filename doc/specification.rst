@@ -675,3 +675,290 @@ then ``scripts/compare_slacks.py``; run record ``clock_recovery_1_1``).
   no margin at global route predicts. The ECO stage repairs those on the extracted routes.
 - Power recovery downsizes cells on the global routes only where the slack stays above 0.30 ns.
 
+Release 1.2 targets
+-------------------
+
+Release 1.2 lays out the frozen RTL again with spare cells, so that a fault found after the masks are made can
+be mended in the metal layers alone, and adds the metal-only ECO stage that makes such a change. The
+testbench, the limits, the outline, the pins, the supply taps and the macro placement stay as released. The
+1.2 abstract replaces the 1.1 abstract without change: ``scripts/compare_lef.py`` finds the same SIZE (2104.8
+by 1632.96 um), 691 pins with 699 shapes and no difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - goal of release 1.2
+     - release 1.2
+     - release 1.1
+   * - placed standard cells
+     - at most 38,500, and the 532 spare cells counted apart (sign-off goal 39,032 for both)
+     - 38,555 (38,023 and 532 spares)
+     - 38,134
+   * - clock network power, sustained run, typical corner
+     - at most 9.2 mW
+     - 8.28 mW
+     - 8.48 mW
+   * - total power, sustained run, typical corner
+     - at most 48.5 mW
+     - 47.37 mW
+     - 47.27 mW
+   * - setup WNS, slow corner, every mode
+     - at least +0.376 ns
+     - +0.480 ns
+     - +0.472 ns
+   * - hold WNS, fast corner, every mode, clock-gating checks included
+     - at least +0.050 ns
+     - +0.059 ns
+     - +0.058 ns
+   * - core clock skew, slow and fast corner
+     - at most 0.6 ns
+     - 0.517 and 0.219 ns
+     - 0.506 and 0.225 ns
+   * - core insertion delay, slow and fast corner
+     - at most 3.0 ns
+     - 1.813 and 0.779 ns
+     - 1.829 and 0.793 ns
+   * - SRAM clock lead over the mean of the driving registers, slow corner
+     - 0.3 to 0.4 ns
+     - 0.311 to 0.376 ns
+     - 0.310 to 0.358 ns
+   * - power virus over sustained power
+     - at least 1.3
+     - 2.163 (102.46 mW)
+     - 2.172 (102.67 mW)
+   * - static IR drop at 1.25 times the virus power, VDD and VSS
+     - under 24 mV each
+     - 16.15 and 17.07 mV
+     - 16.30 and 17.22 mV
+   * - current density, worst share of the limit
+     - at most 1
+     - 0.722
+     - 0.728
+   * - cell area, and cells and macros over the core area
+     -
+     - 699,137 um2, 51.4%
+     - 693,041 um2, 51.2%
+   * - every other bar and goal of release 1.1
+     - unchanged
+     - met
+     - met
+
+The release 1.2 figures come from a clean clone of commit ``24fb9fe`` built at eight threads, where ``make
+signoff SIGNOFF_FLAGS=--release`` gave SIGNOFF PASS (30 checks) and MAKE SIGNOFF PASS. The release 1.1
+figures come from run record ``release_1_1``.
+
+Layouts of release 1.1 spread from 8.48 to 9.02 mW of sustained clock power, and the 56 spare flops add about
+0.1 mW of clock pins, so the clock target is set at 9.2 mW rather than at the 1.1 figure. The total target of
+48.5 mW carries the same allowance over the 47.27 mW of release 1.1. The cell goal is the 38,500 of release
+1.1 plus the 532 spare cells.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout holds 28 clusters of 19 spare cells, 532 in all. A cluster takes 298 um2 (79 um of row), so the
+three clusters of a lane fill under 1% of the channel between its banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per cluster
+     - in the layout
+     - use
+   * - ``sg13g2_inv_2``
+     - 2
+     - 56
+     - inversion, polarity of a rewired signal
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - 56 each
+     - two-input conditions
+   * - ``sg13g2_nand3_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - 28 each
+     - wider conditions
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 28
+     - select, and the hold loop of a register that the RTL clock-gates
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 28
+     - compare and parity
+   * - ``sg13g2_buf_4``
+     - 1
+     - 28
+     - a long new net
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - 28
+     - hold on a new short path
+   * - ``sg13g2_sdfrbp_1``
+     - 2
+     - 56
+     - new register stage
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 1 each
+     - 28 each
+     - the cluster's own constants
+   * - ``sg13g2_antennanp``
+     - 2
+     - 56
+     - antenna repair of a rewired net
+   * - all
+     - 19
+     - 532
+     -
+
+The clusters stand by the logic that a late fix would touch. The stage ``spares`` (``flow/spares.tcl``) runs
+after global placement and before scan stitching and the clock tree. It finds each cluster's point by a query
+from the macros or the registers that the cluster serves, places the cluster there and leaves legalisation to
+detailed placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clusters
+     - point
+     - clock
+   * - ``lane0_channel`` to ``lane3_channel``
+     - centre of the channel between the lane's two banks
+     - ``clk``
+   * - ``lane0_pos`` to ``lane3_neg``
+     - beside each bank's pin row, 12 um outside its 40 um halo
+     - ``clk``
+   * - ``refit_0`` to ``refit_3``
+     - median of the refit's input stages, of its sums, of its solve units and of its control registers
+     - ``clk``
+   * - ``intake_rt0``, ``intake_rt1``
+     - beside the pin row of each radius-time table
+     - ``clk``
+   * - ``buffer``
+     - median of the hit buffer's ping-pong control registers
+     - ``clk``
+   * - ``seed_0``, ``seed_1``
+     - median of the seed tables and of the root units
+     - ``clk``
+   * - ``peak``, ``seg_out``
+     - median of the peak search and of the segment output registers
+     - ``clk``
+   * - ``ahb``
+     - median of the AHB slave's registers
+     - ``hclk``
+   * - ``regs``, ``bist``
+     - median of the core registers and of the BIST sequencer
+     - ``clk``
+   * - ``cand_stage1``, ``cand_stage2``
+     - median of the stage's registers, inside its exclusive fence, from where legalisation moves the cells
+       out beside the fence
+     - ``clk``
+
+Instances are named ``spare_<cluster>_<kind>_<n>`` and the cluster's tie nets ``spare_<cluster>_low`` and
+``spare_<cluster>_high``. The picture ``runs/release_1_2.png`` (``make release-picture``) marks every cluster.
+
+- Every input of a spare gate is tied low by the cluster's tielo (data and select pins alike), and every output
+  is open. The gates, the ties, the diodes and the tie nets are kept from every repair, resizing and tie
+  regrouping. A tie net has up to 28 loads, and it is constant, so the library's fanout limit of 8 does not
+  apply to it.
+- A spare flop is a full member of the test structure, so that one taken into use is already a scan flop and a
+  clock sink. Its D is tied low and its reset high, its clock is the ungated clock of the cluster's domain, and
+  it is stitched into the nearest chain of that domain with its scan enable from the tree. The flops are not
+  marked dont_touch, because the tree builder stops on a kept sink. The floorplan and scan check, the
+  chain trace, the clock check and the cell breakdown count them.
+- The two diodes are unconnected. A metal-only change cannot add a diode, so it uses these.
+
+The cluster places decide the clock power, since the tree and every repair are built after them. A layout with
+the bank clusters 25 um outside the halos and the candidate clusters held beside their fences (commit
+``579aaed``) passed sign-off, but its tree builder chose larger leaf buffers (374 ``buf_8`` against 221 in
+release 1.1) and the sustained run drew 9.47 mW of clock power and 48.57 mW in all, over both targets. With 12
+um and the candidate clusters legalized out of their fences the tree is built from inverter pairs (``inv_4``,
+``inv_8`` and ``inv_16``) and draws 8.28 mW. The 12 um gap still leaves the first rows beside a pin row to the
+SRAM input hold cells. The candidate clusters are spread by legalisation over about 110 by 90 um (stage 1) and
+110 by 160 um (stage 2).
+
+The spares do not reach every register. A lane's three clusters lie within 113 um of each other and 382 um
+from the nearest cluster of another lane, and they sit beside the lane's update stage and lane maximum. Many of
+a lane's registers ahead of the banks (hit inputs, products, requests and their valid bits) are placed in the
+central spine, some 300 to 450 um from the nearest cluster. That is beyond the ECO stage's reach of 200 um, so
+the stage refuses a change there.
+
+Metal-only ECO stage
+~~~~~~~~~~~~~~~~~~~~
+
+The stage takes a released layout and a patch to the RTL, and gives a routed database, GDS and netlist whose
+base layers equal the release's. It is run as::
+
+   make metal-eco ECO_BASE=build/<released> ECO_PATCH=<patch> ECO_BUILD=build/<result>
+
+- ``ECO_BASE`` is the released build folder (``final.odb``, ``final.def``, ``final.v``, ``final.spef`` and the
+  synthesis stamp). The stage only reads it and works on copies.
+- ``ECO_PATCH`` changes the RTL, together with the model and testbench that go with it. A fix for the chip is
+  kept in ``eco/``, and the qualification patch is ``tests/cases/eco_trial.patch``.
+- The patch is applied to an export of the committed project, which is synthesized with the release's
+  settings. Every synthesis input that the patch leaves alone must hash as in the release's synthesis stamp,
+  or the stage stops.
+
+Only the difference between the released and the patched netlist is mapped. Both netlists are cut at the
+inputs, registers, macros, latches and clock gates, with ``scan_en`` and ``test_mode`` held at 0, and simulated
+with 4,096 weighted random patterns. The compare points and the place where a change is connected are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - compare point
+     - a change is connected at
+   * - register D, functional mode (with unchanged clock gates the enables are compared apart)
+     - the input of the D pin's hold cell where one feeds only points that change the same way, else the D pin
+   * - register reset
+     - the ``RESET_B`` pin
+   * - output port (``scan_out`` excepted)
+     - the input of a buffer, inverter or hold cell in front of the port
+   * - macro input pin, clock pins excepted
+     - the input of the pin's hold cell for SRAM data and mask pins, else of a buffer, inverter or hold cell
+       in front of the pin
+   * - clock-gate enable
+     - the ``GATE`` pin of the gate and of each of its copies
+
+From each changed point the patched cone is walked back until it meets a released net with equal or
+complemented patterns, a constant or a new register. That cone is mapped by Yosys and ABC onto the eight gate
+types of the clusters (inv_2, nand2, nor2, nand3, a21oi, o21ai, mux2 and xor2). Every compare point and every
+reused net pair is then proved by a combinational miter in yosys-abc. A counterexample is added to the patterns
+with 63 near neighbours and the mapping is made again, for up to 20 rounds. Each new cell takes the nearest
+free spare of its type within 200 um, and ``scripts/eco_check.py`` proves the edit file, applied to the released
+netlist, equal to the patched netlist before the router starts.
+
+- A new register is a spare ``sdfrbp_1`` of its clock domain. Only D and ``RESET_B`` are rewired. Q keeps the
+  net that continues its scan chain, and the clock and scan pins stay as the release made them.
+- A register that the RTL clock-gates is built from a spare flop on the free-running clock, with a spare mux2
+  that feeds its output back while the enable is low. Equivalence proves this form as the same enable.
+- A changed SRAM data or mask signal is joined at the input of that pin's hold cell, whose delay keeps the pin's
+  hold time. A patch that would need the macro pin itself is refused. Macro pins and ports are never rewired.
+- The stage refuses what a metal-only change cannot make: a new or removed clock gate, a register moved to
+  another clock or gate, a set input, a falling-edge register, or more cells of one type than free spares in
+  reach.
+
+The layout side works on a copy of the released database. It connects the spares, rewires the pins, and
+destroys the wires of the changed nets alone. The router then routes those nets with every clock net held as
+it is, because a moved clock wire would shift the skew and the SRAM clock leads, which no metal-only change can
+pad again. Antennas are cured by metal bridges, and a net that still breaks the rule takes a free diode of the
+nearest cluster. The stage fails on any DRC violation, on an antenna left over and on any cell added, removed,
+moved or resized. Timing is mended only by rewiring, spare buffers and spare delay cells (``ECO_REPAIR`` names
+such an edit file), never by a resize or a move.
+
+A result is judged on four things, and each must pass:
+
+- ``make metal-eco`` itself, which times every mode at both corners on the extracted wires before and after the
+  change. It fails under +0.376 ns of setup or +0.050 ns of hold, the data and mask pins of every SRAM included,
+  and lists the banks that the change reaches.
+- ``signoff run signoff/jujuy_sf_eco.toml -D base=<released> -D eco=<result>``, with the limits of the release.
+  Its ``[frozen]`` table starts from the released final DEF and keeps ``base_layers``, ``pins`` and
+  ``outline``, so a cell that is added, removed, moved or resized fails it. ``equiv`` compares the routed
+  netlist with the patched RTL's synthesized netlist. Its goals are those of the release: at most 39,032 placed
+  cells, setup WNS at least +0.376 ns and hold WNS at least +0.050 ns in every mode.
+- ``make metal-eco-checks``: the clock check, and scan shift through every chain and memory BIST of all 12
+  macros on the result's netlist.
+- The patched copy's testbench, with a test of the change that fails on the released RTL.
+
+The assignment refuses a patch that needs more spares of one type than are free within reach, and names the
+cells that compete for them, their place and the clusters in their reach.
