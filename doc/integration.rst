@@ -208,3 +208,55 @@ Memory BIST
   are set, so software reloads the tables.
 
 The final netlist's scan and memory BIST simulations are in the run record of the test records.
+
+Metal-only changes
+------------------
+
+From release 1.2 the block carries 532 spare cells in 28 clusters, so a fault found after the masks are made
+can be mended in the block's metal layers alone (specification, section Release 1.2 targets). Such a change
+keeps the abstract, and the chip must leave the block's metal to the block:
+
+- Nothing of the chip may rely on the block's metal inside the outline beyond the abstract. A change can move
+  the block's own wires on any layer from Metal1 to TopMetal1, and the LEF stays the same.
+- TopMetal2 over the block stays the chip's. A change never uses it.
+- The pins, the LEF and the supply taps do not change, so the chip's floorplan, its routes to the pins and its
+  power grid stay as they are.
+- Timing at the ports can change slightly, because the router may move wires near the changed nets. The chip
+  must time the block again with the new views.
+
+A metal-only change hands over a new GDS, netlist, SPEF and timing models, with the LEF of the release.
+
+The stage runs on the release's build folder, which must be another folder than ``BUILD``, with the fix as a
+patch in ``eco/``::
+
+   make metal-eco ECO_BASE=build/release ECO_PATCH=eco/fix.patch ECO_BUILD=build/eco_fix
+   make metal-eco-checks ECO_BASE=build/release ECO_BUILD=build/eco_fix
+   signoff run signoff/jujuy_sf_eco.toml -D base=build/release -D eco=build/eco_fix
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - meaning
+   * - ``ECO_BASE``
+     - the released layout (``final.odb``, ``final.def``, ``final.v``, ``final.spef`` and its synthesis stamp),
+       which the stage only reads
+   * - ``ECO_PATCH``
+     - the patch to the RTL, with its model and testbench change
+   * - ``ECO_BUILD``
+     - the folder of the result, with the patched copy, its synthesis, the edits, the layout and the logs
+   * - ``ECO_EDITS``
+     - an edit file that takes the place of the mapped one (default ``ECO_BUILD/edits.json``)
+   * - ``ECO_REPAIR``
+     - a second edit file that mends timing by rewiring, spare buffers and spare delay cells
+
+The change may be handed over only when all of these pass:
+
+- ``make metal-eco`` ends with ``TIMING PASS``: setup at least +0.376 ns and hold at least +0.050 ns in every
+  mode at both corners, the SRAM data and mask pins included. The stage has already stopped on any cell that
+  moved or changed, on a DRC violation and on an antenna.
+- ``make metal-eco-checks`` gives ``ECO CHECKS PASS`` (clock check, scan shift through every chain and memory
+  BIST on the new netlist).
+- The sign-off gives SIGNOFF PASS with the release's limits and goals, ``frozen`` on ``base_layers``, ``pins``
+  and ``outline`` against the released final DEF, and ``equiv`` against the patched RTL's synthesized netlist.
+- The patched copy's testbench passes, with a test of the change.
