@@ -19,7 +19,7 @@ ECO_REPAIR ?=
 ECO_SETUP_GOAL := 0.376
 ECO_HOLD_GOAL := 0.050
 
-.PHONY: metal-eco metal-eco-checks
+.PHONY: metal-eco metal-eco-checks metal-eco-picture
 
 # The release is only read: a base or result folder that is also the build folder would have its
 # layout stages remade by the stage rules
@@ -146,3 +146,12 @@ metal-eco-checks: $(ECO_BUILD)/final.odb $(ECO_RELEASED)/final.v
 	if [ -n "$$failed" ]; then echo "ECO CHECKS FAIL:$$failed"; exit 1; fi; \
 	echo "ECO CHECKS PASS"
 endif
+
+# PICTURE
+# The changed region of the result: used spares, rewired cells and the wires of the changed nets,
+# in a window given in um
+ECO_PICTURE_WINDOW ?= 230 540 530 700
+
+metal-eco-picture: $(ECO_BUILD)/final.def $(ECO_EDITS) scripts/picture_spares.py
+	$(PINNED) $(PYTHON_EXE) scripts/picture_spares.py $(ECO_BUILD)/final.def $(ECO_BUILD)/changed_region.png --macros $(MACROS) \
+		--edits $(ECO_EDITS) --window $(ECO_PICTURE_WINDOW) --width 1000

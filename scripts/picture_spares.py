@@ -1,4 +1,5 @@
 import argparse
+import json
 import os
 import sys
 from pathlib import Path
@@ -16,6 +17,9 @@ NAME_PROPERTY = 1
 CELLS = "OUTLINE"
 MACRO_BLOCKAGE = "Metal4.OBS"
 SPARE_CELLS = db.LayerInfo(1000, 0, "spare cells")
+USED_SPARES = db.LayerInfo(1003, 0, "used spares")
+REWIRED_CELLS = db.LayerInfo(1004, 0, "rewired cells")
+CHANGED_WIRES = db.LayerInfo(1005, 0, "changed wires")
 CLUSTER_FRAMES = db.LayerInfo(1001, 0, "cluster frames")
 CLUSTER_NAMES = db.LayerInfo(1002, 0, "cluster names")
 COLOURS = {
@@ -25,6 +29,13 @@ COLOURS = {
     CLUSTER_FRAMES.name: (0xff4040, 0xff4040),
     CLUSTER_NAMES.name: (0xffffff, 0xffffff),
 }
+# An ECO result adds the spares that it uses, the cells whose pins it rewired and the wires of its nets
+ECO_COLOURS = {
+    CHANGED_WIRES.name: (0x40ff40, 0x40ff40),
+    USED_SPARES.name: (0xff40ff, 0xff40ff),
+    REWIRED_CELLS.name: (0x40e0ff, 0x40e0ff),
+}
+NET_PROPERTY = 2
 
 
 def lef_files(macros):
@@ -39,14 +50,16 @@ def lef_files(macros):
     return [str(path) for path in files]
 
 
-def read_layout(def_file, macros):
+def read_layout(def_file, macros, wires=False):
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
     config.lef_files = lef_files(macros)
     config.read_lef_with_def = False
     # The cell libraries name a FOREIGN layout that is not loaded, so the LEF geometry is taken instead
     config.macro_resolution_mode = 1
-    config.produce_routing = False
+    config.produce_routing = wires
+    config.produce_net_names = wires
+    config.net_property_name = NET_PROPERTY
     config.produce_special_routing = False
     config.produce_via_geometry = False
     config.produce_cell_outlines = True
@@ -72,11 +85,17 @@ def main():
     parser.add_argument("--macros", nargs="+", required=True, help="macro names, whose LEF is read")
     parser.add_argument("--width", type=int, default=1200, help="picture width in pixels")
     parser.add_argument("--clusters", type=int, default=28, help="clusters that the layout must hold")
+    parser.add_argument("--edits", help="edit file of a metal-only ECO: its spares, rewired cells and nets are marked")
+    parser.add_argument("--window", type=float, nargs=4, metavar=("X1", "Y1", "X2", "Y2"), help="area to show, in um")
     arguments = parser.parse_args()
 
-    layout = read_layout(arguments.def_file, arguments.macros)
+    edits = json.load(open(arguments.edits)) if arguments.edits else None
+    layout = read_layout(arguments.def_file, arguments.macros, wires=edits is not None)
     top = layout.top_cell()
     die = top.bbox()
+    if arguments.window:
+        x1, y1, x2, y2 = (round(value / layout.dbu) for value in arguments.window)
+        die = db.Box(x1, y1, x2, y2)
 
     # SPARE CELLS
     # The placed outline of each spare cell, and the frame of each cluster
@@ -97,6 +116,40 @@ def main():
         frames[cluster] = frames[cluster] + box if cluster in frames else box
         count += 1
     print(f"SPARES {count} cells in {len(frames)} clusters")
+
+    # ECO MARKS
+    colours = dict(COLOURS)
+    if edits is not None:
+        used = {spare["instance"].replace("\\", "") for spare in edits["spares"]}
+        rewired = {entry["instance"].replace("\\", "") for entry in edits["rewire"]}
+        nets = set(edits["new_nets"])
+        for spare in edits["spares"]:
+            nets.update(spare["connect"].values())
+        nets.update(entry["net"] for entry in edits["rewire"])
+        nets = {net.replace("\\", "") for net in nets}
+        used_layer = layout.layer(USED_SPARES)
+        rewired_layer = layout.layer(REWIRED_CELLS)
+        found = {"used": 0, "rewired": 0}
+        for instance in top.each_inst():
+            name = str(instance.property(NAME_PROPERTY) or "").replace("\\", "")
+            kind = "used" if name in used else "rewired" if name in rewired else None
+            if kind:
+                box = instance.cell.bbox_per_layer(outline_layer).transformed(instance.cplx_trans)
+                top.shapes(used_layer if kind == "used" else rewired_layer).insert(box.enlarged(round(1 / layout.dbu), round(1 / layout.dbu)))
+                found[kind] += 1
+        if found["used"] != len(used) or found["rewired"] != len(rewired):
+            sys.exit(f"picture_spares: found {found['used']} of {len(used)} used spares and {found['rewired']} of {len(rewired)} rewired cells")
+        wire_layer = layout.layer(CHANGED_WIRES)
+        wires = 0
+        for index in layout.layer_indexes():
+            if index in (wire_layer, used_layer, rewired_layer):
+                continue
+            for shape in top.shapes(index).each():
+                if shape.prop_id and str(shape.property(NET_PROPERTY) or "").replace("\\", "") in nets:
+                    top.shapes(wire_layer).insert(shape.bbox())
+                    wires += 1
+        print(f"ECO {found['used']} used spares, {found['rewired']} rewired cells, {wires} wire shapes of {len(nets)} nets")
+        colours.update(ECO_COLOURS)
     if len(frames) != arguments.clusters:
         sys.exit(f"picture_spares: {len(frames)} clusters found, {arguments.clusters} expected")
 
@@ -136,7 +189,7 @@ def main():
     view.show_layout(layout, False)
     view.max_hier()
     view.clear_layers()
-    for name, (frame_color, fill_color) in COLOURS.items():
+    for name, (frame_color, fill_color) in colours.items():
         info = layout.get_info(find_layer(layout, name))
         node = lay.LayerPropertiesNode()
         node.source = f"{info.layer}/{info.datatype}@1"
