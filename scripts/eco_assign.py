@@ -285,9 +285,9 @@ def main():
     parser.add_argument("--patch", required=True, help="patch description from the mapping (JSON)")
     parser.add_argument("--def", dest="def_file", required=True, help="released routed DEF with spare cells")
     parser.add_argument("--liberty", required=True, help="standard cell Liberty, for pin directions")
-    # A lane's three clusters lie within 90 um of each other and 408 um from the nearest cluster of
-    # another lane, so 200 um, half that gap, reaches a lane's own clusters from its channel and never
-    # the clusters of two lanes at once.
+    # In release 1.2 a lane's three clusters lie within 113 um of each other and 382 um from the nearest
+    # cluster of another lane, so 200 um, about half that gap, reaches a lane's own clusters from its
+    # channel and seldom the clusters of two lanes at once.
     parser.add_argument("--reach", type=float, default=200.0, help="largest distance from a cell's place to its spare, um")
     parser.add_argument("--output", required=True, help="edit file (JSON)")
     arguments = parser.parse_args()
