@@ -69,7 +69,7 @@ Setup and hold are the flow's final report on extracted wires, slow and fast cor
      - hold buffers
      - setup WNS (ns)
      - hold WNS (ns)
-   * - at the stage median, left to legalisation (spread to 112 um)
+   * - at the stage median, left to legalisation (spread to 112 um; the release layout)
      - 12 um
      - 38,555 (38,023)
      - 1,674
@@ -87,7 +87,7 @@ Setup and hold are the flow's final report on extracted wires, slow and fast cor
      - 1,962
      - +0.463
      - +0.055
-   * - beside the fence (kept)
+   * - beside the fence (first kept, then replaced)
      - 25 um
      - 38,775 (38,243)
      - 1,877
@@ -100,13 +100,30 @@ Setup and hold are the flow's final report on extracted wires, slow and fast cor
      - +0.474
      - +0.052
 
-We kept the clusters beside the fences, since a cluster inside the fence or spread by legalisation is a
-poorer place for a later change, and the 25 um gap, which gave the lowest count of the three gaps. The
-count is within the goal of 39,032 (38,500 plus the 532 spares), but the table shows that a run of the
-same flow can miss it by about 50 cells.
+The run marked kept was chosen first: clusters beside the fences, since a cluster inside a fence or spread
+by legalisation is a poorer place for a later change, and the 25 um gap, which gave the lowest count of the
+three gaps. Its clean-clone release run (commit ``579aaed``) passed sign-off but missed both power targets:
 
-Results of the kept run
------------------------
+::
+
+   CLOCK POWER FAIL: sustained clock network 9.466 mW, limit 9.20 mW
+   SUSTAINED POWER FAIL: sustained total 48.569 mW, limit 48.50 mW
+
+The whole excess was in the clock tree. The tree builder had sized its leaves up (374 buf_8 and 136 buf_16,
+against 221 and 116 in release 1.1) and balanced the core tree to 83 ps where release 1.1's had 107 ps, for
+the same wire length (154 mm). Commit ``24fb9fe`` went back to the first row of the table: a 12 um gap, and
+the candidate clusters placed at their stage's median and legalized out of the fence, beside the stage.
+There the tree builder took inverter pairs (inv_4, inv_8, inv_16) for many of its stages, and the release
+run of that layout gave 8.282 mW of clock power and 47.374 mW in all (run record ``release_1_2``). An earlier
+power run read 7.97 mW on a build of that placement, but its build folder was rebuilt during the cluster runs
+above, so that figure is not tied to a kept layout and is not used. The cell count of the release layout is
+38,555, 477 under the goal.
+
+Results of the first kept run
+-----------------------------
+
+The figures below are those of the 25 um run that was replaced. The release layout's own figures, and the
+checks on it, are in run record ``release_1_2``.
 
 .. list-table::
    :header-rows: 1
