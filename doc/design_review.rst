@@ -198,3 +198,90 @@ not the slow one, binds at these pins (finding 11). The ``scan_en`` tree has 880
 one of its 6,084 loads has an arrival, its slew is at most 0.51 ns slow and 0.30 ns fast, and sign-off's
 ``electrical`` passes in ``shift`` (finding 12). The layout holds 38,134 placed standard cells (finding 13).
 The seed unit's gate enable has +0.506 ns of setup slack on the sign-off's parasitics.
+
+Release 1.2
+-----------
+
+The release 1.2 change (specification, section Release 1.2 targets) was reviewed in one pass, by reading, in
+ordinary operation, at mode changes and against the budgets, with the requirements, the plan, the release 1.1
+run records, the flow and the project's own checks as input. The plan was fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 14
+     - Spare scan flops left off the chains, with clock and scan enable tied, fail the floorplan and scan
+       check and the final-netlist chain trace, which want every scan flop on exactly one chain and reached
+       by ``scan_en`` (56 of 6,067 flops). A spare flop taken into use would also be a working register
+       outside every chain, which breaks full scan.
+     - high
+     - Spare flops are placed before scan stitching, stitched into the nearest chain of their domain, and
+       take their scan enable from the tree. An ECO rewires only D, Q and reset.
+     - floorplan and scan check, scan shift (``make dft-checks``) on release 1.2 and on the ECO trial's
+       netlist; run records ``spares_1_2``, ``release_1_2`` and ``eco_trial_1_2``
+   * - 15
+     - A spare flop with its clock tied low cannot be joined to the nearest leaf later. Leaves hold at most
+       eight sinks (the library's fanout limit), so a ninth sink fails sign-off ``electrical``, and a buffer
+       under a leaf adds a stage to a tree at 0.506 ns of skew against 0.6 ns. A gated register would need a
+       leaf of a gate copy.
+     - high
+     - Spare flops are sinks of the ungated tree of their cluster's domain from the start (about 0.1 mW). A
+       gated register is built on the free-running clock with a spare mux2 holding its value.
+     - sign-off ``electrical`` and ``clocks``, and the project's clock check, on the ECO trial; run record
+       ``eco_trial_1_2``
+   * - 16
+     - Mapping the whole fan-in cone of each changed register misses the bank's data, mask and enable pins,
+       which are macro inputs and not registers or outputs, so ``equiv`` fails on the macros. Whole cones
+       also pull in the address compares and the newest-copy select, hundreds of gates against the three
+       xor2 and three mux2 spares in reach of one lane.
+     - high
+     - Every released net proved equal to a net of the new netlist is kept, and only the difference is
+       mapped. Macro input pins and clock-gate enables are compare points.
+     - the trial patch maps to 10 to 30 gates and ``equiv`` passes; the oversized patch fails the
+       assignment script; run record ``eco_trial_1_2``
+   * - 17
+     - Targets set against release 1.1 ignore the flow's spread. Spares go in before the clock tree, so the
+       tree and every repair are done again, and the 1.1 layout runs spread from 8.48 to 9.02 mW of clock
+       power (6%), so a target within 2% of 8.48 mW could fail on noise. The 56 diodes were not in the
+       first spare count of 450.
+     - medium
+     - The spare count includes ties and diodes (532). Clock power at most 9.2 mW and total at most
+       48.5 mW, from the 1.1 spread and the spare flops.
+     - power-ratio check, cell breakdown and sign-off ``goals`` on release 1.2; run record ``release_1_2``
+   * - 18
+     - No spare can mend SRAM-input hold. Every driven data and mask pin needs its delay cell (finding 11),
+       and the hold WNS is 8 ps over its bar. An ECO that joins a changed signal at the macro pin, and not
+       at its hold cell, fails hold with no delay cell to mend it.
+     - medium
+     - A changed signal into an SRAM data or mask pin is joined at the input of the pin's hold cell, and
+       each cluster holds one dlygate4sd3_1.
+     - hold of the changed bank's pins at both corners on the ECO trial; an edit wired straight to a macro
+       pin is refused by the stage; run record ``eco_trial_1_2``
+
+Checked and found sound: tied spare inputs and a shared tie cell under the timing and electrical checks
+(constant nets); the project's clock script, which counts only pins that the clock reaches; the sign-off
+``frozen`` check on ``base_layers``, which fails a moved or resized cell and passes a metal-only change; the
+spare types against the layout's barred cells; area in the lane channels (a cluster is about 300 um2, under
+1% of a channel's rows); the LEF, IR drop and taps, which the spares leave unchanged but for leakage; antenna
+repair by layer change inside the lane channels. A risk to watch: an ECO's detailed routing can move
+neighbouring wires, the SRAM clock drivers' among them, and a metal-only change cannot pad them again. The
+clock checks on the ECO result show it.
+
+Outcome on the release 1.2 layout (run records ``spares_1_2``, ``release_1_2`` and ``eco_trial_1_2``): the 56
+spare flops are on the eight chains and reached by ``scan_en``, and the floorplan and scan check, the chain
+trace and the scan shift pass on the release and on the ECO trial's netlist, where one spare flop is in use
+(findings 14 and 15). Sign-off ``electrical`` and ``clocks`` and the project's clock check pass on the trial.
+The trial patch changes 4 register inputs, one output and one new register out of 15,430 compare points, and
+maps to 22 gates and one flop; ``equiv`` passes, and a patch whose logic has no spares in reach is refused
+by the assignment (finding 16). The release holds 38,555 placed cells (532 of them spares) against 39,032,
+8.28 mW of sustained clock power against 9.2 mW and 47.37 mW in all against 48.5 mW; a placement of the
+clusters 25 um outside the pin halos gave 9.47 mW, over the target (finding 17). The trial reaches no SRAM
+data or mask pin: the banks' hold is unchanged by it (worst +0.061 ns fast, +0.096 ns slow), and the rule
+of finding 18 ran only on hand-written edits, where an edit onto a macro pin or onto a driver that is not a
+hold cell was refused.
