@@ -744,9 +744,9 @@ by 1632.96 um), 691 pins with 699 shapes and no difference.
      - met
      - met
 
-The release 1.2 figures come from a clean clone of commit ``24fb9fe`` built at eight threads, where ``make
-signoff SIGNOFF_FLAGS=--release`` gave SIGNOFF PASS (30 checks) and MAKE SIGNOFF PASS. The release 1.1
-figures come from run record ``release_1_1``.
+The release 1.2 figures come from its release run (run record ``release_1_2``), a clean clone built at eight
+threads, where ``make signoff SIGNOFF_FLAGS=--release`` gave SIGNOFF PASS (30 checks) and MAKE SIGNOFF PASS.
+The release 1.1 figures come from run record ``release_1_1``.
 
 Layouts of release 1.1 spread from 8.48 to 9.02 mW of sustained clock power, and the 56 spare flops add about
 0.1 mW of clock pins, so the clock target is set at 9.2 mW rather than at the 1.1 figure. The total target of
