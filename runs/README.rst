@@ -211,10 +211,28 @@ shown unrepaired. Area is the cells and macros as placed.
      - 1,661,128
    * - `spares_1_2 <spares_1_2.rst>`_
      - extracted route and GDS of the flow with 532 spare cells in 28 clusters (38,775 placed cells, 532 of
-       them spares); the flow's final report, no sign-off timing
+       them spares); the flow's final report. Its release run passed sign-off and missed the sustained clock
+       power target (9.47 mW against 9.2 mW), so the clusters moved
      - +0.498
      - 0
      - +0.051 (fast corner)
      - 0
      - 0 (router)
      - 1,675,043
+   * - `release_1_2 <release_1_2.rst>`_
+     - release 1.2 from a clean clone: SIGNOFF PASS with the release bars, MAKE SIGNOFF PASS, hand-off
+     - +0.480
+     - 0
+     - +0.059 (fast corner)
+     - 0
+     - 0
+     - 1,667,224
+   * - `eco_trial_1_2 <eco_trial_1_2.rst>`_
+     - metal-only ECO trial on release 1.2: 22 gates and one flop on spares, 60 nets rerouted, ``frozen`` and
+       ``equiv`` pass, 12 sign-off groups pass
+     - +0.480
+     - 0
+     - +0.058 (fast corner)
+     - 0
+     - 0
+     - 1,667,224
