@@ -11,44 +11,47 @@ AHB-Lite clock, four vote lanes and twelve SRAM macros, with full scan and memor
 
 ## Status
 
-**Release 1.1 stands at commit `8c3a4fb`.** From a clean clone of that commit, `make signoff
-SIGNOFF_FLAGS=--release` at 8 threads gave SIGNOFF PASS (30 checks, the release bars, the goals of release
-1.1) and MAKE SIGNOFF PASS, and `make handoff` built the 50-file hand-off folder, whose LEF matches release
-1.0's in SIZE, pins and pin shapes (`runs/release_1_1.rst`). Release 1.1 lays out the same frozen RTL with the
-clock gates at their subtree roots, shared tie cells, one fanout-8 scan enable tree timed in `shift`, derived
-setup margins and an ECO stage on the extracted routes; how the flow was chosen is in
-`runs/clock_recovery_1_1.rst`. The figures below come from that release run. The commits after it change
-documents, run records, the hand-off read-back and one comment in a flow script; `make` at the head of main
-gives the same final DEF. The kit's extra DRC rules found no marker on that layout, and its hand-off views
-read back with no fault (`runs/drc_full_deck.rst`, `runs/handoff_readback.rst`).
+**Release 1.2 stands at commit `a6ce503`.** From a clean clone of that commit, `make signoff
+SIGNOFF_FLAGS=--release` at 8 threads gave SIGNOFF PASS (30 checks, the release bars and the goals of release
+1.2) and MAKE SIGNOFF PASS, and `make handoff` built the hand-off folder, whose LEF matches release 1.1's in
+SIZE, pins and pin shapes (`runs/release_1_2.rst`). Release 1.2 lays out the same frozen RTL with 532 spare
+cells in 28 clusters along the data flow (`runs/spares_1_2.rst`), and adds the metal-only ECO stage
+(`make metal-eco`), which was qualified once on the release layout with a trial patch: 22 gates and one flop
+on spares, sign-off `frozen` (0 cells added, removed, resized or moved) and `equiv` passing, timing unchanged
+in every mode (`runs/eco_trial_1_2.rst`). The figures below come from the release run. The commits after
+`a6ce503` change documents, run records, one comment of the spare assignment and the ECO marks of the
+picture script; no input of the layout. The release candidate at commit `24fb9fe`, run the same way, gave the same
+final DEF.
 
-**Release 1.0 stands at commit `01b2976`** and is rebuilt from that commit (`runs/release_1_0.rst`).
+**Release 1.1 stands at commit `8c3a4fb`** and **release 1.0 at commit `01b2976`**; each is rebuilt from its
+commit (`runs/release_1_1.rst`, `runs/release_1_0.rst`).
 
-| target | specification | release 1.0 | release 1.1 | source |
-|---|---|---|---|---|
-| core clock, setup at slow corner, every mode | 7.518 ns; 1.1 goal WNS at least +0.376 ns | WNS +0.822 ns | WNS +0.472 ns | sign-off `slack`, `goals` |
-| hold, every mode, clock-gating checks included | 0 ns; 1.1 goal at least +0.050 ns | WNS +0.069 ns (fast) | WNS +0.058 ns (fast) | sign-off `slack`, `goals` |
-| placed standard cells | 1.1 goal at most 38,500 | 42,036 | 38,134 | sign-off `goals`, `scripts/cell_breakdown.py` |
-| sustained clock network power, typical | 1.1 goal at most 12.3 mW | 17.29 mW | 8.48 mW | `make power-ratio` |
-| sustained total power, typical | 1.1 goal below 56.13 mW | 56.13 mW | 47.27 mW | `make power-ratio` |
-| power virus over sustained power | at least 1.3 | 1.978 | 2.172 (102.67 and 47.27 mW) | `make power-ratio` |
-| seed period, 32-hit seeds | 470 cycles | 453 cycles | 453 cycles | bench `sustained`, `virus` |
-| latency, last hit to segment | 560 cycles | 525 cycles | 525 cycles | bench |
-| core clock skew | 0.6 ns | 0.507 ns over all sinks (0.404 ns over flops and SRAM pins) | 0.506 ns over flops and SRAM pins (0.225 ns fast) | `make check-clocks` |
-| core insertion delay | 3.0 ns | 1.596 ns slow | 1.829 ns slow | `make check-clocks` |
-| port registers from the mean arrival | 0.3 ns | 0.18 ns | 0.11 ns | sign-off `clocks` |
-| SRAM clock lead over the driving registers, slow | 0.3 to 0.4 ns | 0.09 to 0.29 ns | 0.310 to 0.358 ns | `make check-clocks` |
-| static IR drop at 1.25 x the virus power | 24 mV (2%) per rail | 17.77 mV VDD, 18.62 mV VSS | 16.30 mV VDD, 17.22 mV VSS | `make ir-drop` |
-| static IR drop at the virus power | 19.2 mV (1.6%) | 14.9 mV | 13.8 mV | sign-off `ir` |
-| current density | the technology LEF's limits | 0.773 of the limit | 0.728 of the limit | `make em-check` |
-| die area | at most 3,440,000 um2 | 3,437,054 um2 | 3,437,054 um2 | sign-off `goals` |
-| DRC, LVS, antennas | clean | clean | clean, also under the kit's extra rules | sign-off `drc`, `lvs`, `antenna`; `make drc-full-deck` |
-| equivalence, routed netlist | proved | proved through the placed netlist | proved through the placed netlist | `make equivalence-final` |
-| scan chains and memory BIST, final netlist | every chain, all 12 macros | pass, with fault runs | pass, with fault runs | `make dft-checks` |
-| coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 14 of 20 | 28 of 30, 14 of 20 | sign-off `mutants` |
-| abstract | the 1.1 LEF replaces the 1.0 LEF | | same SIZE, pins and pin shapes | `scripts/compare_lef.py` |
-| hand-off views read back | LEF, constraints and models agree with the layout | pass | pass | `scripts/handoff_readback.py` |
+| target | specification | release 1.0 | release 1.1 | release 1.2 | source |
+|---|---|---|---|---|---|
+| core clock, setup at slow corner, every mode | 7.518 ns; goal WNS at least +0.376 ns since 1.1 | WNS +0.822 ns | WNS +0.472 ns | WNS +0.480 ns | sign-off `slack`, `goals` |
+| hold, every mode, clock-gating checks included | 0 ns; goal at least +0.050 ns since 1.1 | WNS +0.069 ns (fast) | WNS +0.058 ns (fast) | WNS +0.059 ns (fast) | sign-off `slack`, `goals` |
+| placed standard cells | 1.1 at most 38,500; 1.2 at most 38,500 plus 532 spares | 42,036 | 38,134 | 38,555 (38,023 and 532 spares) | sign-off `goals`, `scripts/cell_breakdown.py` |
+| sustained clock network power, typical | 1.1 at most 12.3 mW; 1.2 at most 9.2 mW | 17.29 mW | 8.48 mW | 8.28 mW | `make power-ratio` |
+| sustained total power, typical | 1.1 below 56.13 mW; 1.2 at most 48.5 mW | 56.13 mW | 47.27 mW | 47.37 mW | `make power-ratio` |
+| power virus over sustained power | at least 1.3 | 1.978 | 2.172 (102.67 and 47.27 mW) | 2.163 (102.46 and 47.37 mW) | `make power-ratio` |
+| seed period, 32-hit seeds | 470 cycles | 453 cycles | 453 cycles | 453 cycles | bench `sustained`, `virus` |
+| latency, last hit to segment | 560 cycles | 525 cycles | 525 cycles | 525 cycles | bench |
+| core clock skew | 0.6 ns | 0.507 ns over all sinks (0.404 ns over flops and SRAM pins) | 0.506 ns over flops and SRAM pins (0.225 ns fast) | 0.517 ns (0.219 ns fast) | `make check-clocks` |
+| core insertion delay | 3.0 ns | 1.596 ns slow | 1.829 ns slow | 1.813 ns slow | `make check-clocks` |
+| port registers from the mean arrival | 0.3 ns | 0.18 ns | 0.11 ns | 0.16 ns | sign-off `clocks` |
+| SRAM clock lead over the driving registers, slow | 0.3 to 0.4 ns | 0.09 to 0.29 ns | 0.310 to 0.358 ns | 0.311 to 0.376 ns | `make check-clocks` |
+| static IR drop at 1.25 x the virus power | 24 mV (2%) per rail | 17.77 mV VDD, 18.62 mV VSS | 16.30 mV VDD, 17.22 mV VSS | 16.15 mV VDD, 17.07 mV VSS | `make ir-drop` |
+| static IR drop at the virus power | 19.2 mV (1.6%) | 14.9 mV | 13.8 mV | 13.7 mV | sign-off `ir` |
+| current density | the technology LEF's limits | 0.773 of the limit | 0.728 of the limit | 0.722 of the limit | `make em-check` |
+| die area | at most 3,440,000 um2 | 3,437,054 um2 | 3,437,054 um2 | 3,437,054 um2 | sign-off `goals` |
+| DRC, LVS, antennas | clean | clean | clean, also under the kit's extra rules | clean (extra rules not run) | sign-off `drc`, `lvs`, `antenna`; `make drc-full-deck` |
+| equivalence, routed netlist | proved | proved through the placed netlist | proved through the placed netlist | proved through the placed netlist | `make equivalence-final` |
+| scan chains and memory BIST, final netlist | every chain, all 12 macros | pass, with fault runs | pass, with fault runs | pass, spare flops on the chains, with fault runs | `make dft-checks` |
+| coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 14 of 20 | 28 of 30, 14 of 20 | 28 of 30, 14 of 20 | sign-off `mutants` |
+| abstract | each LEF replaces the one before unchanged | | same SIZE, pins and pin shapes as 1.0 | same SIZE, pins and pin shapes as 1.1 | `scripts/compare_lef.py` |
+| hand-off views read back | LEF, constraints and models agree with the layout | pass | pass | not run | `scripts/handoff_readback.py` |
+| ECO trial: `frozen` on base layers, pins and outline; `equiv`; setup and hold in every mode | pass; +0.376 and +0.050 ns | | | pass; 0 cells changed; +0.480 and +0.058 ns | `make metal-eco`, `signoff/jujuy_sf_eco.toml` |
 
 The hand-off folder of each release (`make handoff` at its commit) holds the GDS, LEF, netlist, SPEF at
 both corners, Liberty models and SDC of each mode, the power-virus activity, the IR maps and the scan and BIST
@@ -57,6 +60,26 @@ simulation logs; the integration notes (`doc/integration.rst`) say how to use ea
 ### Open points
 
 None of these fails a check, so there is no `signoff/pending` list.
+
+- Release 1.2, cell count and clock power follow the cluster places: five placements of the same clusters
+  gave 38,555 to 39,087 placed cells, two of them over the goal, and the layout with clusters 25 um outside
+  the pin halos passed sign-off with 9.47 mW of sustained clock power, over its 9.2 mW target, because the
+  tree builder sized its leaves up (`runs/spares_1_2.rst`). The release layout sits 477 cells under its goal
+  and its tree uses inverter pairs. No other placement seed was tried.
+- Release 1.2, hold WNS is +0.059 ns against the +0.050 ns bar, at an SRAM input at the fast corner, as in
+  release 1.1. Skew is 0.517 ns against 0.6 ns.
+- ECO stage, what the trial did not exercise (`runs/eco_trial_1_2.rst`): the trial reaches no SRAM data or
+  mask pin, so the rule that joins such a change at its hold cell ran only on hand-written edits of release
+  1.1; the reroute of a pin without access and the connection of a cluster's diode never ran; `make handoff`
+  is not wired for an ECO folder.
+- ECO stage, limits: the vote input and product stages of every lane sit in the central spine, 220 to 450 um
+  from any cluster, beyond the 200 um reach, so a change there is refused; the mapping minimizes area and
+  does not steer toward the plentiful spare types; the assignment measures straight-line distance and not
+  timing; a register moved to another clock gate, a new clock gate, a set flop and a falling-edge register
+  are refused. Holding the clock nets while routing lets new wires pass closer to a clock net than its
+  double-spacing rule (a warning of the router's check; none in the trial).
+- Release 1.2 was not read back through the hand-off read-back script, and the kit's extra DRC rules were not
+  run on it; both ran on release 1.1.
 
 - Release 1.1, aims by class (specification, Release 1.1 targets): the gate copies (49), hold buffers (1,690)
   and scan enable tree (880) are within their aims. The clock tree holds 1,132 buffers, 659 more than release
@@ -97,6 +120,8 @@ OpenROAD, KLayout, Verilator, zstd, Python 3 and the IHP SG13G2 kit under `$PDK_
 | `make finish gds picture` | clock tree, global and detailed routing, the ECO stage on the extracted routes, final database, GDS and picture |
 | `make signoff` | every stage to GDS, the sign-off command and the project's own checks (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make handoff` | the hand-off folder with its manifest |
+| `make metal-eco ECO_BASE=<release build> ECO_PATCH=<patch>` | the metal-only ECO stage: patched copy, synthesis, difference mapped onto spares, routed result in `build/eco_trial` (`metal-eco-checks` and `metal-eco-picture` after it; sign-off with `signoff/jujuy_sf_eco.toml`) |
+| `make release-picture` | the final layout with the spare clusters marked |
 | `make simulate TEST=name` | one run of the testbench in the four-state simulator |
 | `make dft-checks` | reset, scan and memory BIST simulations on the netlist, with their fault runs |
 | `make equivalence-final` | the proofs of the routed netlist |
