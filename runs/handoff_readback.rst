@@ -319,3 +319,25 @@ Not checked
 - The candidate-bus check was not seen to fail.
 - The GDS was not read back here. It is byte for byte the file that passed the sign-off's DRC and LVS.
 - The hand-off SPEF is not compared with the sign-off's own extraction beyond the slack figures above.
+
+Release 1.2
+-----------
+
+The hand-off views of the release 1.2 run (run record ``release_1_2``) were read back with the script of the
+same commit, on eight CPUs in 22 minutes::
+
+   BUILD=<release>/build/jujuy_sf python3 scripts/handoff_readback.py --cpus 0-7 \
+       --handoff <release>/build/jujuy_sf/handoff --work <release>/build/jujuy_sf/handoff/readback/final
+   LEF PINS largest difference in centre or size: 0.0000 um (none)
+   MBIST MODEL slow: 0 lines differ from the func model besides the library name, 46114 and 46114 lines
+   SDC func_slow core_clk       setup     0.283     0.283     0.283     0.283     0.283
+   SDC func_slow core_clk       hold      0.101     0.101     0.101     0.101     0.101
+   SDC func_fast core_clk       setup     2.593     2.660     2.574     2.574     2.574
+   SDC func_fast core_clk       hold      0.037     0.038     0.037     0.037     0.038
+   CAND func_fast: 192 of 192 bits pass one stage-1 and one stage-2 register, worst slack between them 0.593 ns
+   READBACK PASS: 0 faults
+
+The 24 notes are of the kinds that release 1.1's read-back explained, among them the core reset, whose model
+reads up to 0.744 ns better than flat timing in OpenSTA because its max-delay arc includes the clock latency
+that the flat check leaves out. On the hand-off SPEF the slacks are +0.283 ns setup and +0.037 ns hold
+(release 1.1: +0.112 and +0.035 ns), more pessimistic than the sign-off's +0.480 and +0.059 ns.

@@ -50,7 +50,7 @@ commit (`runs/release_1_1.rst`, `runs/release_1_0.rst`).
 | coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 14 of 20 | 28 of 30, 14 of 20 | 28 of 30, 14 of 20 | sign-off `mutants` |
 | abstract | each LEF replaces the one before unchanged | | same SIZE, pins and pin shapes as 1.0 | same SIZE, pins and pin shapes as 1.1 | `scripts/compare_lef.py` |
-| hand-off views read back | LEF, constraints and models agree with the layout | pass | pass | not run | `scripts/handoff_readback.py` |
+| hand-off views read back | LEF, constraints and models agree with the layout | pass | pass | pass | `scripts/handoff_readback.py` |
 | ECO trial: `frozen` on base layers, pins and outline; `equiv`; setup and hold in every mode | pass; +0.376 and +0.050 ns | | | pass; 0 cells changed; +0.480 and +0.058 ns | `make metal-eco`, `signoff/jujuy_sf_eco.toml` |
 
 The hand-off folder of each release (`make handoff` at its commit) holds the GDS, LEF, netlist, SPEF at
@@ -78,8 +78,8 @@ None of these fails a check, so there is no `signoff/pending` list.
   timing; a register moved to another clock gate, a new clock gate, a set flop and a falling-edge register
   are refused. Holding the clock nets while routing lets new wires pass closer to a clock net than its
   double-spacing rule (a warning of the router's check; none in the trial).
-- Release 1.2 was not read back through the hand-off read-back script, and the kit's extra DRC rules were not
-  run on it; both ran on release 1.1.
+- The kit's extra DRC rules were not run on release 1.2 by the time of this commit; they found no marker on
+  release 1.1. The release 1.2 hand-off views read back with no fault (`runs/handoff_readback.rst`).
 
 - Release 1.1, aims by class (specification, Release 1.1 targets): the gate copies (49), hold buffers (1,690)
   and scan enable tree (880) are within their aims. The clock tree holds 1,132 buffers, 659 more than release
