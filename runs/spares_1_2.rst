@@ -3,7 +3,7 @@ Spare cells in the layout flow
 
 Release 1.2 lays out the frozen RTL with 532 spare cells in 28 clusters of 19. The stage ``spares``
 (``flow/spares.tcl``) runs between global placement and scan stitching. It finds each cluster's point by
-query, places the cluster there, and leaves legalisation to detailed placement. We ran the flow to the
+query, places the cluster there, and leaves legalisation to detailed placement. The flow ran to the
 final database, GDS included, in ``build/s1`` with 8 threads, from the flow of commit e7ca2b4.
 
 Clusters
