@@ -77,3 +77,21 @@ the library and structure headers (BGNLIB and BGNSTR records), so the layout jud
            note: density was not checked
 
 No marker in any part of the deck (main deck tiled, wells, extra rules). Density stays unchecked, as above.
+
+Release 1.2
+-----------
+
+The same check ran once on the release 1.2 layout, in the clean clone of the release candidate (commit
+``24fb9fe``, whose final DEF has the sha256 of the release run, 40a5d0e5...)::
+
+   sed -e 's/^extra_rules = false$/extra_rules = true/' signoff/jujuy_sf.toml > build/jujuy_sf_full_deck.toml
+   taskset -c 14 signoff run build/jujuy_sf_full_deck.toml --only drc -j 1 --out build/signoff/drc_full_deck
+
+It took 73 minutes on one core. Its GDS differs from the release run's in 2,442 bytes; read record by record,
+the two files have the same 5,752,812 records once the dates of the BGNLIB and BGNSTR records are set aside::
+
+   PASS  drc          3 of 3 items passed, 4404 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x16_c2_bm_bist, RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+The deck ran 862 KLayout rules with no marker. Density stays unchecked, as above.

@@ -21,7 +21,8 @@ on spares, sign-off `frozen` (0 cells added, removed, resized or moved) and `equ
 in every mode (`runs/eco_trial_1_2.rst`). The figures below come from the release run. The commits after
 `a6ce503` change documents, run records, one comment of the spare assignment and the ECO marks of the
 picture script; no input of the layout. The release candidate at commit `24fb9fe`, run the same way, gave the same
-final DEF.
+final DEF. The kit's extra DRC rules found no marker on that layout, and its hand-off views read back with no
+fault (`runs/drc_full_deck.rst`, `runs/handoff_readback.rst`).
 
 **Release 1.1 stands at commit `8c3a4fb`** and **release 1.0 at commit `01b2976`**; each is rebuilt from its
 commit (`runs/release_1_1.rst`, `runs/release_1_0.rst`).
@@ -44,7 +45,7 @@ commit (`runs/release_1_1.rst`, `runs/release_1_0.rst`).
 | static IR drop at the virus power | 19.2 mV (1.6%) | 14.9 mV | 13.8 mV | 13.7 mV | sign-off `ir` |
 | current density | the technology LEF's limits | 0.773 of the limit | 0.728 of the limit | 0.722 of the limit | `make em-check` |
 | die area | at most 3,440,000 um2 | 3,437,054 um2 | 3,437,054 um2 | 3,437,054 um2 | sign-off `goals` |
-| DRC, LVS, antennas | clean | clean | clean, also under the kit's extra rules | clean (extra rules not run) | sign-off `drc`, `lvs`, `antenna`; `make drc-full-deck` |
+| DRC, LVS, antennas | clean | clean | clean, also under the kit's extra rules | clean, also under the kit's extra rules | sign-off `drc`, `lvs`, `antenna`; `make drc-full-deck` |
 | equivalence, routed netlist | proved | proved through the placed netlist | proved through the placed netlist | proved through the placed netlist | `make equivalence-final` |
 | scan chains and memory BIST, final netlist | every chain, all 12 macros | pass, with fault runs | pass, with fault runs | pass, spare flops on the chains, with fault runs | `make dft-checks` |
 | coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | sign-off `coverage` |
@@ -78,8 +79,6 @@ None of these fails a check, so there is no `signoff/pending` list.
   timing; a register moved to another clock gate, a new clock gate, a set flop and a falling-edge register
   are refused. Holding the clock nets while routing lets new wires pass closer to a clock net than its
   double-spacing rule (a warning of the router's check; none in the trial).
-- The kit's extra DRC rules were not run on release 1.2 by the time of this commit; they found no marker on
-  release 1.1. The release 1.2 hand-off views read back with no fault (`runs/handoff_readback.rst`).
 
 - Release 1.1, aims by class (specification, Release 1.1 targets): the gate copies (49), hold buffers (1,690)
   and scan enable tree (880) are within their aims. The clock tree holds 1,132 buffers, 659 more than release
