@@ -19,7 +19,7 @@ cells in 28 clusters along the data flow (`runs/spares_1_2.rst`), and adds the m
 (`make metal-eco`), which was qualified once on the release layout with a trial patch: 22 gates and one flop
 on spares, sign-off `frozen` (0 cells added, removed, resized or moved) and `equiv` passing, timing unchanged
 in every mode (`runs/eco_trial_1_2.rst`). The figures below come from the release run. The commits after
-`a6ce503` change documents, run records, one comment of the spare assignment and the ECO marks of the
+`a6ce503` change documents, run records, one comment of the spare assignment, a planted ECO patch and the ECO marks of the
 picture script; no input of the layout. The release candidate at commit `24fb9fe`, run the same way, gave the same
 final DEF. The kit's extra DRC rules found no marker on that layout, and its hand-off views read back with no
 fault (`runs/drc_full_deck.rst`, `runs/handoff_readback.rst`).
