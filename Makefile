@@ -85,7 +85,7 @@ SRAM_MODELS := $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_
 # The bench ends with BENCH PASS or BENCH FAIL and the simulator exits 0 either way, so the log decides
 simulate:
 	@mkdir -p $(BUILD)/logs
-	$(PINNED) $(SIMULATE) $(SRAM_MODELS) $(DESIGN_FILES) $(BENCH_FILES) --top jujuy_sf_tb +test=$(TEST) +period_ns=7.518 \
+	$(PINNED) $(SIMULATE) $(SRAM_MODELS) $(DESIGN_FILES) $(BENCH_FILES) --top jujuy_sf_tb +test=$(TEST) +period_ns=6.667 \
 		> $(BUILD)/logs/simulate_$(TEST).log 2>&1 || true
 	@grep -E '^BENCH (PASS|FAIL)' $(BUILD)/logs/simulate_$(TEST).log || true
 	@grep -q '^BENCH PASS' $(BUILD)/logs/simulate_$(TEST).log && ! grep -q 'BENCH FAIL' $(BUILD)/logs/simulate_$(TEST).log
@@ -118,9 +118,13 @@ final: finish
 # SIGNOFF_FLAGS=--release applies the release bars
 SIGNOFF_FLAGS ?=
 
+# Release 2.0 core clock period in func and mbist, as sign-off reads the constraints
+CORE_PERIOD_MAX := 6.667
+
 signoff: place_detail finish gds
 	@failed=""; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
+	$(PYTHON) scripts/check_period.py build/signoff/$(TOP)/timing --max-ns $(CORE_PERIOD_MAX) || failed="$$failed period"; \
 	$(MAKE) check-floorplan || failed="$$failed floorplan"; \
 	$(MAKE) check-clocks CHECK_STAGE=final || failed="$$failed clocks"; \
 	$(MAKE) dft-checks DFT_STAGE=final || failed="$$failed dft"; \

@@ -34,8 +34,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.518,
-      "target_ns": 7.518
+      "period_ns": 6.667,
+      "target_ns": 6.667
     },
     {
       "port": "hclk",
@@ -78,18 +78,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=sustained",
-      "+test=virus",
-      "+test=hit_counts",
-      "+test=stalls",
-      "+test=edges",
-      "+test=registers",
-      "+test=core_reset",
-      "+test=fabric_reset",
-      "+test=reset_phases",
-      "+test=reset_random +verilator+rand+reset+2 +verilator+seed+2",
-      "+test=mbist",
-      "+test=random"
+      "+test=sustained +period_ns=6.667",
+      "+test=virus +period_ns=6.667",
+      "+test=hit_counts +period_ns=6.667",
+      "+test=stalls +period_ns=6.667",
+      "+test=edges +period_ns=6.667",
+      "+test=registers +period_ns=6.667",
+      "+test=core_reset +period_ns=6.667",
+      "+test=fabric_reset +period_ns=6.667",
+      "+test=reset_phases +period_ns=6.667",
+      "+test=reset_random +verilator+rand+reset+2 +verilator+seed+2 +period_ns=6.667",
+      "+test=mbist +period_ns=6.667",
+      "+test=random +period_ns=6.667"
     ]
   },
   "spec": "doc/specification.rst",

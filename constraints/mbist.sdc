@@ -1,5 +1,5 @@
 # CLOCKS
-create_clock -name core_clk -period 7.518 [get_ports clk]
+create_clock -name core_clk -period 6.667 [get_ports clk]
 create_clock -name fabric_clk -period 20.0 [get_ports hclk]
 
 set_clock_uncertainty -setup 0.225 [get_clocks core_clk]
@@ -79,7 +79,7 @@ set_output_delay {*}$fabric_reference -min 0.0 [get_ports {scan_out[7]}]
 
 # ASYNCHRONOUS INPUTS
 # The core reset is asynchronous and released through its synchronizer, so only its spread is bounded
-set_max_delay -ignore_clock_latency 7.518 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 6.667 -from [get_ports rst_n]
 # An asynchronous input has no hold relation to either clock
 set_false_path -hold -from [get_ports rst_n]
 
@@ -91,11 +91,11 @@ set core_to_fabric [get_cells {u_ahb.u_acknowledge_sync.stage1* u_ahb.u_status_s
 
 # Handshake request into the core's synchronizer, and the address, direction and write data that the
 # fabric holds unchanged until the core has seen the request fall, taken under the synchronized request
-set_max_delay -ignore_clock_latency 7.518 -from [get_clocks fabric_clk] -to $fabric_to_core
+set_max_delay -ignore_clock_latency 6.667 -from [get_clocks fabric_clk] -to $fabric_to_core
 # Asynchronous crossing into the core: no hold relation between the clocks
 set_false_path -hold -from [get_clocks fabric_clk] -to $fabric_to_core
 # Acknowledge and BIST status levels into the fabric's synchronizers, and the read data and response
 # that the core holds until the request falls, taken under the synchronized acknowledge
-set_max_delay -ignore_clock_latency 7.518 -from [get_clocks core_clk] -to $core_to_fabric
+set_max_delay -ignore_clock_latency 6.667 -from [get_clocks core_clk] -to $core_to_fabric
 # Asynchronous crossing into the fabric: no hold relation between the clocks
 set_false_path -hold -from [get_clocks core_clk] -to $core_to_fabric

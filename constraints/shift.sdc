@@ -57,11 +57,11 @@ set core_to_fabric [get_pins {u_ahb.u_acknowledge_sync.stage1*/D u_ahb.u_status_
 
 # Handshake request into the core's synchronizer, and the address, direction and write data that the
 # fabric holds unchanged until the core has seen the request fall, taken under the synchronized request
-set_max_delay -ignore_clock_latency 7.518 -from [get_clocks fabric_clk] -to $fabric_to_core
+set_max_delay -ignore_clock_latency 6.667 -from [get_clocks fabric_clk] -to $fabric_to_core
 # Asynchronous crossing into the core: no hold relation between the clocks
 set_false_path -hold -from [get_clocks fabric_clk] -to $fabric_to_core
 # Acknowledge and BIST status levels into the fabric's synchronizers, and the read data and response
 # that the core holds until the request falls, taken under the synchronized acknowledge
-set_max_delay -ignore_clock_latency 7.518 -from [get_clocks core_clk] -to $core_to_fabric
+set_max_delay -ignore_clock_latency 6.667 -from [get_clocks core_clk] -to $core_to_fabric
 # Asynchronous crossing into the fabric: no hold relation between the clocks
 set_false_path -hold -from [get_clocks core_clk] -to $core_to_fabric

@@ -16,7 +16,7 @@ ECO_NETLIST := $(ECO_BUILD)/synth/$(TOP).v
 ECO_EDITS ?= $(ECO_BUILD)/edits.json
 ECO_REPAIR ?=
 # Goals of the ECO result, as in its sign-off configuration
-ECO_SETUP_GOAL := 0.376
+ECO_SETUP_GOAL := 0.333
 ECO_HOLD_GOAL := 0.050
 
 .PHONY: metal-eco metal-eco-checks metal-eco-picture

@@ -136,16 +136,20 @@ from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
 # RELEASE TARGETS
-# Placed standard cells: release 1.1's 38,500 and the 532 spare cells of 28 clusters, which the
-# project's cell breakdown also counts apart. Margins over the slack check's zero: 5% of the period
-# for setup, 50 ps for hold, in every mode.
+# Release 2.0 runs the core clock at 150 MHz. Placed standard cells at most 41,000 with the 608 spare
+# cells of 32 clusters, which the project's cell breakdown also counts apart. Margins over the slack
+# check's zero: 5% of the period for setup, 50 ps for hold, in every mode.
+[[goal]]
+figure = "period_clk_ns"
+max = 6.667
+
 [[goal]]
 figure = "placed_cells"
-max = 39032
+max = 41000
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.376
+min = 0.333
 
 [[goal]]
 figure = "hold_slack_ns"

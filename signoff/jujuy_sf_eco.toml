@@ -145,12 +145,16 @@ to_ns = "workload_end_ns"
 # over the slack check's zero as in the release: 5% of the period for setup, 50 ps for hold, in every
 # mode, the changed SRAM bank's data and mask pins included.
 [[goal]]
+figure = "period_clk_ns"
+max = 6.667
+
+[[goal]]
 figure = "placed_cells"
-max = 39032
+max = 41000
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.376
+min = 0.333
 
 [[goal]]
 figure = "hold_slack_ns"
