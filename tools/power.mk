@@ -15,10 +15,10 @@ ANNOTATION_MIN ?= 95
 RATIO_MIN ?= 1.3
 IR_SCALE ?= 1.25
 
-# Release 1.2 targets on the sustained run: the clock network at most 9.2 mW and the total at most
-# 48.5 mW, release 1.1's layout spread with the spare flops' clock pins on top
-CLOCK_MAX ?= 9.2
-SUSTAINED_MAX ?= 48.5
+# Release 2.0 targets on the sustained run at 150 MHz: the clock network at most 10.4 mW and the
+# total at most 55.0 mW
+CLOCK_MAX ?= 10.4
+SUSTAINED_MAX ?= 55.0
 
 POWER_ENV = ROUTED=$(ROUTED) POWER_IR=$(POWER_IR) POWER_THREADS=$(POWER_THREADS) ANNOTATION_MIN=$(ANNOTATION_MIN)
 
@@ -35,7 +35,7 @@ $(POWER_IR)/routed.inputs: FORCE
 $(POWER_IR)/%_window.vcd: $(POWER_IR)/routed.inputs
 	@mkdir -p $(@D)
 	$(PINNED) $(SIMULATE) -nospecify -vcd $(@D)/$*_gates.vcd $(CELL_MODELS) $(SRAM_MODELS) rtl/jsf_pkg.sv \
-		$(ROUTED)/final.v $(filter-out tb/cells/%,$(BENCH_FILES)) --top jujuy_sf_tb +test=$* +period_ns=7.518 \
+		$(ROUTED)/final.v $(filter-out tb/cells/%,$(BENCH_FILES)) --top jujuy_sf_tb +test=$* +period_ns=6.667 \
 		> $(@D)/$*_gates.log 2>&1 || (tail -5 $(@D)/$*_gates.log; rm -f $(@D)/$*_gates.vcd; exit 1)
 	tail -1 $(@D)/$*_gates.log | grep -qx 'BENCH PASS' || (tail -5 $(@D)/$*_gates.log; rm -f $(@D)/$*_gates.vcd; exit 1)
 	$(PYTHON) scripts/cut_vcd.py $(@D)/$*_gates.vcd $@.part \

@@ -29,7 +29,7 @@ CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.
 $(BUILD)/power/%_window.vcd: $(BUILD)/place_detail.odb
 	@mkdir -p $(@D)
 	$(PINNED) $(SIMULATE) -nospecify -vcd $(@D)/$*_gates.vcd $(CELL_MODELS) $(SRAM_MODELS) rtl/jsf_pkg.sv \
-		$(BUILD)/place_detail.v $(filter-out tb/cells/%,$(BENCH_FILES)) --top jujuy_sf_tb +test=$* +period_ns=7.518 \
+		$(BUILD)/place_detail.v $(filter-out tb/cells/%,$(BENCH_FILES)) --top jujuy_sf_tb +test=$* +period_ns=6.667 \
 		> $(@D)/$*_gates.log 2>&1 || (tail -5 $(@D)/$*_gates.log; exit 1)
 	$(PYTHON) scripts/cut_vcd.py $(@D)/$*_gates.vcd $@ \
 		--from-ns $$(awk '/FIGURE workload_start_ns/ {print $$3}' $(@D)/$*_gates.log) \
