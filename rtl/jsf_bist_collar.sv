@@ -23,6 +23,7 @@ module jsf_bist_collar
   logic             gated_clk;
   bist_cmd_t        command;
   logic [WIDTH-1:0] background;
+  logic [WIDTH-1:0] read_register;
   logic [WIDTH-1:0] lfsr_next;
   logic [WIDTH-1:0] state;
   logic             mismatch;
@@ -51,6 +52,17 @@ module jsf_bist_collar
   // "A Circuit Fast Fault Diagnosis System Developed with PODEM Algorithm", section II, with march
   // backgrounds as the deterministic part and the LFSR as the pseudorandom part.
 
+  // READ REGISTER
+  // A_DOUT goes into a plain flop at the pins and meets the compactor a cycle later, because the macro's
+  // clock-to-output leaves too little of the core cycle for the compare.
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_register <= '0;
+    end else begin
+      read_register <= read_data;
+    end
+  end
+
   // GENERATOR
   // Background word, even and odd bits
   always_comb begin
@@ -63,14 +75,14 @@ module jsf_bist_collar
   assign lfsr_next = {state[WIDTH-2:0], 1'b0} ^ (state[WIDTH-1] ? POLYNOMIAL : '0);
 
   // STATE REGISTER AND COMPACTOR
-  // One register holds the word to write (a background or the LFSR), the captured read XOR the expected
-  // word, and the MISR. The phases never overlap, and sharing it keeps the collar to one flop a bit.
+  // One register holds the LFSR word to write, the captured read XOR the expected word, and the MISR.
+  // The phases never overlap, and sharing it keeps the collar to one flop a bit beside the read register.
   // A cycle with no operation clears it.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= '0;
     end else begin
-      state <= (command.shift ? lfsr_next : background) ^ (command.capture ? read_data : '0);
+      state <= (command.shift ? lfsr_next : background) ^ (command.capture ? read_register : '0);
     end
   end
 
@@ -92,7 +104,9 @@ module jsf_bist_collar
   assign bist_read = command.read;
   assign bist_write = command.write;
   assign bist_address = command.address;
-  assign bist_write_data = state;
+  // March words come from the command in the write cycle itself, since the state register takes a
+  // capture in the cycle before each march write.
+  assign bist_write_data = command.shift ? state : background;
   assign bist_status.fail = fail;
 
 endmodule

@@ -23,14 +23,14 @@ module jsf_bist_sequencer
   // macro sees two idle edges on each side of its BIST_EN change even behind a registered datapath enable.
   localparam logic [7:0] ENTER_CYCLES = 8'd2;
 
-  // Idle cycles between a march's last read and the next first write, whose background load would
-  // otherwise meet that read's expected word in the data field.
-  localparam logic [7:0] GAP_CYCLES = 8'd2;
+  // Idle cycles between a march's last read and the next first write, so that the seed load before the
+  // pseudorandom pass follows that read's capture and compare.
+  localparam logic [7:0] GAP_CYCLES = 8'd3;
 
-  // Drain after the last program step: the last read leaves the command register, is captured and
-  // checked, then the collar's fail flag comes back.
-  localparam logic [7:0] CHECK_CYCLE = 8'd2;
-  localparam logic [7:0] STATUS_CYCLE = 8'd5;
+  // Drain after the last program step: the last read leaves the command register, is registered at the
+  // pins, captured and checked, then the collar's fail flag comes back.
+  localparam logic [7:0] CHECK_CYCLE = 8'd3;
+  localparam logic [7:0] STATUS_CYCLE = 8'd6;
 
   // Leaving, access stops at once, active falls two cycles later and bist_active three cycles after that.
   localparam logic [7:0] LEAVE_ACTIVE_CYCLE = 8'd1;
@@ -74,7 +74,12 @@ module jsf_bist_sequencer
   logic                current_read;
   logic                current_random;
   logic [1:0]          current_data;
+  logic                previous_read;
+  logic                previous_random;
+  logic [1:0]          previous_data;
   logic                compare_step;
+  logic [1:0]          seed_data;
+  logic [1:0]          march_data;
   bist_cmd_t           command;
   bist_cmd_t           command_next;
   logic [MEMORIES-1:0] status_fail;
@@ -132,6 +137,11 @@ module jsf_bist_sequencer
   end
 
   // COMMAND
+  // The data field carries the LFSR seed ahead of the pseudorandom writes, the march word in its write
+  // cycle and the expected word at capture, which never meet.
+  assign seed_data = (program_step.write && program_step.random) ? program_step.data : 2'b00;
+  assign march_data = (next_step.write && !next_step.random) ? next_step.data : 2'b00;
+
   assign running = mbist_request && ((phase == MARCH) || (phase == GAP) || (phase == RANDOM) || (phase == DRAIN));
 
   always_comb begin
@@ -149,9 +159,9 @@ module jsf_bist_sequencer
       command_next.read = next_step.read;
       command_next.write = next_step.write;
       command_next.address = next_step.address;
-      command_next.shift = (next_step.write && next_step.random) || (current_read && current_random);
-      command_next.capture = current_read;
-      command_next.data = (program_step.write ? program_step.data : 2'b00) | (current_read ? current_data : 2'b00);
+      command_next.shift = (next_step.write && next_step.random) || (previous_read && previous_random);
+      command_next.capture = previous_read;
+      command_next.data = seed_data | march_data | (previous_read ? previous_data : 2'b00);
       command_next.compare = compare_step;
       command_next.check = (phase == DRAIN) && (count == CHECK_CYCLE);
     end
@@ -163,6 +173,9 @@ module jsf_bist_sequencer
       current_read <= 1'b0;
       current_random <= 1'b0;
       current_data <= 2'b00;
+      previous_read <= 1'b0;
+      previous_random <= 1'b0;
+      previous_data <= 2'b00;
       compare_step <= 1'b0;
       command <= '0;
     end else begin
@@ -170,7 +183,10 @@ module jsf_bist_sequencer
       current_read <= next_step.read;
       current_random <= next_step.random;
       current_data <= next_step.data;
-      compare_step <= current_read && !current_random;
+      previous_read <= current_read;
+      previous_random <= current_random;
+      previous_data <= current_data;
+      compare_step <= previous_read && !previous_random;
       command <= command_next;
     end
   end
