@@ -19,7 +19,7 @@ include tools/dft.mk
 export BUILD MACROS THREADS
 export NETLIST := $(BUILD)/synth/$(TOP).v
 
-.PHONY: all synth $(STAGES) simulate equivalence early power-estimate check-floorplan picture signoff final drc-full-deck readme-picture release-picture clean FORCE
+.PHONY: all synth $(STAGES) simulate equivalence early power-estimate clock-power check-floorplan picture signoff final drc-full-deck readme-picture release-picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: place_detail
@@ -106,6 +106,13 @@ power-estimate: $(BUILD)/power/sustained_window.vcd $(BUILD)/power/virus_window.
 	PLACED_DEF=$(BUILD)/place_detail.def POWER_BUILD=$(BUILD)/power WORKLOADS="sustained virus" \
 		openroad -exit -no_init scripts/power_estimate.tcl > $(BUILD)/power/report.log 2>&1
 	grep -A9 '^POWER' $(BUILD)/power/report.log
+
+# Sustained power after clock-tree synthesis and before routing, on the placed netlist's activity, typical
+# corner: the clock network read here is what the clock-tree settings decide
+clock-power: $(BUILD)/power/sustained_window.vcd $(BUILD)/cts.odb
+	PLACED_DEF=$(BUILD)/cts.def POWER_BUILD=$(BUILD)/power WORKLOADS="sustained" \
+		openroad -exit -no_init scripts/power_estimate.tcl > $(BUILD)/power/clock_tree.log 2>&1
+	grep -A9 '^POWER' $(BUILD)/power/clock_tree.log
 
 picture: place_detail
 	PICTURE_STAGE=place_detail PICTURE=$(BUILD)/place_detail.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl

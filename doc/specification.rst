@@ -962,3 +962,136 @@ A result is judged on four things, and each must pass:
 
 The assignment refuses a patch that needs more spares of one type than are free within reach, and names the
 cells that compete for them, their place and the clusters in their reach.
+
+Release 2.0 targets
+-------------------
+
+Release 2.0 is a 150 MHz grade of the same block. The core clock runs at 6.667 ns in ``func`` and ``mbist``,
+and the function and the cycle behaviour at every port are those of release 1.2. The outline, the pins and
+their shapes, the supply taps and the TopMetal2 keep-out stay, so the 2.0 abstract replaces the 1.2 abstract
+unchanged. A part closed at 150 MHz also serves a 133 MHz sector processor.
+
+Clocks and budgets at 6.667 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.0
+     - release 1.2
+   * - core clock in ``func`` and ``mbist``
+     - 6.667 ns (150 MHz)
+     - 7.518 ns (133 MHz)
+   * - fabric clock, shift clocks
+     - 20 ns, 40 ns
+     - unchanged
+   * - uncertainty (setup core, setup fabric, hold), on-chip variation
+     - 225 ps, 600 ps, 50 ps, 5% early and late
+     - unchanged
+   * - port budgets
+     - hits and seeds 3.0 ns, segments 3.4 ns, candidate bus 3.8 ns, AHB-Lite 11 ns on ``fabric_clk``
+     - unchanged in ns
+   * - crossings, reset spread (``set_max_delay``)
+     - one core period, 6.667 ns
+     - 7.518 ns
+   * - setup margin over zero (5% of the period), hold margin
+     - +0.333 ns, +0.050 ns
+     - +0.376 ns, +0.050 ns
+   * - skew, insertion delay, SRAM clock lead at the slow corner
+     - 0.6 ns, 3.0 ns, 0.3 to 0.4 ns
+     - unchanged
+
+The port budgets belong to the neighbours and stay in nanoseconds, so every port path loses the whole 0.851 ns.
+The candidate stages now have 6.667 - 3.8 - 0.225 = 2.64 ns for the wire from the west pin to stage 1 and the
+same from stage 2 to the east pin. The bench runs every test, the sustained run and the virus run with
+``+period_ns=6.667``.
+
+Path groups at 6.667 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A path that had under +1.184 ns at 7.518 ns falls under the +0.333 ns margin at 6.667 ns. The groups below
+come from the release 1.2 layout timed at 6.667 ns with the flow's own extraction (``scripts/path_groups.tcl``,
+mode ``func``; ``mbist`` gives the same groups): 286 endpoints in 62 start-and-end groups under +0.333 ns,
+none in ``shift``. Sign-off's extraction counted 182 endpoints in about 45 groups on the same layout. The
+column "first 6.667 ns layout" is the release 1.2 RTL laid out again with the constraints at 6.667 ns, so that
+synthesis and every repair work to the new period (the flow's extraction after routing, run record
+``speed_grade_2_0``). Each row names the existing stage boundary that takes the group's logic, and the
+restructuring at the same bits per cycle that would follow if placement and repair do not close it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 10 54
+
+   * - group (start to end)
+     - 1.2 layout at 6.667 ns
+     - first 6.667 ns layout
+     - boundary or restructuring that takes the logic
+   * - seed unit square root: ``remainder`` and ``partial_root`` to ``remainder``, ``remainder`` to the seed
+       table, ``walk_slope`` to ``job_radicand``
+     - -0.380 ns
+     - +0.474 ns
+     - The root keeps one bit a cycle, so the table stays within 128 cycles. The remainder register is the
+       boundary; a carry-save remainder, resolved one cycle later in the next job's first step, takes the
+       subtraction's carry chain out of the loop.
+   * - refit slope divider: determinant ``low`` to the divider's ``remainder`` and ``quotient``
+     - -0.364 ns
+     - +0.426 ns
+     - The determinant register is the boundary. A carry-save remainder in the divider keeps one quotient bit
+       a cycle.
+   * - hit-buffer read: half 0's ``A_DOUT`` to ``half_capture``
+     - -0.363 ns
+     - +0.499 ns
+     - Captured at the half's pins, budgeted with the next row as one two-cycle path (below).
+   * - refit products: ``half_capture`` and ``refit_half`` to ``a_slope_y``, ``a_radius_secant``, ``a_offset``
+     - -0.354 ns
+     - +0.389 ns
+     - The product stage ``a`` is the boundary. Booth digits of the per-seed constants can be formed in the
+       seed unit, a cycle ahead, without changing the stage count.
+   * - ``seed_valid`` to the seed unit's clock-gate enable and its copies
+     - -0.314 ns
+     - +0.433 ns
+     - The gate's enable is taken from registers of the block (the registered offer), not from the port
+       through logic.
+   * - refit pipeline: ``c_y`` to ``d_y_residual``, ``b_distance`` to ``c_residual``, ``d_y_residual`` to the sums
+     - -0.307 ns
+     - +0.480 ns
+     - Logic moves across the existing ``b``, ``c`` and ``d`` boundaries; no stage is added.
+   * - refit control: ``state`` and ``first_step`` to the numerator and determinant units
+     - -0.255 ns
+     - +0.445 ns
+     - The decoded unit controls are registered from the next-state value, one cycle ahead of their use.
+   * - lanes: ``term_radius`` and ``term_base`` to the bank requests
+     - -0.271 ns
+     - +0.427 ns
+     - The term register is the boundary; the in-flight address compare can be formed from the term inputs.
+   * - lanes: ``in_r``, ``in_secant`` and ``product_slope`` to the products and terms
+     - -0.092 ns
+     - +0.473 ns
+     - The vote input register is the boundary; the product splits into its existing low, middle and high
+       parts.
+   * - peak search: ``capture_key`` to ``candidate_key``
+     - -0.117 ns
+     - +0.468 ns
+     - The capture register is the boundary; the comparison tree is balanced across it.
+   * - BIST collars: ``A_DOUT`` to the collar ``state`` (negative banks, half 0, positive banks)
+     - -0.059 ns
+     - +0.403 ns
+     - ``A_DOUT`` is registered plainly at the pins and compared one cycle later (below).
+   * - ``u_bist.command`` and ``op_address`` to the lane clock-gate enables
+     - +0.066 ns
+     - +0.435 ns
+     - Already registers of the block; placement beside the lane gates.
+   * - ``hit_valid`` to the control counters and the intake's table-write registers
+     - +0.045 ns
+     - +0.468 ns
+     - Port paths with the 3.0 ns input delay; the registers are placed near the north pins.
+   * - control counters to the register file's counters, the reset to the register-file gate, the intake's
+       ``convert_layer`` to ``write_data``
+     - +0.096 ns
+     - +0.720 ns
+     - Existing boundaries; placement.
+
+On the first 6.667 ns layout no group is under +0.389 ns, so the report calls for no restructuring of the
+arithmetic. The RTL changes of release 2.0 are the two that the budgets below require whatever the slack:
+the BIST collars' registered compare and the seed unit's gate enable from registers.
