@@ -22,13 +22,15 @@ set contents {
     tiehi  sg13g2_tiehi          1
     diode  sg13g2_antennanp      2
 }
-set planned_clusters 28
+set planned_clusters 32
 
 # CLUSTERS
 # Name, clock port of the domain, and the query for the point that the cluster serves:
 #   between MACRO MACRO   centre of the channel between the two macros' pin edges
 #   pins MACRO            beside the macro's pin row, outside its halo
 #   registers PATTERN     median place of the registers whose names match
+#   reach PATTERN         place of the matching register that brings the most of them within the ECO
+#                         reach of a cluster, counting the clusters placed before
 # Patterns are regular expressions on names without escapes; a macro pattern must match one macro.
 set clusters {
     lane0_channel  clk   {between {lane\[0\].*u_bank_neg} {lane\[0\].*u_bank_pos}}
@@ -59,12 +61,22 @@ set clusters {
     bist           clk   {registers {^u_bist\.}}
     cand_stage1    clk   {registers {^u_cand_stage1\.}}
     cand_stage2    clk   {registers {^u_cand_stage2\.}}
+    lane0_spine    clk   {reach {^u_core\.u_votes\.g_lane.0.\.u_lane\.(in|product)_}}
+    lane1_spine    clk   {reach {^u_core\.u_votes\.g_lane.1.\.u_lane\.(in|product)_}}
+    lane2_spine    clk   {reach {^u_core\.u_votes\.g_lane.2.\.u_lane\.(in|product)_}}
+    lane3_spine    clk   {reach {^u_core\.u_votes\.g_lane.3.\.u_lane\.(in|product)_}}
 }
 
 # A cluster beside a pin row stands this far outside the halo, leaving the first rows there to the
 # SRAM input hold cells. A layout with 25 um here and the candidate clusters held outside their fences
 # got larger leaf clock buffers and 1.5 mW more sustained clock power.
 set cluster_gap 12.0
+
+# A lane's input and product stages split in the spine: the radius terms sit near the seed unit,
+# the base terms 600 to 900 um north of them. One cluster cannot reach both, so each spine cluster
+# goes where it reaches most of its lane's stage registers that no earlier cluster reaches.
+set eco_reach 200.0
+set placed_points {}
 
 # QUERIES
 proc plain_name {object} {
@@ -104,8 +116,26 @@ proc median {values} {
     lindex [lsort -integer $values] [expr {[llength $values] / 2}]
 }
 
+proc stage_registers {pattern} {
+    global block
+    set places {}
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm SCD] ne "NULL" && [regexp $pattern [plain_name $inst]]} {
+            lappend places [$inst getLocation]
+        }
+    }
+    if {![llength $places]} {
+        error "register pattern '$pattern' matches no register"
+    }
+    return $places
+}
+
+proc within {first second reach} {
+    expr {hypot([lindex $first 0] - [lindex $second 0], [lindex $first 1] - [lindex $second 1]) <= $reach}
+}
+
 proc query_point {query} {
-    global block pin_halo cluster_gap
+    global block pin_halo cluster_gap eco_reach placed_points
     set arguments [lassign $query kind]
     switch $kind {
         between {
@@ -118,19 +148,41 @@ proc query_point {query} {
             return [list $x [expr {$edge + $outward * [ord::microns_to_dbu [expr {$pin_halo + $cluster_gap}]]}]]
         }
         registers {
-            set xs {}
-            set ys {}
-            foreach inst [$block getInsts] {
-                if {[$inst findITerm SCD] ne "NULL" && [regexp [lindex $arguments 0] [plain_name $inst]]} {
-                    lassign [$inst getLocation] x y
-                    lappend xs $x
-                    lappend ys $y
+            set places [stage_registers [lindex $arguments 0]]
+            return [list [median [lmap place $places {lindex $place 0}]] [median [lmap place $places {lindex $place 1}]]]
+        }
+        reach {
+            set places [stage_registers [lindex $arguments 0]]
+            set reach [ord::microns_to_dbu $eco_reach]
+            set open {}
+            foreach place $places {
+                set reached 0
+                foreach point $placed_points {
+                    if {[within $place $point $reach]} {
+                        set reached 1
+                        break
+                    }
+                }
+                if {!$reached} {
+                    lappend open $place
                 }
             }
-            if {![llength $xs]} {
-                error "register pattern '[lindex $arguments 0]' matches no register"
+            set best [lindex $places 0]
+            set best_count -1
+            foreach candidate $places {
+                set count 0
+                foreach place $open {
+                    incr count [within $place $candidate $reach]
+                }
+                if {$count > $best_count} {
+                    set best $candidate
+                    set best_count $count
+                }
             }
-            return [list [median $xs] [median $ys]]
+            puts [format "SPARES reach %s: %d of %d registers beyond %.0f um of the clusters before, %d of them reached from (%.1f, %.1f)" \
+                [lindex $arguments 0] [llength $open] [llength $places] $eco_reach $best_count \
+                [ord::dbu_to_microns [lindex $best 0]] [ord::dbu_to_microns [lindex $best 1]]]
+            return $best
         }
     }
     error "unknown query '$kind'"
@@ -251,6 +303,7 @@ foreach {cluster domain query} $clusters {
     $low setDoNotTouch 1
     $high setDoNotTouch 1
 
+    lappend placed_points [list [expr {$left + $outline_width / 2}] [expr {$bottom + $outline_height / 2}]]
     set distance [expr {abs($left + $outline_width / 2 - $target_x) + abs($bottom + $outline_height / 2 - $target_y)}]
     puts [format "SPARES %-14s %-5s at (%7.1f, %7.1f), %5.1f um from its point, %d flops, query %s" $cluster $domain \
         [ord::dbu_to_microns [expr {$left + $outline_width / 2}]] [ord::dbu_to_microns [expr {$bottom + $outline_height / 2}]] \

@@ -165,8 +165,9 @@ def main():
     spares = [SPARE.match(n).groups() for n in added if classify(n, placed_cells[n][0]) == "spare cells"]
     if spares:
         print()
-        print("SPARE CELLS BY CLUSTER")
-        for cluster, count in sorted(collections.Counter(cluster for cluster, kind in spares).items()):
+        by_cluster = collections.Counter(cluster for cluster, kind in spares)
+        print(f"SPARE CELLS BY CLUSTER ({len(spares)} cells in {len(by_cluster)} clusters)")
+        for cluster, count in sorted(by_cluster.items()):
             print(f"  {cluster:28s} {count:6d}")
         print()
         print("SPARE CELLS BY TYPE")

@@ -24,9 +24,12 @@ SPARE_PLAN = {
     "delay": ("sg13g2_dlygate4sd3_1", 1), "flop": ("sg13g2_sdfrbp_1", 2), "tielo": ("sg13g2_tielo", 1),
     "tiehi": ("sg13g2_tiehi", 1), "diode": ("sg13g2_antennanp", 2),
 }
-SPARE_CLUSTERS = 28
+SPARE_CLUSTERS = 32
 SPARE_FABRIC_CLUSTERS = ("ahb",)
 SPARE_NAME = re.compile(r"^spare_(\w+)_(%s)_(\d+)$" % "|".join(SPARE_PLAN))
+# Largest distance from a changed cell's place to its spare in the ECO stage
+SPARE_REACH = 200.0
+LANE_STAGE = re.compile(r"^u_core\.u_votes\.g_lane\W?(\d+)\W?\.u_lane\.(in|product)_")
 
 
 def check(condition, text):
@@ -460,11 +463,39 @@ def main():
     clusters = sorted({cluster for cluster, kind, index in spares.values()})
     counts = {kind: sum(1 for entry in spares.values() if entry[1] == kind) for kind in SPARE_PLAN}
     wrong_masters = [name for name, (cluster, kind, index) in spares.items() if components[name][0] != SPARE_PLAN[kind][0]]
-    check(len(clusters) == SPARE_CLUSTERS and not wrong_masters
+    uneven = [cluster for cluster in clusters if any(
+        sum(1 for entry in spares.values() if entry[0] == cluster and entry[1] == kind) != count
+        for kind, (master, count) in SPARE_PLAN.items())]
+    check(len(clusters) == SPARE_CLUSTERS and not wrong_masters and not uneven
           and all(counts[kind] == SPARE_CLUSTERS * count for kind, (master, count) in SPARE_PLAN.items()),
-          "spare cells by type as planned: %d clusters, %d cells (%s)%s" % (
-              len(clusters), len(spares), " ".join("%s %d" % (kind, counts[kind]) for kind in SPARE_PLAN),
-              ", wrong cells: " + " ".join(wrong_masters[:4]) if wrong_masters else ""))
+          "spare cells by type as planned: %d clusters of %d, %d cells (%s)%s%s" % (
+              len(clusters), sum(count for master, count in SPARE_PLAN.values()), len(spares),
+              " ".join("%s %d" % (kind, counts[kind]) for kind in SPARE_PLAN),
+              ", wrong cells: " + " ".join(wrong_masters[:4]) if wrong_masters else "",
+              ", clusters off the plan: " + " ".join(uneven[:4]) if uneven else ""))
+
+    # Each lane's vote input and product stage registers against the ECO stage's reach
+    def centre(name):
+        box = box_of(design, masters, name)
+        return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+    cluster_centres = {}
+    for name, (cluster, kind, index) in spares.items():
+        cluster_centres.setdefault(cluster, []).append(centre(name))
+    cluster_centres = {cluster: numpy.mean(places, axis=0) for cluster, places in cluster_centres.items()}
+    stages = {}
+    for name, entry in components.items():
+        match = LANE_STAGE.match(name.replace("\\", ""))
+        if match and "SCD" in masters[entry[0]]["pins"]:
+            stages.setdefault(int(match.group(1)), []).append(centre(name))
+    for lane, places in sorted(stages.items()):
+        gaps = [min((math.hypot(x - point[0], y - point[1]), cluster) for cluster, point in cluster_centres.items())
+                for x, y in places] if cluster_centres else [(math.inf, "none")]
+        farthest = max(gaps)
+        print("info  lane %d input and product stages: %d registers, %d beyond %.0f um of a spare cluster, "
+              "median %.0f um, farthest %.0f um (nearest cluster %s)" % (
+                  lane, len(places), sum(gap > SPARE_REACH for gap, cluster in gaps), SPARE_REACH,
+                  sorted(gaps)[len(gaps) // 2][0], farthest[0], farthest[1]))
 
     def tie_driven(net, tie, pin):
         return net is not None and net in nets and (tie, pin) in nets[net]

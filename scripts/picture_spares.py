@@ -84,7 +84,7 @@ def main():
     parser.add_argument("picture", help="PNG to write")
     parser.add_argument("--macros", nargs="+", required=True, help="macro names, whose LEF is read")
     parser.add_argument("--width", type=int, default=1200, help="picture width in pixels")
-    parser.add_argument("--clusters", type=int, default=28, help="clusters that the layout must hold")
+    parser.add_argument("--clusters", type=int, default=32, help="clusters that the layout must hold")
     parser.add_argument("--edits", help="edit file of a metal-only ECO: its spares, rewired cells and nets are marked")
     parser.add_argument("--window", type=float, nargs=4, metavar=("X1", "Y1", "X2", "Y2"), help="area to show, in um")
     arguments = parser.parse_args()
