@@ -49,6 +49,7 @@ module jsf_seed_unit #(
 
   logic                     seed_ready_next;
   logic                     seed_offered;
+  logic                     offer_opening;
   logic [1:0]               full_after;
   logic                     accept_slot;
   logic                     accept_slot_after;
@@ -89,13 +90,18 @@ module jsf_seed_unit #(
   logic                     gated_clk;
 
   // CLOCK GATE
+  // The enable comes from registers alone, to keep seed_valid and its input delay off the gate. It is
+  // open in every cycle that offers the port, the acceptance cycle included, and in the cycle before
+  // an offer begins.
+  assign offer_opening = accept_enable && !slot_full[accept_slot];
+
   assign gate_enable = flush
-                    || seed_accept
+                    || seed_offered
+                    || offer_opening
                     || release_valid
                     || vote_load
                     || building
-                    || build_start
-                    || seed_ready_next != seed_offered;
+                    || build_start;
 
   jsf_clock_gate u_clock_gate (
     .clk         (clk),
