@@ -4,10 +4,12 @@
 # difference between the two netlists is mapped onto free spare cells, and the router connects them
 # and routes the changed nets of a copy of the released database. This file needs PINNED, PYTHON,
 # PLACE_AND_ROUTE, SYNTHESIZE's settings and the backend stages, so it is included after flow/backend.mk.
-#   make metal-eco ECO_BASE=build/NAME [ECO_PATCH=...] [ECO_BUILD=...]
+#   make metal-eco ECO_BASE=build/NAME [ECO_PATCH=...] [ECO_BUILD=...] [ECO_COMMIT=...]
 ECO_BASE ?= build/$(TOP)
 ECO_PATCH ?= tests/cases/eco_trial.patch
 ECO_BUILD ?= build/eco_trial
+# The commit of the released layout, whose files the patched copy starts from
+ECO_COMMIT ?= HEAD
 ECO_PROJECT := $(ECO_BUILD)/project
 ECO_RELEASED := $(ECO_BUILD)/released
 ECO_NETLIST := $(ECO_BUILD)/synth/$(TOP).v
@@ -48,7 +50,7 @@ $(ECO_RELEASED)/final.def $(ECO_RELEASED)/final.v $(ECO_RELEASED)/final.spef: $(
 $(ECO_NETLIST): $(ECO_PATCH) $(ECO_BASE)/synth.inputs
 	rm -rf $(ECO_PROJECT) $(ECO_BUILD)/synth
 	mkdir -p $(ECO_PROJECT)
-	git archive HEAD | tar -x -C $(ECO_PROJECT)
+	git archive $(ECO_COMMIT) | tar -x -C $(ECO_PROJECT)
 	patch -p1 --batch --forward -d $(ECO_PROJECT) < $(ECO_PATCH)
 	sed -n 's|^+++ [^/[:space:]]*/\([^[:space:]]*\).*|\1|p' $(ECO_PATCH) > $(ECO_BUILD)/patched_files.txt
 	grep -v ' build/' $(ECO_BASE)/synth.inputs | grep -v -F -f $(ECO_BUILD)/patched_files.txt \
@@ -91,7 +93,7 @@ $(ECO_BUILD)/final.odb: $(ECO_BUILD)/edits.txt $(ECO_RELEASED)/final.odb flow/me
 		$(PINNED) $(PLACE_AND_ROUTE) flow/metal_eco.tcl > $(ECO_BUILD)/logs/metal_eco.log 2>&1 \
 		|| (tail -30 $(ECO_BUILD)/logs/metal_eco.log; exit 1)
 
-$(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef: $(ECO_BUILD)/final.odb ;
+$(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef $(ECO_BUILD)/final.lef: $(ECO_BUILD)/final.odb ;
 
 # Nets whose wires changed: those of the edit, and those that the router moved to make way
 $(ECO_BUILD)/route_changes.txt: $(ECO_BUILD)/final.def $(ECO_RELEASED)/final.def scripts/route_changes.py
@@ -99,6 +101,16 @@ $(ECO_BUILD)/route_changes.txt: $(ECO_BUILD)/final.def $(ECO_RELEASED)/final.def
 		--edited $(ECO_BUILD)/metal_eco_nets.txt --list $@.new > $(ECO_BUILD)/logs/route_changes.log 2>&1 \
 		|| (cat $(ECO_BUILD)/logs/route_changes.log; exit 1)
 	mv $@.new $@
+
+# CLOCK SPACING
+# Every wire that the change added keeps the clock rule's spacing from the clock wires that carry that
+# rule. The stage holds the clock nets while it routes, so the router itself does not keep it.
+CLOCK_SPACING = $(PINNED) openroad -python -exit scripts/eco_clock_spacing.py
+
+$(ECO_BUILD)/clock_spacing.txt: $(ECO_BUILD)/final.def $(ECO_RELEASED)/final.def $(ECO_BUILD)/route_changes.txt scripts/eco_clock_spacing.py
+	$(CLOCK_SPACING) $(ECO_BUILD)/final.def --released $(ECO_RELEASED)/final.def --nets $(ECO_BUILD)/route_changes.txt \
+		--macros $(MACROS) > $(ECO_BUILD)/logs/clock_spacing.log 2>&1 || (grep '^CLOCK' $(ECO_BUILD)/logs/clock_spacing.log; exit 1)
+	grep '^CLOCK' $(ECO_BUILD)/logs/clock_spacing.log > $@
 
 # TIMING
 # Setup and hold of the released and the changed layout in every mode at both corners, on their
@@ -127,17 +139,34 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py $(ECO_BUILD)/final.def $@ --macros $(MACROS) > $(ECO_BUILD)/logs/gds.log 2>&1 \
 		|| (tail -30 $(ECO_BUILD)/logs/gds.log; exit 1)
 
-metal-eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/route_changes.txt $(ECO_BUILD)/timing.txt
+metal-eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.lef $(ECO_BUILD)/route_changes.txt $(ECO_BUILD)/clock_spacing.txt $(ECO_BUILD)/timing.txt
 	@grep -h '^ECO \(edit\|cells\|SRAM\)' $(ECO_BUILD)/logs/metal_eco.log
 	@head -2 $(ECO_BUILD)/logs/route_changes.log
+	@tail -2 $(ECO_BUILD)/clock_spacing.txt
 	@cat $(ECO_BUILD)/timing.txt
 
 # CHECKS ON THE RESULT
 # The project's own clock, scan shift and memory BIST checks, with the ECO folder as the build folder.
 # Its final database is taken as it stands (-o), so that make does not rebuild the layout stages
-# there; the chains must stay as in the released netlist. Each step runs, and the target fails if one does.
-metal-eco-checks: $(ECO_BUILD)/final.odb $(ECO_RELEASED)/final.v
+# there; the chains must stay as in the released netlist. The clock spacing check runs again, and once
+# more on a copy of the result with one wire moved beside a clock wire, where it must fail. Each step
+# runs, and the target fails if one does.
+ECO_DAMAGED := $(ECO_BUILD)/damaged
+define clock_spacing_damaged
+	mkdir -p $(ECO_DAMAGED) && \
+	$(PYTHON) tests/cases/eco_clock_spacing_damage.py $(ECO_BUILD)/final.def $(ECO_BUILD)/route_changes.txt \
+		$(ECO_DAMAGED)/final.def > $(ECO_DAMAGED)/damage.log && \
+	! $(CLOCK_SPACING) $(ECO_DAMAGED)/final.def --released $(ECO_RELEASED)/final.def --nets $(ECO_BUILD)/route_changes.txt \
+		--macros $(MACROS) > $(ECO_DAMAGED)/clock_spacing.log 2>&1 && \
+	grep '^CLOCK SPACING FAULT' $(ECO_DAMAGED)/clock_spacing.log && grep -q '^CLOCK SPACING FAIL: 1 places' $(ECO_DAMAGED)/clock_spacing.log
+endef
+
+metal-eco-checks: $(ECO_BUILD)/final.odb $(ECO_RELEASED)/final.v $(ECO_RELEASED)/final.def $(ECO_BUILD)/route_changes.txt
 	@failed=""; \
+	$(CLOCK_SPACING) $(ECO_BUILD)/final.def --released $(ECO_RELEASED)/final.def --nets $(ECO_BUILD)/route_changes.txt \
+		--macros $(MACROS) > $(ECO_BUILD)/logs/clock_spacing.log 2>&1 || failed="$$failed clock-spacing"; \
+	grep '^CLOCK SPACING \(closest\|PASS\|FAIL\)' $(ECO_BUILD)/logs/clock_spacing.log; \
+	$(clock_spacing_damaged) || failed="$$failed clock-spacing-damaged"; \
 	$(MAKE) BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/final.odb check-clocks CHECK_STAGE=final || failed="$$failed clocks"; \
 	for check in scan-shift mbist-netlist; do \
 		$(MAKE) BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/final.odb $$check DFT_STAGE=final \

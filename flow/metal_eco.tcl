@@ -431,6 +431,7 @@ puts "ECO SRAM banks with changed data or mask inputs: [dict keys $banks]"
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
+write_abstract_lef $build/final.lef
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 read_spef $build/final.spef
