@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set sized_area [expr {($cell_area + $macro_area) / $utilization}]
 foreach library [[ord::get_db] getLibs] {
     set found [$library findSite $site]
     if {$found ne "NULL"} {
@@ -39,17 +39,19 @@ foreach library [[ord::get_db] getLibs] {
         set site_width [ord::dbu_to_microns [$found getWidth]]
     }
 }
-set core_height [expr {$row_height * round(sqrt($core_area / $aspect_ratio) / $row_height)}]
-set core_width [expr {$site_width * round($core_height * $aspect_ratio / $site_width)}]
+set core_height $frozen_core_height
+set core_width $frozen_core_width
+if {abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6 || abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6} {
+    error "frozen core $core_width x $core_height um is off the row and site grid"
+}
 set margin_x [expr {$site_width * ceil($core_margin / $site_width)}]
 set margin_y [expr {$row_height * ceil($core_margin / $row_height)}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
 puts [format "FLOORPLAN standard cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
-puts [format "FLOORPLAN core area = (%.0f + %.0f) / %.2f = %.0f um2" $cell_area $macro_area $utilization $core_area]
-puts [format "FLOORPLAN core height = sqrt(core area / %.2f) on the %.2f um row grid = %.2f um" $aspect_ratio $row_height $core_height]
-puts [format "FLOORPLAN core width = %.2f x core height on the %.2f um site grid = %.2f um" $aspect_ratio $site_width $core_width]
+puts [format "FLOORPLAN this netlist at %.2f would take (%.0f + %.0f) / %.2f = %.0f um2 of core" $utilization $cell_area $macro_area $utilization $sized_area]
+puts [format "FLOORPLAN frozen core %.2f x %.2f um = %.0f um2" $core_width $core_height [expr {$core_width * $core_height}]]
 puts [format "FLOORPLAN utilization %.4f, aspect %.4f" \
     [expr {($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {$core_width / $core_height}]]
 puts [format "FLOORPLAN die %.2f x %.2f um, margins %.2f and %.2f um for the ring" $die_width $die_height $margin_x $margin_y]

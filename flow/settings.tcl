@@ -2,6 +2,10 @@
 set top jujuy_sf
 set utilization 0.46
 set aspect_ratio 1.3
+# Core of the RTL frozen for release 1.0, at the utilization and aspect above. It stays fixed, so that
+# every later abstract replaces the last at the chip; a larger netlist only raises the utilization.
+set frozen_core_width 2053.92
+set frozen_core_height 1580.04
 # Room outside the core for the supply ring on Metal5 and TopMetal1
 set core_margin 25.0
 set site CoreSite

@@ -205,6 +205,8 @@ def main():
     utilization = synthesized / (core_width * core_height)
     check(abs(utilization - settings["utilization"]) < 0.01,
           "synthesized cells and macros fill %.1f%% of the core (target %.0f%%)" % (100 * utilization, 100 * settings["utilization"]))
+    check(abs(core_width - settings["frozen_core_width"]) < 0.005 and abs(core_height - settings["frozen_core_height"]) < 0.005,
+          "core %.2f x %.2f um, the frozen core %.2f x %.2f um" % (core_width, core_height, settings["frozen_core_width"], settings["frozen_core_height"]))
     check(abs(core_width / core_height - settings["aspect_ratio"]) < 0.01,
           "core %.2f x %.2f um, aspect %.3f (target %.2f)" % (core_width, core_height, core_width / core_height, settings["aspect_ratio"]))
     margin = min(core[0] - die_left, core[1] - die_bottom, die_right - core[2], die_top - core[3])
