@@ -87,6 +87,7 @@ module jsf_core_control #(
   logic [5:0]  active_total;
   logic [5:0]  active_stored;
   logic [5:0]  accepted;
+  logic [5:0]  accepted_plus;
   logic [5:0]  accepted_next;
   logic [5:0]  written;
   logic [5:0]  read_count;
@@ -95,11 +96,16 @@ module jsf_core_control #(
   logic        banks_open;
   logic        peak_issued;
   logic        complete;
+  logic        complete_held;                 // no hit taken this cycle
+  logic        complete_taken;                // a hit taken this cycle
 
   logic        hit_accept;
   logic        grant_now;
-  logic        closed_next;
+  logic        closed_held;
+  logic        closed_taken;
   logic        hit_ready_next;
+  logic        ready_held;
+  logic        ready_taken;
   logic        hit_offered;
 
   logic        hit_available;
@@ -170,23 +176,38 @@ module jsf_core_control #(
   assign hit_accept = hit_valid && hit_ready;
   assign hit_store = hit_accept && !accepted[5];
   assign hit_index = accepted[4:0];
-  assign accepted_next = accepted + 6'(hit_accept);
+
+  // hit_valid arrives late in the cycle, so each result that depends on the handshake is formed from
+  // registers for both outcomes, and the handshake selects between them last
+  assign accepted_plus = accepted + 6'd1;
+  assign accepted_next = hit_accept ? accepted_plus : accepted;
 
   // The vote array sees peak_start a cycle before it can lower free_soon, so free_soon
   // counts only from the second cycle after a peak_start.
   assign peak_recent = peak_request || peak_start_delay;
   assign grant_now = active_valid && !banks_granted && free_soon && !peak_recent;
   assign banks_open = banks_granted || grant_now;
-  assign closed_next = !accepted_next[5] && (banks_granted ? phase == 3'(CLOSED_PHASE) : CLOSED_AT_GRANT && !vote_ready);
-  assign complete = active_valid && (peak_issued || peak_go) && accepted_next == active_total;
+  assign closed_held = !accepted[5] && (banks_granted ? phase == 3'(CLOSED_PHASE) : CLOSED_AT_GRANT && !vote_ready);
+  assign closed_taken = !accepted_plus[5] && (banks_granted ? phase == 3'(CLOSED_PHASE) : CLOSED_AT_GRANT && !vote_ready);
+  assign complete_held = active_valid && (peak_issued || peak_go) && accepted == active_total;
+  assign complete_taken = active_valid && (peak_issued || peak_go) && accepted_plus == active_total;
+  assign complete = hit_accept ? complete_taken : complete_held;
 
-  assign hit_ready_next = ports_open
-                       && active_valid
-                       && !complete
-                       && accepted_next < active_total
-                       && slot_table_ready[active_slot]
-                       && banks_open
-                       && !closed_next;
+  assign ready_held = ports_open
+                   && active_valid
+                   && !complete_held
+                   && accepted < active_total
+                   && slot_table_ready[active_slot]
+                   && banks_open
+                   && !closed_held;
+  assign ready_taken = ports_open
+                    && active_valid
+                    && !complete_taken
+                    && accepted_plus < active_total
+                    && slot_table_ready[active_slot]
+                    && banks_open
+                    && !closed_taken;
+  assign hit_ready_next = hit_accept ? ready_taken : ready_held;
 
   // VOTE READ
   assign hit_available = 7'(written) + 7'(write_valid) > 7'(read_count);
