@@ -50,7 +50,7 @@ dict for {driver target} $targets {
 # specification (section Setup repair margin) are sized up, without new buffers; hold is repaired
 # last, at the ends that miss
 set eco_setup_margin 0.46
-set eco_hold_margin 0.05
+set eco_hold_margin 0.07
 set cap_margin 15
 set slew_margin 10
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin

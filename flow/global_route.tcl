@@ -59,7 +59,7 @@ dict for {driver target} $targets {
 # the SRAM inputs binding at the slow one. Sign-off extracts at 1.12 times the nominal capacitance, so
 # repairs keep a margin under the limits, and wires over 1 mm, such as the candidate bus between its
 # stages, get repeaters.
-set setup_margin 0.30
+set setup_margin 0.45
 set hold_margin 0.07
 set cap_margin 15
 set slew_margin 10
