@@ -11,14 +11,22 @@ set stage $::env(STAGE)
 # DESIGN
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# The platform's copy of a view where it has one, as sign-off reads them
+proc liberty {kit_file} {
+    set copy $::platform/lib/[file tail $kit_file]
+    if {[file exists $copy]} {
+        return $copy
+    }
+    return $kit_file
+}
+read_liberty [liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach macro $::env(MACROS) {
     if {[file exists $platform/lef/$macro.lef]} {
         read_lef $platform/lef/$macro.lef
     } else {
         read_lef $kit/sg13g2_sram/lef/$macro.lef
     }
-    read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+    read_liberty [liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib]
 }
 read_def $build/$stage.def
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
