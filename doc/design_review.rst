@@ -285,3 +285,75 @@ clusters 25 um outside the pin halos gave 9.47 mW, over the target (finding 17).
 data or mask pin: the banks' hold is unchanged by it (worst +0.061 ns fast, +0.096 ns slow), and the rule
 of finding 18 ran only on hand-written edits, where an edit onto a macro pin or onto a driver that is not a
 hold cell was refused.
+
+Release 2.0
+-----------
+
+The release 2.0 change (specification, section Release 2.0 targets) was reviewed in one pass, by reading, in
+ordinary operation, at limits and mode changes and against the budgets, with the requirements, the plan, the
+locked testbench, the release 1.2 run records and the slow- and fast-corner sign-off timing reports of the
+release 1.2 layout as input. The plan was fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 19
+     - Cutting long paths with a pipeline register or a narrower step per cycle fails the locked benches,
+       which check exact cycle figures: 453 cycles a seed and 525 cycles of worst latency in the top-level
+       runs, the refit's segment at hits + 43 with read data two cycles after the read, 268 edges from
+       ``peak_start`` to ``peak_done``, and the seed table within 128 cycles, where a one-bit-a-cycle square
+       root would take about 220. Registering ``hit_valid`` shifts every figure too.
+     - high
+     - The cycle behaviour stays that of release 1.2. Paths close by moving logic across existing stage
+       boundaries, by arithmetic restructured at the same bits per cycle, by more units in parallel and by
+       placement; the specification lists the boundary that takes each path group before the RTL work. A
+       cycle figure changes only after three well-founded attempts, as a listed miss.
+     - the locked top-level, refit, vote-array and seed-unit benches at 6.667 ns, unchanged; sign-off
+       ``bench`` on the release
+   * - 20
+     - Half 0's hit-buffer read cannot reach the refit in its two fixed cycles: ``A_DOUT`` to
+       ``half_capture[0][23]`` is +1.001 ns and ``half_capture[0][23]`` to ``a_slope_y[20]`` +0.626 ns at
+       7.518 ns, so +0.150 and -0.225 ns at 6.667 ns. The sum, -0.075 ns, is 0.74 ns short of two stages at
+       +0.333 ns, and moving the capture register to the pins alone moves the shortfall into the product
+       stage.
+     - high
+     - The read and the first products are budgeted as one two-cycle path, with a summed slack of at least
+       +0.666 ns; the floorplan brings the product stage between the halves or the halves together; the sum
+       is recorded at the first placement.
+     - ``scripts/hit_read_budget.tcl`` at the first placement and on the release layout; run records
+       ``speed_grade_2_0`` and ``release_2_0``
+   * - 21
+     - Memory BIST at 150 MHz: the collars compare ``A_DOUT`` in the same cycle, +0.841 ns on the negative
+       accumulator banks (128 endpoints) and +0.992 ns on half 0 at 7.518 ns, so -0.010 and +0.141 ns at
+       6.667 ns, with the state flops already at the macros. None of the planned changes reaches this path.
+     - high
+     - ``A_DOUT`` is registered plainly at the pins and compared one cycle later, with the sequencer's strobes
+       delayed one cycle; BIST stays within 6,000 cycles; the added flops are counted in the budgets.
+     - sign-off ``slack`` in ``mbist``; the BIST unit bench and the final-netlist BIST simulation with its
+       fault run
+   * - 22
+     - The power targets hold only for release 1.2's best layout: the 1.2 candidate with its clusters 25 um
+       from the halos drew 9.466 and 48.569 mW, which scale to 10.67 and 54.77 mW at 150 MHz, over the
+       10.4 mW clock target before any added register.
+     - medium
+     - The targets stay. Release 1.2's clock-tree settings are kept (inverter-pair stages, clusters 12 um
+       from the halos, candidate clusters legalized at their stages); clock power is read after clock-tree
+       synthesis, before routing, and the 2.0 additions are counted against the headroom.
+     - ``make clock-power`` in the layout run records; ``make power-ratio`` on the release layout
+
+Checked and found sound: the timing arithmetic (0.333 + 0.851 = 1.184 ns; 182 endpoints under it in
+``func`` and in ``mbist``, none in ``shift``); the SRAM read into a capture register at the pins (about
+0.89 ns left at 6.667 ns for the enable gate and wire); the port paths at 6.667 ns (``cand_in`` to stage 1
++1.35 ns, between the stages +2.38 ns, stage 2 to ``cand_out`` +1.71 ns, ``seg_ready`` +1.91 ns,
+``hit_ready`` +0.79 ns, ``mbist_done`` at least +0.36 ns); reset recovery (+0.675 ns) and the crossings
+(+5.1 ns); the seed unit's gate enable taken from its registered offer; the period-independent figures
+(skew, insertion delay, SRAM leads, hold +0.0585 ns at ``A_BIST_MEN``); IR drop (about 18.2 and 19.3 mV at
+1.25 times the virus power) and current density (about 0.81); the 41,000-cell goal (about 2,370 cells over
+release 1.2); the bench's ``+period_ns`` argument, and the netlist benches, which run without timing
+annotation.

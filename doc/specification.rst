@@ -1095,3 +1095,110 @@ restructuring at the same bits per cycle that would follow if placement and repa
 On the first 6.667 ns layout no group is under +0.389 ns, so the report calls for no restructuring of the
 arithmetic. The RTL changes of release 2.0 are the two that the budgets below require whatever the slack:
 the BIST collars' registered compare and the seed unit's gate enable from registers.
+
+Hit-buffer read and the refit's first products
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A refit read takes two fixed cycles from a half's clock pin to the product registers ``a_offset``,
+``a_slope_y`` and ``a_radius_secant``: the macro's read into ``half_capture`` at its pins, then the
+products. The two are budgeted together, and their summed slack should be at least +0.666 ns, twice the
+setup margin. ``scripts/hit_read_budget.tcl`` gives each half's read, its products, their sum and the
+capture registers' distance from the data pins.
+
+The halves fill the two north corners and the refit sits in the east column, so half 0's products carry about
+1,500 um of wire. Placing the product registers between the halves was tried: an inclusive region for the
+``a_`` registers between the radius-time tables pulled the capture registers 800 um from half 0's pins and
+left both cycles short (read -0.113 ns, products -0.146 ns, run record ``speed_grade_2_0``). The north edge
+between the tables carries the seed and hit pins, so the halves cannot move next to each other either. The
+macros therefore stay where release 1.2 put them. The capture registers sit within 160 um of their data pins,
+and repair at the margins below closes both cycles.
+
+Memory BIST at 6.667 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each collar registers its macro's ``A_DOUT`` plainly at the pins, in a register with nothing in front of it,
+and the compactor takes the read from that register one cycle later. The sequencer delays its capture,
+compare and check strobes and the expected word by one cycle, and the gaps before the checkerboard march and
+the pseudorandom pass grow from two cycles to three. Because the state register now takes a capture in the
+cycle before each march write, the march write word comes straight from the command, and the pseudorandom
+writes still take the LFSR. This adds 388 flops (384 read registers and 4 in the sequencer) and one write-data
+multiplexer per bit, 848 cells at synthesis. A full run takes 5,650 core cycles in the top-level bench (5,647
+in release 1.2), within 6,000. The signatures are unchanged.
+
+Clock-gate enables
+~~~~~~~~~~~~~~~~~~
+
+Every clock-gate enable of the core clock comes from registers of the block. The seed unit's gate opens on the
+registered offer and on the registers that can raise it, so ``seed_valid`` no longer reaches it: the gate is
+open in every cycle in which a register behind it loads, and in 1.3% more cycles of the sustained run than
+before. The fabric clock's register gate in the AHB slave still takes ``ahb_hsel``, ``ahb_hready`` and
+``ahb_htrans[1]`` through logic, with +7.5 ns of slack at 20 ns; taking it from registers would open the gate in
+every idle cycle or delay the address phase, so it stays.
+
+The hit handshake is the other port path that 6.667 ns calls for. ``hit_valid`` arrives 3.0 ns after the clock
+and used to run through the accept, the counter increment, the completion compare and the clear of the control
+registers. The control unit now forms the next count, the completion and the next ``hit_ready`` for a taken and
+for a held hit from registers alone, and ``hit_valid`` selects between them last. The cycle behaviour is
+unchanged.
+
+Outline
+~~~~~~~
+
+The core stays 2053.92 by 1580.04 um (die 2104.8 by 1632.96 um), the core of release 1.0's frozen RTL at 46%
+and 1.3:1. The floorplan no longer sizes the core from the netlist. Synthesis at 6.667 ns gives 551,960 um2
+of cells, which fills the frozen core to 46.8% at the start; sized from that netlist, the die would have grown
+to 2124.48 by 1648.08 um and moved every pin and tap.
+
+Spare cells of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout holds the 28 clusters of release 1.2 and four more in the central spine, ``lane0_spine`` to
+``lane3_spine``: 32 clusters of 19, 608 cells. A lane's input and product stage registers lie in two groups
+in the spine, the base terms (``in_x``, ``in_position``, ``in_slope``, ``product_offset``,
+``product_slope``) in the north half and the radius terms (``in_r``, ``in_secant``, ``product_radius_*``)
+near the seed unit, 600 to 900 um apart, so one cluster cannot reach a whole lane. Each spine cluster goes to
+the register of its lane's input and product stages that brings the most of them within the ECO stage's
+200 um reach, counting the clusters placed before. The lanes' valid registers (``in_valid``,
+``product_valid``, ``term_valid``) sit together at the north end of the radius group; only ``lane3_spine``
+lands there. Placing all four clusters on the valid registers was tried in five layouts and gave 450 to 640
+more placed cells each time (41,114 to 41,341), over the goal, through more fanout and setup repeaters, so
+the spine clusters stay where the reach query puts them (run record ``speed_grade_2_0``).
+
+Setup and hold repair margins at 6.667 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The margins were derived again from the first layouts of the 2.0 RTL, timed three ways at the slow corner as in
+release 1.1 (``scripts/endpoint_slacks.tcl`` and ``scripts/compare_slacks.py`` over the endpoints whose sign-off
+slack is under 1 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout and view
+     - endpoints
+     - sign-off less this view: 5th percentile, 10th percentile, median
+   * - first 2.0 layout, global-route estimate
+     - 982
+     - -0.186, -0.129, +0.051 ns
+   * - first 2.0 layout, flow's extraction
+     - 982
+     - -0.082, +0.002, +0.036 ns
+   * - release candidate, global-route estimate
+     - 803
+     - -0.042, -0.034, +0.012 ns
+   * - release candidate, flow's extraction
+     - 803
+     - +0.008, +0.016, +0.034 ns
+
+- Setup at global route works to 0.45 ns: the bar of +0.333 ns plus the 0.129 ns by which sign-off read the
+  tenth percentile of the first layout's near-critical endpoints below the estimate, rounded to 0.05 ns.
+  Release 1.2's rule, the bar less the median gain, gives 0.28 ns; margins of 0.30 and 0.34 ns left four
+  layouts between +0.269 and +0.343 ns at sign-off.
+- The ECO stage keeps 0.46 ns, the bar plus 0.127 ns, over the 0.082 ns shortfall of the fifth percentile
+  against the flow's extraction.
+- Hold in the ECO stage works to 0.07 ns, since sign-off read SRAM-input hold 0.02 to 0.03 ns under the flow's
+  figure.
+- The flow times with the kit's Liberty release, sign-off with the platform's. Timing the flow with the
+  platform's views too was tried: its median agreed with sign-off within 0.01 ns, but the repairs it led to
+  left four layouts at +0.269 to +0.388 ns of setup and +0.015 to +0.041 ns of hold at sign-off. At the same
+  margins the kit's views gave +0.447 and +0.072 ns, so the flow keeps the kit's.

@@ -1,0 +1,176 @@
+Layouts at 6.667 ns
+===================
+
+These runs took the block from release 1.2's 7.518 ns to the 6.667 ns of release 2.0, from the first layout of
+the 1.2 RTL under the new constraints to the release candidate at commit d5fd6cb. Every layout ran the flow to
+the final database at eight threads; sign-off figures come from ``signoff run --only timing`` on that database
+(slow corner for setup, fast corner for hold, every mode). The picture is the release candidate with its 32
+spare clusters.
+
+.. image:: speed_grade_2_0.png
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - flow setup / hold (ns)
+     - sign-off setup / hold (ns)
+     - placed cells
+   * - b0
+     - release 1.2 RTL, constraints at 6.667 ns
+     - +0.389 / +0.052
+     - +0.332 / +0.058
+     - 39,186
+   * - L1
+     - 2.0 RTL (collars, seed gate), 32 clusters, frozen outline
+     - +0.447 / +0.052
+     - +0.343 / +0.063
+     - 40,272
+   * - L2
+     - L1, the flow timed with the platform's Liberty
+     - +0.350 / +0.048
+     - +0.284 / +0.034
+     - 40,507
+   * - L3
+     - L2, the ECO stage extracting each corner with scaled rules, setup margin 0.34 ns at global route
+     - +0.315 / +0.043
+     - +0.269 / +0.015
+     - 40,613
+   * - L4
+     - L2 with the margin of L3, the hit handshake restructured, ECO hold margin 0.07 ns
+     - +0.369 / +0.063
+     - +0.297 / +0.034
+     - 39,821
+   * - R1
+     - L4 with the refit's ``a_`` registers in a region between the radius-time tables
+     - -0.081 / +0.071
+     - not run
+     - not counted
+   * - R2
+     - R1 with a second box in the spine
+     - stopped at global route (setup missed by more than 0.075 ns)
+     -
+     -
+   * - L5
+     - L4, setup margin 0.45 ns at global route
+     - +0.384 / +0.061
+     - +0.388 / +0.041
+     - 40,005
+   * - L6
+     - L5 with the kit's Liberty in the flow (commit d5fd6cb)
+     - +0.411 / +0.069
+     - +0.447 / +0.072
+     - 40,657
+   * - L7, V2, V3, V5, V6, L8
+     - L6 with the spine clusters on the lanes' valid registers (L7, V5, V6, L8), on the radius terms (V2) or on
+       the product valid and bin registers (V3); V5, V6 and L8 with other margins
+     - +0.430 to +0.460 / +0.051 to +0.070
+     - not run
+     - 41,114 to 41,341
+
+b0: the first layout
+--------------------
+
+The 1.2 RTL under the 6.667 ns constraints closed at +0.389 ns in the flow and +0.332 ns at sign-off, 1 ps
+under the margin, at a clock gate of lane 0 fed by the BIST command. Synthesis for the shorter period grew the
+netlist, and the floorplan, which sized the core from the netlist at 46%, made the die 2124.48 by 1648.08 um.
+The floorplan check failed on it: one of five supply sources of the sign-off configuration still sat on a tap.
+The core is now the frozen one of release 1.0 (specification, section Outline).
+
+L1 to L4: the flow against sign-off
+-----------------------------------
+
+L1 holds the 2.0 RTL and the 32 clusters in the frozen outline and passed at +0.343 ns. Sign-off read its
+near-critical endpoints 0.129 ns under the global-route estimate at the tenth percentile, and the worst
+shortfalls against the flow's own extraction (up to 0.25 ns) lay on heavily loaded nets, the reset into the
+clock-gate enables, the hit-buffer reads and the fabric response data, where sign-off's 1.12 times the nominal
+capacitance counts most.
+
+L2 timed the flow with the platform's Liberty, which sign-off reads. The median difference fell to under
+0.01 ns, but the layout came out at +0.284 ns:
+
+::
+
+    0.2842 u_core_reset.stage2 -> u_core.u_votes.g_lane[0].u_lane.u_clock_gate.u_cell_leaf_4/GATE (gating check)
+
+L3 extracted each corner with the nominal rules scaled by 1.11 and 0.89 in the ECO stage. The stage's own
+figures then disagreed with the final extraction, and sign-off read +0.269 ns setup and +0.015 ns hold, so the
+scaled extraction was dropped. L3's worst path was the hit handshake:
+
+::
+
+    0.2693 hit_valid -> u_core.u_control.accepted[1]
+
+The control unit now forms the completion, the next count and the next ``hit_ready`` for both outcomes from
+registers and lets ``hit_valid`` pick one (commit 62d704d). In L4 the hit paths left the worst list, and the
+refit products of half 0 came to the top:
+
+::
+
+    0.2973 u_core.u_buffer.half_capture[0][3] -> u_core.u_refit.a_offset[23]
+    0.3300 u_core.u_buffer.half_capture[0][25] -> u_core.u_refit.a_slope_y[19]
+
+R1 and R2: the product stage between the halves
+-----------------------------------------------
+
+R1 put the refit's 79 ``a_`` registers in an inclusive region between the radius-time tables. The placer then
+drew half 0's capture registers up to 801 um from their data pins, and both cycles of the read missed:
+
+::
+
+    HIT READ half 0: read -0.113 ns, products -0.146 ns, sum -0.259 ns; capture registers up to 801 um from the data pins
+    HIT READ half 1: read -0.045 ns, products +0.264 ns, sum +0.220 ns; capture registers up to 374 um from the data pins
+
+R2 added the top of the spine to the region and stopped at global route. The macros and the refit stay where
+they were.
+
+L5 and L6: margins
+------------------
+
+The setup margin at global route went to 0.45 ns (specification, section Setup and hold repair margins at
+6.667 ns). With the platform's Liberty in the flow (L5) hold stayed at +0.041 ns at sign-off; with the kit's
+(L6) the layout reached +0.447 ns and +0.072 ns, and the flow keeps the kit's views. L6 is the release
+candidate. Its worst setup path is the gating check of a lane clock gate fed by the BIST command, and the
+hit-buffer reads follow:
+
+::
+
+    +0.447     1  u_bist.command -> u_core.u_votes.g_lane.u_lane.u_clock_gate.u_cell
+    +0.473    33  u_core.u_buffer.u_half0.u_macro -> u_core.u_buffer.half_capture
+    +0.536     5  u_core.u_buffer.half_capture -> u_core.u_refit.a_radius_secant
+    +0.539     4  u_core.u_intake.u_rt0.u_macro -> u_core.u_intake.table_entry
+
+Hit-buffer read and products, summed slack (``scripts/hit_read_budget.tcl``, sign-off's views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - half 0: read, products, sum
+     - half 1: read, products, sum
+   * - L6 at detailed placement (ideal clocks, placement estimates, before repair)
+     - +0.149, -0.122, +0.027 ns
+     - +0.235, +0.381, +0.616 ns
+   * - L6 routed, sign-off's parasitics
+     - +0.473, +0.536, +1.009 ns
+     - +0.588, +0.940, +1.528 ns
+
+At the first placement the sums are under the +0.666 ns aim, half 0's by 0.639 ns, because neither path has
+been repaired yet; on the routed layout both are over it.
+
+Clock power after the tree, before routing (``make clock-power``, sustained run, typical corner, placement
+estimates): b0 9.60 mW, L1 6.58 mW, L6 7.33 mW. On L6's routed wires the clock network draws 10.35 mW.
+
+L7 to L8: the spine clusters on the valid registers
+---------------------------------------------------
+
+The trial ECO's spine change rewires each lane's ``product_valid``, which sits with ``in_valid`` and
+``term_valid`` at the north end of the radius terms. In L6 only ``lane3_spine`` reaches there. Six layouts placed
+the spine clusters on the valid registers or near them, with three settings of the margins. Each gave 41,114 to
+41,341 placed cells, over the 41,000 goal, with twice the fanout repeaters of setup repair (1,049 to 1,070
+against 572 in L6) spread over the whole die. The release keeps L6's clusters, and the trial's spine change is
+refused by the ECO stage on it (run record ``eco_trial_2_0``).
