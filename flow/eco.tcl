@@ -26,12 +26,17 @@ report_worst_slack -min -digits 3
 
 # SRAM CLOCKS ON THE EXTRACTED ROUTES
 # A driver that the routes left early takes a pad more, so that every SRAM keeps its lead
-set targets [dict create]
-foreach inst [$block getInsts] {
-    if {[string match *_clock_driver [$inst getName]] || ([$inst findITerm GCLK] ne "NULL" && ![catch {driver_macro $inst}])} {
-        dict set targets $inst [expr {[driving_mean [driver_macro $inst]] - $sram_lead}]
+proc sram_targets {} {
+    global block sram_lead
+    set targets [dict create]
+    foreach inst [$block getInsts] {
+        if {[string match *_clock_driver [$inst getName]] || ([$inst findITerm GCLK] ne "NULL" && ![catch {driver_macro $inst}])} {
+            dict set targets $inst [expr {[driving_mean [driver_macro $inst]] - $sram_lead}]
+        }
     }
+    return $targets
 }
+set targets [sram_targets]
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before $inst [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -56,6 +61,17 @@ set slew_margin 10
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 repair_setup_by_sizing $eco_setup_margin
 repair_missed_hold $eco_hold_margin
+
+# SRAM CLOCKS AFTER SIZING
+# Sizing moved the mean clock arrival of a bank's registers by up to 0.06 ns, which left three banks under
+# the 0.3 ns lead, so each driver's target is taken again and its pad mended once more
+set targets [sram_targets]
+pad_drivers $targets -extracted
+size_pads $targets
+dict for {driver target} $targets {
+    puts [format "ECO sized %s: SRAM pins %.3f ns ahead of the mean of their registers" \
+        [$driver getName] [expr {$target + $sram_lead - [sram_arrival $driver]}]]
+}
 detailed_placement
 check_placement
 global_connect
