@@ -79,7 +79,6 @@
     "seconds": 40,
     "plusargs": [
       "+test=sustained +period_ns=6.667",
-      "+test=virus +period_ns=6.667",
       "+test=virus",
       "+test=hit_counts +period_ns=6.667",
       "+test=stalls +period_ns=6.667",
