@@ -1202,3 +1202,19 @@ slack is under 1 ns).
   platform's views too was tried: its median agreed with sign-off within 0.01 ns, but the repairs it led to
   left four layouts at +0.269 to +0.388 ns of setup and +0.015 to +0.041 ns of hold at sign-off. At the same
   margins the kit's views gave +0.447 and +0.072 ns, so the flow keeps the kit's.
+
+Power, IR drop and current density at 150 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock, so release 1.2's 8.28 mW of sustained clock power and 47.37 mW in all
+(typical corner) become about 9.34 and 53.4 mW at 150 MHz before anything is added. Release 2.0 adds the
+BIST read registers, which sit behind the collars' gates and switch only under BIST, the four spine clusters
+with eight more spare flops on the free-running clock, and more setup repair. The targets are 10.4 mW for the
+clock network and 55.0 mW in all, on the sustained run at 6.667 ns. The virus power grows to about 116 mW, so
+the static drop at 1.25 times it is expected near 18.2 mV on VDD and 19.3 mV on VSS against 24 mV, and the
+current density near 0.82 of the LEF's limit.
+
+The clock-tree settings of release 1.2 stay (inverter-pair stages, clusters 12 um from the pin halos, the
+candidate clusters legalized at their stages). The clock power is read after the tree and before routing
+(``make clock-power``, placement estimates for the wires): 7.33 mW on the release candidate. Routed wires add
+about 3 mW to it, and the release figures come from ``make power-ratio`` on the routed layout.
