@@ -13,6 +13,14 @@ HANDOFF_RECORDS := $(HANDOFF_LOGS)/commands
 HANDOFF_MODES := func shift mbist
 HANDOFF_CORNERS := slow fast
 
+# An ECO result's checks run with its folder as the build folder and its own IR folder. Its chains are
+# traced against the released netlist, since the folder holds no stitching stage. These are set ahead
+# of the rules, whose prerequisites are expanded as they are read.
+HANDOFF_RELEASE := $(filter $(abspath $(HANDOFF_FROM)),$(abspath $(BUILD)))
+HANDOFF_POWER_IR := $(if $(HANDOFF_RELEASE),$(POWER_IR),$(HANDOFF_FROM)/power_ir)
+HANDOFF_DFT := $(HANDOFF_FROM)/dft
+HANDOFF_KEEP := $(if $(HANDOFF_RELEASE),,-o $(HANDOFF_FROM)/final.odb DFT_REFERENCE=$(HANDOFF_FROM)/released/final.v)
+
 # The mbist model would be the func one under another name: the two modes differ only in mbist_en,
 # which changes no arc between a port and the clock
 HANDOFF_MODELS := func shift
@@ -115,11 +123,6 @@ $(HANDOFF)/power/virus_window.vcd.zst: $(HANDOFF_POWER_IR)/virus_window.vcd
 # TEST AND IR RESULTS
 # The records of the final-netlist scan and BIST simulations, with their runs on a netlist with a fault,
 # and the IR maps at 1.25 times the virus power; both checks run again here and stop the hand-off if one fails
-# An ECO result's checks run with its folder as the build folder and its own IR folder
-HANDOFF_POWER_IR := $(if $(filter $(abspath $(HANDOFF_FROM)),$(abspath $(BUILD))),$(POWER_IR),$(HANDOFF_FROM)/power_ir)
-HANDOFF_DFT := $(HANDOFF_FROM)/dft
-HANDOFF_KEEP := $(if $(filter $(abspath $(HANDOFF_FROM)),$(abspath $(BUILD))),,-o $(HANDOFF_FROM)/final.odb)
-
 handoff-checks:
 	$(MAKE) dft-checks DFT_STAGE=final BUILD=$(HANDOFF_FROM) $(HANDOFF_KEEP)
 	$(MAKE) power-checks ROUTED=$(HANDOFF_FROM) POWER_IR=$(HANDOFF_POWER_IR)
