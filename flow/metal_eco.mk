@@ -104,7 +104,8 @@ $(ECO_BUILD)/route_changes.txt: $(ECO_BUILD)/final.def $(ECO_RELEASED)/final.def
 
 # CLOCK SPACING
 # Every wire that the change added keeps the clock rule's spacing from the clock wires that carry that
-# rule. The stage holds the clock nets while it routes, so the router itself does not keep it.
+# rule. The stage routes the changed nets under a rule with that spacing, while the clock nets are held;
+# nets that the router moved to make way carry no such rule, so they are checked too.
 CLOCK_SPACING = $(PINNED) openroad -python -exit scripts/eco_clock_spacing.py
 
 $(ECO_BUILD)/clock_spacing.txt: $(ECO_BUILD)/final.def $(ECO_RELEASED)/final.def $(ECO_BUILD)/route_changes.txt scripts/eco_clock_spacing.py

@@ -117,17 +117,52 @@ proc move_pin {iterm net} {
     puts "ECO pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]: [expr {$old eq "NULL" ? "open" : [$old getName]}] -> [$net getName]"
 }
 
-# Destroys the wires of the nets given, routes them again from the edit session that the caller has
-# opened, and returns the router's log.
+# CLOCK SPACING RULE
+# The rule that the clock nets carry (CTS_NDR_0 of the tree), read from the released clock nets
+set clock_rules [dict create]
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {[$net getSigType] eq "CLOCK" && $rule ne "NULL"} {
+        dict set clock_rules [$rule getName] $rule
+    }
+}
+if {[dict size $clock_rules] != 1} {
+    error "ECO: the clock nets carry [dict size $clock_rules] non-default rules ([dict keys $clock_rules]), one expected"
+}
+set clock_rule [lindex [dict values $clock_rules] 0]
+
+# Held clock wires keep only the layers' own spacing from the new wires, since a rule's spacing binds
+# the router on the net that carries it. The changed nets therefore get a rule of their own while they
+# are routed: the clock rule's spacing on every layer, at the layers' own widths.
+set units [$block getDbUnitsPerMicron]
+set spacings {}
+set widths {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    set layer_rule [$clock_rule getLayerRule $layer]
+    if {$layer_rule ne "NULL"} {
+        lappend spacings [$layer getName] [expr {double([$layer_rule getSpacing]) / $units}]
+        lappend widths [$layer getName] [expr {double([$layer getWidth]) / $units}]
+    }
+}
+create_ndr -name eco_clock_spacing -spacing $spacings -width $widths
+puts "ECO rule eco_clock_spacing for the changed nets, spacing of [$clock_rule getName]: $spacings"
+
+# Destroys the wires of the nets given, routes them again under the clock spacing rule from the edit
+# session that the caller has opened, and returns the router's log. The rule is taken off after the
+# route, so the result's nets carry the rules they had; the rule itself stays defined in the result.
 # The router moves wires of other nets to make way, clock trunks too, and a moved clock net shifts skew
 # and SRAM clock leads that a metal-only change cannot pad again (a trial edit of 37 spares moved nine
-# clock nets and cost 3 ps of hold). Clock nets are therefore held as special nets
-# during the route, whose wires the router leaves as they are; their double spacing is then not kept
-# against the new wires, which the DRC check below reports.
+# clock nets and cost 3 ps of hold). Clock nets are therefore held as special nets during the route,
+# whose wires the router leaves as they are.
 proc route_again {nets} {
+    set ruled {}
     foreach net $nets {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
+        }
+        if {[$net getSigType] ne "CLOCK" && [$net getNonDefaultRule] eq "NULL"} {
+            assign_ndr -ndr eco_clock_spacing -net [$net getName]
+            lappend ruled $net
         }
     }
     set held {}
@@ -145,7 +180,10 @@ proc route_again {nets} {
     foreach net $held {
         $net clearSpecial
     }
-    puts "ECO route: [llength $held] clock nets held"
+    foreach net $ruled {
+        $net setNonDefaultRule NULL
+    }
+    puts "ECO route: [llength $held] clock nets held, [llength $ruled] nets under eco_clock_spacing"
     puts -nonewline $text
     if {$failed} {
         append text "\n$message"
