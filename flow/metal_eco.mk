@@ -150,16 +150,20 @@ metal-eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.lef $(ECO_BUILD)/route_chan
 # The project's own clock, scan shift and memory BIST checks, with the ECO folder as the build folder.
 # Its final database is taken as it stands (-o), so that make does not rebuild the layout stages
 # there; the chains must stay as in the released netlist. The clock spacing check runs again, and once
-# more on a copy of the result with one wire moved beside a clock wire, where it must fail. Each step
-# runs, and the target fails if one does.
+# more on a copy of the result with one wire moved beside a clock wire. That copy must fail at the
+# planted wire and only there, and the result itself must pass. Each step runs, and the target fails
+# if one does.
 ECO_DAMAGED := $(ECO_BUILD)/damaged
 define clock_spacing_damaged
+	grep -q '^CLOCK SPACING PASS' $(ECO_BUILD)/logs/clock_spacing.log && \
 	mkdir -p $(ECO_DAMAGED) && \
 	$(PYTHON) tests/cases/eco_clock_spacing_damage.py $(ECO_BUILD)/final.def $(ECO_BUILD)/route_changes.txt \
 		$(ECO_DAMAGED)/final.def > $(ECO_DAMAGED)/damage.log && \
+	planted=$$(sed -n 's/^DAMAGE FAULT //p' $(ECO_DAMAGED)/damage.log) && [ -n "$$planted" ] && \
 	! $(CLOCK_SPACING) $(ECO_DAMAGED)/final.def --released $(ECO_RELEASED)/final.def --nets $(ECO_BUILD)/route_changes.txt \
 		--macros $(MACROS) > $(ECO_DAMAGED)/clock_spacing.log 2>&1 && \
-	grep '^CLOCK SPACING FAULT' $(ECO_DAMAGED)/clock_spacing.log && grep -q '^CLOCK SPACING FAIL: 1 places' $(ECO_DAMAGED)/clock_spacing.log
+	grep -F "CLOCK SPACING FAULT $$planted " $(ECO_DAMAGED)/clock_spacing.log && \
+	! grep '^CLOCK SPACING FAULT' $(ECO_DAMAGED)/clock_spacing.log | grep -v -F "CLOCK SPACING FAULT $$planted "
 endef
 
 metal-eco-checks: $(ECO_BUILD)/final.odb $(ECO_RELEASED)/final.v $(ECO_RELEASED)/final.def $(ECO_BUILD)/route_changes.txt

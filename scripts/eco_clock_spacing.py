@@ -223,7 +223,7 @@ def main():
     if worst is not None:
         print(f"CLOCK SPACING closest: {worst[1]} to {worst[2]} on {worst[3]}, {worst[4] / units:.3f} um against "
               f"{worst[5] / units:.3f} um")
-    for fault in faults[:20]:
+    for fault in faults:
         print(f"CLOCK SPACING FAULT {fault}")
     if faults:
         print(f"CLOCK SPACING FAIL: {len(faults)} places")

@@ -79,10 +79,12 @@ def main():
     offset = round((HALF_WIDTH + GAP + HALF_WIDTH) * units)
     if cy1 == cy2:
         x = min(cx1, cx2)
-        wire = f"( {x} {cy1 + offset} ) ( {x + length} * )"
+        y = cy1 + offset
+        wire = f"( {x} {y} ) ( {x + length} * )"
     else:
+        x = cx1 + offset
         y = min(cy1, cy2)
-        wire = f"( {cx1 + offset} {y} ) ( * {y + length} )"
+        wire = f"( {x} {y} ) ( * {y + length} )"
     first, _ = blocks[target]
     routed = next(number for number in range(first, blocks[target][1]) if "+ ROUTED" in lines[number])
     indent = re.match(r"^(\s*)", lines[routed]).group(1)
@@ -94,6 +96,10 @@ def main():
     with open(arguments.bad, "w") as handle:
         handle.write("\n".join(lines))
     print(f"DAMAGE {target}: a {layer} wire {wire} beside clock net {clock}, {GAP} um from its edge")
+
+    # The fault that the check must report: the planted wire's corner, its ends extended by half a width
+    half = round(HALF_WIDTH * units)
+    print(f"DAMAGE FAULT {target} on {layer} at ({(x - half) / units:.3f}, {(y - half) / units:.3f})")
 
 
 if __name__ == "__main__":
