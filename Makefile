@@ -66,7 +66,7 @@ endef
 
 $(eval $(call layout_stage,floorplan,$(NETLIST)))
 $(eval $(call layout_stage,macros,$(BUILD)/floorplan.odb))
-$(eval $(call layout_stage,pins,$(BUILD)/macros.odb))
+$(eval $(call layout_stage,pins,$(BUILD)/macros.odb flow/pin_places.csv))
 $(eval $(call layout_stage,scan_swap,$(BUILD)/pins.odb))
 $(eval $(call layout_stage,power,$(BUILD)/scan_swap.odb))
 $(eval $(call layout_stage,place_global,$(BUILD)/power.odb))
