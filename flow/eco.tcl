@@ -62,6 +62,15 @@ repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 repair_setup_by_sizing $eco_setup_margin
 repair_missed_hold $eco_hold_margin
 
+# PORT REGISTERS
+# Sign-off read the hold of the registers behind the hit inputs 0.06 ns under the flow's figure at the
+# fast corner, so the registers that take a core-clock input port's data get 0.07 ns more hold margin
+set port_inputs [get_ports {seed_valid seed_data[*] hit_valid hit_data[*] seg_ready cand_in[*]}]
+set port_clock_pins [get_pins -of_objects [get_cells -of_objects [get_fanout -from $port_inputs -endpoints_only -flat]] -filter "is_clock == 1"]
+set_clock_uncertainty -hold [expr {0.05 + 0.07}] $port_clock_pins
+repair_missed_hold $eco_hold_margin
+unset_clock_uncertainty -hold $port_clock_pins
+
 # SRAM CLOCKS AFTER SIZING
 # Sizing moved the mean clock arrival of a bank's registers by up to 0.06 ns, which left three banks under
 # the 0.3 ns lead, so each driver's target is taken again and its pad mended once more
