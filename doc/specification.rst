@@ -1149,6 +1149,12 @@ and 1.3:1. The floorplan no longer sizes the core from the netlist. Synthesis at
 of cells, which fills the frozen core to 46.8% at the start; sized from that netlist, the die would have grown
 to 2124.48 by 1648.08 um and moved every pin and tap.
 
+The signal pins are frozen too. The pin stage placed the south edge's pins (AHB-Lite, scan and BIST) in the
+placer's own order, which follows the netlist, and the 2.0 netlist moved 110 of them. Every signal pin now
+goes to its place in release 1.2, read back from that release's final DEF into ``flow/pin_places.csv`` by
+``scripts/pin_places.py``, and ``scripts/compare_lef.py`` finds the 2.0 abstract equal to release 1.2's in
+SIZE, pins and pin shapes.
+
 Spare cells of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1197,7 +1203,12 @@ slack is under 1 ns).
 - The ECO stage keeps 0.46 ns, the bar plus 0.127 ns, over the 0.082 ns shortfall of the fifth percentile
   against the flow's extraction.
 - Hold in the ECO stage works to 0.07 ns, since sign-off read SRAM-input hold 0.02 to 0.03 ns under the flow's
-  figure.
+  figure. The registers behind the core-clock input ports (seeds, hits, ``seg_ready``, ``cand_in``) get 0.07 ns
+  more, since sign-off read ``hit_data[8]`` to ``lookup_layer[1]`` at -0.001 ns where the flow read more than
+  +0.058 ns.
+- Timing-driven global placement keeps none of the buffers that it sizes on the rough places. With the pins
+  frozen, layouts that kept them (about 4,100 repeaters) came out at 41,088 to 41,551 placed cells; without
+  them the repairs after the clock tree add about 840 and the release has 40,809.
 - The flow times with the kit's Liberty release, sign-off with the platform's. Timing the flow with the
   platform's views too was tried: its median agreed with sign-off within 0.01 ns, but the repairs it led to
   left four layouts at +0.269 to +0.388 ns of setup and +0.015 to +0.041 ns of hold at sign-off. At the same

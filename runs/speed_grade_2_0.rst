@@ -2,9 +2,9 @@ Layouts at 6.667 ns
 ===================
 
 These runs took the block from release 1.2's 7.518 ns to the 6.667 ns of release 2.0, from the first layout of
-the 1.2 RTL under the new constraints to the release candidate at commit d5fd6cb. Every layout ran the flow to
+the 1.2 RTL under the new constraints to the release layout at commit 474a5e0. Every layout ran the flow to
 the final database at eight threads; sign-off figures come from ``signoff run --only timing`` on that database
-(slow corner for setup, fast corner for hold, every mode). The picture is the release candidate with its 32
+(slow corner for setup, fast corner for hold, every mode). The picture is the first release candidate (L6) with its 32
 spare clusters.
 
 .. image:: speed_grade_2_0.png
@@ -65,6 +65,32 @@ Runs
      - +0.411 / +0.069
      - +0.447 / +0.072
      - 40,657
+   * - L9
+     - L6 with the SRAM clock drivers padded again after the ECO stage's sizing
+     - +0.409 / +0.070
+     - +0.465 / +0.076
+     - 40,655
+   * - L10
+     - L9 with every signal pin at its release 1.2 place
+     - +0.468 / +0.071
+     - not run
+     - 41,551
+   * - W35, W40, X1, X3, X4, X6
+     - L10 with setup margins of 0.35 and 0.40 ns, sizing-only setup repair at global route (X1) and after the
+       tree (X3), and hold margins of 0.05 ns at global route (X4) and 0.03 ns after the tree (X6)
+     - +0.377 to +0.465 / +0.050 to +0.072
+     - not run
+     - 41,088 to 41,525
+   * - Y1
+     - L10 without the buffers that timing-driven placement sizes on the rough places
+     - +0.395 / +0.058
+     - +0.379 / -0.001
+     - 40,802
+   * - Y3
+     - Y1 with 0.07 ns more hold margin at the registers behind the core-clock input ports (commit 474a5e0)
+     - +0.395 / +0.058
+     - +0.379 / +0.054
+     - 40,809
    * - L7, V2, V3, V5, V6, L8
      - L6 with the spine clusters on the lanes' valid registers (L7, V5, V6, L8), on the radius terms (V2) or on
        the product valid and bin registers (V3); V5, V6 and L8 with other margins
@@ -133,7 +159,7 @@ L5 and L6: margins
 
 The setup margin at global route went to 0.45 ns (specification, section Setup and hold repair margins at
 6.667 ns). With the platform's Liberty in the flow (L5) hold stayed at +0.041 ns at sign-off; with the kit's
-(L6) the layout reached +0.447 ns and +0.072 ns, and the flow keeps the kit's views. L6 is the release
+(L6) the layout reached +0.447 ns and +0.072 ns, and the flow keeps the kit's views. L6 was the first release
 candidate. Its worst setup path is the gating check of a lane clock gate fed by the BIST command, and the
 hit-buffer reads follow:
 
@@ -174,3 +200,27 @@ the spine clusters on the valid registers or near them, with three settings of t
 41,341 placed cells, over the 41,000 goal, with twice the fanout repeaters of setup repair (1,049 to 1,070
 against 572 in L6) spread over the whole die. The release keeps L6's clusters, and the trial's spine change is
 refused by the ECO stage on it (run record ``eco_trial_2_0``).
+
+L9 to Y3: pins, placement buffers and port hold
+-----------------------------------------------
+
+L9 padded the SRAM clock drivers once more after the ECO stage's sizing, which had left three lane banks'
+leads at 0.260 to 0.298 ns; the routed leads came to 0.332 to 0.388 ns. Its abstract, though, did not match
+release 1.2's::
+
+    LEF COMPARE FAIL: SIZE 2104.8 BY 1632.96, 691 pins with 699 shapes, 220 differences
+
+The pin stage had placed the south edge's pins in the placer's order, which follows the netlist. With every
+signal pin at its release 1.2 place (L10) the comparison passes with 0 differences, but the layout came out at
+41,551 placed cells, and six variants of the repair margins and moves stayed between 41,088 and 41,525. All
+of them kept about 4,100 repeaters that timing-driven global placement sizes on its rough places, before the
+clock tree. Y1 keeps none of them: the repairs after the tree add 837, and the layout has 40,802 cells. Sign-off
+then read a hold miss at an input port that the flow had passed:
+
+::
+
+    -0.0007 hit_data[8] -> u_core.u_intake.lookup_layer[1]   (fast corner, every mode)
+
+Y3 repairs the registers behind the core-clock input ports against 0.07 ns more hold uncertainty in the ECO
+stage (seven buffers) and passes at +0.379 ns setup and +0.054 ns hold with 40,809 cells. Y3 is the release
+layout.
