@@ -4,21 +4,65 @@ ECO trial on release 2.0
 .. image:: eco_trial_2_0.png
    :width: 700
 
-The metal-only ECO stage was judged on the release 2.0 layout at 6.667 ns (commit 1cbe90e, RTL frozen at
-62d704d, built at eight threads, 32 spare clusters of 19 cells, 608 spares). Two patches were run. The full
-trial patch ``tests/cases/eco_trial.patch``, with its change in the lanes' vote product stage, is refused by
-the spare assignment. The channel patch ``tests/cases/eco_trial_channel.patch`` is the same trial without
-that change, and was taken through the stage, its checks, sign-off, the patched copy's bench and the
-hand-off. As in release 1.2, the trial is not a release and its result is not handed over.
+The metal-only ECO stage was judged on the release 2.0 layout at 6.667 ns: commit 369efa2, with the signal pins
+at their release 1.2 places, the placement without the buffers of the timing-driven placement, and the
+registers behind the core-clock input ports given more hold margin (RTL frozen at 62d704d, built at eight
+threads, 32 spare clusters of 19 cells, 608 spares). Two patches were run, each through the stage once. As in
+release 1.2, the trial is not a release and its result is not handed over.
 
-An earlier run on the release candidate (a build of d5fd6cb, which differs from the release layout only in a
-few SRAM clock pad cells) failed the stage's clock spacing check. The stage now routes the changed nets
-under the clock rule's spacing, and the release layout's result passes it (below).
+- The channel patch ``tests/cases/eco_trial_channel.patch`` is routed with no DRC fault and keeps the clock
+  spacing, and its checks, the patched bench, the hand-off's checks and 11 of the 12 sign-off groups pass.
+  It fails on timing: lane 2's ``peak_count[0]`` ends at -0.136 ns of setup on the router's extraction and at
+  -0.014 ns at sign-off, in ``func`` and ``mbist`` at the slow corner, against the goal of +0.333 ns.
+- The full trial patch ``tests/cases/eco_trial.patch`` is no longer refused: every lane's product-stage change
+  finds its nand2 and nor2 spares within 200 um. It routes with no DRC fault and keeps the clock spacing, but
+  its setup ends at -0.287 ns at lane 0's ``product_radius_high[19]``.
 
-The picture shows the centre of the block after the channel patch (``make metal-eco-picture`` with the window
-300 to 1350 um by 380 to 760 um): the used spares of lanes 1 and 3 in magenta, the rewired ``peak_count[0]``
-registers in cyan, the changed nets in green, and the cluster ``lane3_spine`` between them, the spine cluster
-nearest the lanes' product stage.
+The picture shows the four lanes after the channel patch (``make metal-eco-picture`` with the window 300 to
+1500 um by 540 to 1160 um): the used spares in magenta, the rewired ``peak_count[0]`` registers in cyan and the
+changed nets in green. Lane 2's register sits at the right edge, 160 um east of the ``lane2_channel`` cluster
+that serves it.
+
+Against the earlier layout
+--------------------------
+
+The last judgement ran on a build of 1cbe90e, which placed with the timing-driven placement's buffers. The
+patches, the synthesis and the stage are the same. Synthesis inputs other than the two patched RTL files hash as
+in the release layout's synthesis stamp, and the patched copy synthesizes to 31,631 cells, as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1cbe90e
+     - 369efa2
+   * - released cells in the database
+     - 141,589
+     - 140,588
+   * - clock-gate enables compared, clock nets held by the route
+     - 86, 1,323
+     - 79, 1,335
+   * - full patch
+     - refused: 3 nand2 and 3 nor2 wanted from ``lane3_spine``, which has 2 of each
+     - assigned (farthest spare 180.3 um), routed; setup -0.287 ns
+   * - channel patch: spares used
+     - 21, a21oi 1, inv_2 1, nor2 2 from each lane's channel cluster
+     - 21, lane 0's from ``lane0_neg`` and lane 2's second nor2 from ``lane2_neg``
+   * - channel patch: nets with changed wires
+     - 81 (52 edited, 29 moved)
+     - 131 (53 edited, 78 moved)
+   * - channel patch: closest new wire to a ruled clock wire
+     - 1.270 um (rule 0.440)
+     - 0.579 um (rule 0.440)
+   * - channel patch: setup slow, hold fast (``func``, router's extraction), before and after
+     - +0.409 / +0.409, +0.070 / +0.070 ns
+     - +0.395 / -0.136, +0.058 / +0.058 ns
+   * - channel patch: sign-off setup, hold
+     - +0.465, +0.076 ns
+     - -0.014, +0.054 ns
+   * - channel patch: lane 2's ``peak_count[0]`` setup, released and after
+     - +1.501 / +0.870 ns
+     - +1.562 / -0.136 ns
 
 The patches
 -----------
@@ -32,109 +76,29 @@ The patches
   channel patch drops every radius-limit part, so its vectors differ from the release's in one edge segment
   only, and its virus vectors are the release's.
 
-Full patch refused
-------------------
-
-Run on the release layout::
-
-   make metal-eco ECO_BASE=build/L9 ECO_PATCH=tests/cases/eco_trial.patch ECO_BUILD=build/eco4/full ECO_COMMIT=1cbe90e
-
-The mapping gives 28 gates and one flop (a21oi 4, inv 5, nand2 5, nor2 14) with 8 changed registers, the
-``peak_count[0]`` and ``product_valid`` of each lane. Each lane's ``product_valid`` change is one nand2 and one
-nor2. The assignment then stops, as on the candidate::
-
-   eco_assign: error: not enough spares in reach:
-     the patch needs 5 nand2 spares (sg13g2_nand2_1) and 6 free ones are within 200 um of the cells that need them; 3 cells near (828, 536) um have 2 in reach (lane3_spine)
-     the patch needs 14 nor2 spares (sg13g2_nor2_1) and 33 free ones are within 200 um of the cells that need them; 3 cells near (819, 537) um have 2 in reach (lane3_spine)
-
-The assignment places each patch cell at the mean of the pins it connects. The product-stage cells land
-between the ``product_valid`` registers (y about 620 to 660 um) and the drivers of ``in_r`` further south.
-Distances from those places to the nearest free spares of their type, the same on the release layout as on
-the candidate:
-
-.. list-table::
-   :header-rows: 1
-
-   * - lane
-     - ``product_valid`` register
-     - nand2, nor2 placed at
-     - nearest spine spares
-     - next spine spares
-   * - 0
-     - (701, 650) um
-     - (738, 661), (746, 664)
-     - ``lane3_spine`` 183, 179 um
-     - ``lane1_spine`` 350, 344 um
-   * - 1
-     - (705, 627) um
-     - (661, 449), (676, 451)
-     - ``lane2_spine`` 198, 196 um
-     - ``lane3_spine`` 313, 303 um
-   * - 2
-     - (872, 631) um
-     - (817, 486), (800, 491)
-     - ``lane3_spine`` 174, 183 um
-     - ``lane2_spine`` 229, 229 um
-   * - 3
-     - (929, 620) um
-     - (928, 460), (909, 457)
-     - ``lane3_spine`` 168, 171 um
-     - ``lane2_spine`` 264, 248 um
-
-Lanes 0, 2 and 3 need three nand2 and three nor2 from ``lane3_spine``, which has two of each; lane 1 reaches
-``lane2_spine`` alone. The four spine clusters sit at (904, 1285), (848, 993), (747, 269) and (919, 630) um, so
-only ``lane3_spine`` is near the product stage, 14 um from lane 3's register and 219 um from lane 0's. The
-reach of 200 um and the spare list stay as they are. Moving the spine clusters onto the lanes' valid registers
-was tried in five layouts and cost 450 to 640 placed cells, over the 41,000-cell goal, so the layout stays and
-this refusal is the result of the full patch.
-
 Channel patch
 -------------
 
 Run from the repository's root, on CPUs 8 to 13, eight threads, sign-off with four jobs::
 
-   make metal-eco ECO_BASE=build/L9 ECO_PATCH=tests/cases/eco_trial_channel.patch ECO_BUILD=build/eco4/channel ECO_COMMIT=1cbe90e
-   make metal-eco-checks ECO_BASE=build/L9 ECO_PATCH=tests/cases/eco_trial_channel.patch ECO_BUILD=build/eco4/channel ECO_COMMIT=1cbe90e
+   make metal-eco ECO_BASE=build/Y3 ECO_PATCH=tests/cases/eco_trial_channel.patch ECO_BUILD=build/eco5/channel ECO_COMMIT=369efa2
+   make metal-eco-checks ECO_BASE=build/Y3 ECO_PATCH=tests/cases/eco_trial_channel.patch ECO_BUILD=build/eco5/channel ECO_COMMIT=369efa2
    signoff run signoff/jujuy_sf_eco.toml --only frozen,equiv,slack,electrical,clocks,routing,drc,lvs,antenna,parasitics,corners,placement \
-       -j 4 -D base=build/L9 -D eco=build/eco4/channel --out build/eco4/signoff
-   cd build/eco4/channel/project && make simulate TEST=eco_trial && make simulate TEST=sustained
+       -j 4 -D base=build/Y3 -D eco=build/eco5/channel --out build/eco5/signoff
+   cd build/eco5/channel/project && make simulate TEST=eco_trial && make simulate TEST=sustained
 
-The patched copy starts from 1cbe90e, the release commit. Every synthesis input that the patch leaves alone
-hashes as in the release layout's synthesis stamp.
+``build/Y3`` is a layout whose final DEF is byte for byte that of a build of 369efa2, and the patched copy
+starts from 369efa2.
 
-Mapping
-~~~~~~~
+Mapping and spares
+~~~~~~~~~~~~~~~~~~
 
-Synthesis of the patched copy gave 31,631 cells (6,400 registers) against the release's 31,640 (6,399).
-
-.. list-table::
-   :header-rows: 1
-
-   * - compare points
-     - compared
-     - changed
-   * - register next state (functional mode)
-     - 6,399
-     - 4 (``peak_count[0]`` of each lane)
-   * - register reset
-     - 6,399
-     - 0
-   * - outputs
-     - 295
-     - 1 (``ahb_hreadyout``)
-   * - macro input pins
-     - 3,040
-     - 0
-   * - clock-gate enables
-     - 86
-     - 0
-   * - new registers
-     -
-     - 1 (``u_ahb.fabric_wait``, on ``hclk``)
-
-The patch maps to 20 gates and one flop, proved equal to the patched netlist before routing (``eco_check: PASS:
-16221 compare points``). Five pins are rewired, the four ``peak_count[0]`` D pins and the input of the repeater
-in front of the ``ahb_hreadyout`` port buffer. No SRAM data or mask pin changes.
+The mapping changes the same points as on the earlier layout: 4 registers' next state changed of 6,399 (``peak_count[0]`` of each
+lane), 1 output of 295 (``ahb_hreadyout``), no reset, macro input or clock-gate enable (79 compared), and one new
+register, ``u_ahb.fabric_wait`` on ``hclk``. The patch maps to 20 gates and one flop (a21oi 4, inv_2 5, nand2 1,
+nor2 10), proved equal to the patched netlist before routing (``eco_check: PASS: 16214 compare points``). Five
+pins are rewired, the four ``peak_count[0]`` D pins and the input of the repeater in front of the
+``ahb_hreadyout`` port buffer. No SRAM data or mask pin changes.
 
 .. list-table::
    :header-rows: 1
@@ -143,95 +107,119 @@ in front of the ``ahb_hreadyout`` port buffer. No SRAM data or mask pin changes.
      - spares used
    * - ``ahb``
      - sdfrbp_1 1, inv_2 1, nand2 1, nor2 2
-   * - ``lane0_channel`` to ``lane3_channel``
+   * - ``lane0_neg``, ``lane1_channel``, ``lane3_channel``
      - a21oi 1, inv_2 1, nor2 2 each
+   * - ``lane2_channel``, ``lane2_neg``
+     - a21oi 1, inv_2 1, nor2 1; nor2 1
    * - total
-     - 21 (a21oi 4, inv_2 5, nand2 1, nor2 10, flop 1), the farthest 147.6 um from its cell
+     - 21 (a21oi 4, inv_2 5, nand2 1, nor2 10, flop 1), the farthest 180.3 um from its cell
 
-Clock spacing
-~~~~~~~~~~~~~
+Route
+~~~~~
 
-The stage holds the clock nets as special nets while it routes, so that no clock wire moves. The router then
-kept only the layers' own spacing from them, since a rule's spacing binds it on the net that carries the rule.
-The stage as it was gave, on the release layout, the same seven faults as on the candidate (three of the
-fault lines shown)::
+::
 
-   CLOCK SPACING 944 new shapes of 54 changed signal nets against 86 clock nets with a non-default rule (861 shapes as released)
-   CLOCK SPACING closest: net1921 to clknet_0_hclk on Metal2, 0.275 um against 0.560 um
-   CLOCK SPACING FAULT _11113_ on Metal5 at (373.465, 1107.020) is 0.430 um from clock net clknet_1_0__f_clock_trunk9482, rule 0.440 um
-   CLOCK SPACING FAULT net1921 on Metal3 at (1576.220, 259.040) is 0.220 um from clock net clknet_0_hclk, rule 0.440 um
-   CLOCK SPACING FAULT net1921 on Metal2 at (1576.215, 259.415) is 0.275 um from clock net clknet_0_hclk, rule 0.560 um
-   CLOCK SPACING FAIL: 7 places
+   ECO edit: 20 new nets, 21 spares, 53 nets with changed pins
+   ECO route: 1335 clock nets held, 53 nets under eco_clock_spacing
+   ECO DRC: 0 violations
+   ECO cells: all 140588 as released
+   ROUTES 41338 nets released, 41358 now: 20 new, 0 gone, 30 with changed pins
+   ROUTES nets with changed wires: 131, of which 53 edited and 78 moved by the router
+   CLOCK SPACING 3155 new shapes of 130 changed signal nets against 73 clock nets with a non-default rule (3607 shapes as released)
+   CLOCK SPACING closest: spare_lane2_neg_low to u_core.u_votes.g_lane_2_.u_lane.u_clock_gate.u_cell_leaf_10_pad32767 on Metal3, 0.579 um against 0.440 um
+   CLOCK SPACING PASS
 
-``net1921``, the fabric reset that now reaches the spare flop's RESET_B, passed the root of the ``hclk`` tree
-at the ``ahb`` cluster at 0.22 um on Metal3 and 0.275 um on Metal2, and ``_11113_``, a lane 0 input of the
-changed logic, passed a core clock trunk 10 nm inside the rule on Metal5.
+The router wrote 4.3 um of wire of 4 nets, beside pins, without the rule's spacing (TAPER), and the clock
+spacing check passes on every shape.
 
-The stage now gives each changed signal net a rule of its own for the route, ``eco_clock_spacing``: the
-spacing of the clock nets' rule ``CTS_NDR_0`` on every layer (0.52, 0.56, 0.44, 0.295, 0.44, 1.64 and 4.0 um
-on Metal1 to TopMetal2), at the layers' own widths. The rule is read from the clock nets of the released
-database and taken off the nets after the route, so the result's nets carry the rules they had. The check
-and its rule are unchanged. Before and after, on the release layout:
+Timing
+~~~~~~
+
+``make metal-eco`` fails at its timing step, the last one, after writing the routed result::
+
+   mode   corner setup before    after  hold before    after setup TNS after hold TNS after
+   func   slow         +0.395   -0.136       +0.171   +0.171          -0.136          0.000
+   func   fast         +1.933   +1.933       +0.058   +0.058           0.000          0.000
+   shift  slow         +5.397   +5.397       +0.171   +0.171           0.000          0.000
+   shift  fast         +6.153   +6.153       +0.058   +0.058           0.000          0.000
+   mbist  slow         +0.395   -0.136       +0.171   +0.171          -0.136          0.000
+   mbist  fast         +1.933   +1.933       +0.058   +0.058           0.000          0.000
+   SRAM banks: the edit reaches no data or mask pin
+   TIMING FAIL: setup -0.136 ns in func at slow, under +0.333
+   TIMING FAIL: setup -0.136 ns in mbist at slow, under +0.333
+
+One endpoint is under +0.333 ns, lane 2's ``peak_count[0]``; the next is the released worst, +0.395 ns at
+``half_capture[0][19]``. The four ``peak_count[0]`` endpoints at the slow corner, released and after the patch:
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - clock nets held, no rule
-     - changed nets under the clock spacing
-   * - clock spacing faults
-     - 7
-     - 0
-   * - closest new wire to a ruled clock wire
-     - 0.275 um (rule 0.560)
-     - 1.270 um (rule 0.440)
-   * - nets with changed wires
-     - 54 (52 edited, 2 moved)
-     - 81 (52 edited, 29 moved)
-   * - router's DRC check
-     - 0
-     - 0
-   * - setup slow, hold fast (func)
-     - +0.409, +0.070 ns
-     - +0.409, +0.070 ns
+   * - lane
+     - register at
+     - cluster at
+     - 369efa2
+     - 1cbe90e
+   * - 0
+     - (458, 1070) um
+     - ``lane0_neg`` (381, 1058) um
+     - +1.159 / +0.712 ns
+     - +1.354 / +0.681 ns
+   * - 1
+     - (376, 605) um
+     - ``lane1_channel`` (385, 620) um
+     - +1.193 / +0.942 ns
+     - +1.152 / +0.860 ns
+   * - 2
+     - (1454, 1081) um
+     - ``lane2_channel`` (1294, 1119) um
+     - +1.562 / -0.136 ns
+     - +1.501 / +0.870 ns
+   * - 3
+     - (1325, 627) um
+     - ``lane3_channel`` (1292, 620) um
+     - +1.346 / +0.703 ns
+     - +1.402 / +0.717 ns
 
-The router moved 29 other signal nets aside to make room, against 2 before. Those carry no rule, so the
-check covers them too, and they pass. The result::
+In the earlier layout lane 2's register and the end of its maximum search lay at x 1252 um, beside the cluster.
+In the release layout they lie at x 1445 to 1454 um, so the patch's two gates in the clusters put about 160 um
+of wire on the path twice, out and back: ``_36170_`` now drives the spare nor2 in ``lane2_neg`` (0.028 pF, 0.52
+ns) and the spare a21oi in ``lane2_channel`` drives the register (0.030 pF, 0.40 ns). The endpoint
+loses 1.70 ns to the patch, against 0.63 ns in the earlier layout::
 
-   ECO edit: 20 new nets, 21 spares, 52 nets with changed pins
-   ECO route: 1323 clock nets held, 52 nets under eco_clock_spacing
-   ECO DRC: 0 violations
-   ECO cells: all 141589 as released
-   ROUTES 41174 nets released, 41194 now: 20 new, 0 gone, 30 with changed pins
-   ROUTES nets with changed wires: 81, of which 52 edited and 29 moved by the router
-   CLOCK SPACING 2131 new shapes of 81 changed signal nets against 86 clock nets with a non-default rule (1431 shapes as released)
-   CLOCK SPACING closest: _11113_ to clknet_1_0__f_clock_trunk9482 on Metal5, 1.270 um against 0.440 um
+   u_core.u_votes.g_lane[2].u_lane.sum_count[2][2]$_DFF_PP0_/CLK   1.879
+   ...
+   _36162_/Y (sg13g2_inv_1)                                             6.593
+   _36170_/Y (sg13g2_o21ai_1)             2 loads 0.028 pF slew 0.360   7.117
+   spare_lane2_neg_nor2_1/Y (sg13g2_nor2_1)                             7.427
+   spare_lane2_channel_a21oi_0/Y (sg13g2_a21oi_1)                       7.829
+   data arrival 7.831, required 7.695, slack -0.136 (func, slow)
+
+The stage mends timing only with a second pass of rewiring, spare buffers and spare delay cells (``ECO_REPAIR``);
+none was written for this layout.
+
+Checks
+~~~~~~
+
+``make metal-eco-checks`` passes. In each of the three modes the skew is 0.574 ns over 6,395 sinks (limit 0.6
+ns), the insertion delay 1.965 ns, and the SRAM clock leads 0.321 to 0.368 ns at the slow corner::
+
    CLOCK SPACING PASS
-
-The router's log names one place, beside the VSS grid, where a rule's spacing is not kept and the piece of
-wire there is written as TAPER. The rule ``eco_clock_spacing`` stays defined in the result's DEF, on no net.
-
-Checks and sign-off
-~~~~~~~~~~~~~~~~~~~
-
-``make metal-eco-checks`` passes. In each of the three modes the skew is 0.593 ns slow and 0.259 ns fast
-(limit 0.6 ns), insertion delay 2.056 and 0.913 ns, and the SRAM clock leads 0.332 to 0.387 ns at the slow
-corner::
-
-   CLOCK SPACING PASS
-   DAMAGE _03317_: a Metal2 wire ( 1576340 258720 ) ( * 260720 ) beside clock net clknet_0_hclk, 0.3 um from its edge
-   CLOCK SPACING FAULT _03317_ on Metal2 at (1576.240, 258.620) is 0.300 um from clock net clknet_0_hclk, rule 0.560 um
+   DAMAGE _01492_: a Metal2 wire ( 1291220 1174740 ) ( * 1176740 ) beside clock net u_core.u_votes.g_lane_2_.u_lane.u_clock_gate.u_cell_leaf_9_pad32766, 0.3 um from its edge
+   CLOCK SPACING FAULT _01492_ on Metal2 at (1291.120, 1174.640) is 0.000 um from clock net u_core.u_votes.g_lane_2_.u_lane.u_clock_gate.u_cell_leaf_9_pad32766, rule 0.560 um
+   CLOCK SPACING FAULT _01492_ on Metal2 at (1291.120, 1174.640) is 0.300 um from clock net u_core.u_votes.g_lane_2_.u_lane.u_clock_gate.u_cell_leaf_9_pad32766, rule 0.560 um
    CLOCKS PASS
    SCAN TRACE PASS: 8 chains, 6463 flops
    SCAN_SHIFT PASS on final: 8 chains, 6463 flops, 4 captures, none differ
    MBIST_NETLIST PASS on final: done in 5651 core cycles, fail 0, flags 000 as expected
    ECO CHECKS PASS
 
-The planted case now asks that the result passes, that the copy with the planted wire fails at that wire, and
-that every fault it reports is that wire. It no longer counts places, so it does not hang on faults elsewhere,
-and the check lists every fault it finds.
+The planted wire is reported three times, once per shape it is measured against. Two of those give 0.000 um:
+the planted piece touches another shape of that clock net there.
 
-Sign-off on the result, 11 minutes with four jobs::
+Sign-off
+~~~~~~~~
+
+Sign-off on the result, 14 minutes with four jobs::
 
    PASS  placement    3 of 3 items passed
    PASS  antenna      1 of 1 items passed
@@ -239,111 +227,59 @@ Sign-off on the result, 11 minutes with four jobs::
    PASS  electrical   28 of 28 items passed
    PASS  parasitics   3 of 3 items passed
    PASS  corners      15 of 15 items passed
-   PASS  slack        63 of 63 items passed
-   PASS  routing      6 of 6 items passed
-   PASS  lvs          12 of 12 items passed
-   PASS  equiv        6 of 6 items passed
-   PASS  clocks       24 of 24 items passed
+   FAIL  slack        61 of 63 items passed
    PASS  drc          3 of 3 items passed
-   figures: die_area_um2=3.4371e+06 core_area_um2=3.2453e+06 cell_area_um2=7.4578e+05 wire_length_um=2.8806e+06 period_ns=6.667 setup_slack_ns=0.46467 hold_slack_ns=0.075939
-   SIGNOFF PARTIAL jujuy_sf_eco (not signed off): 12 passed
+   PASS  routing      6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          12 of 12 items passed
+   PASS  clocks       24 of 24 items passed
+   figures: die_area_um2=3.4371e+06 core_area_um2=3.2453e+06 cell_area_um2=7.4681e+05 wire_length_um=3.0675e+06 period_ns=6.667 setup_slack_ns=-0.014147 hold_slack_ns=0.053581
+   SIGNOFF FAIL jujuy_sf_eco (not signed off): 11 passed; failed: slack
 
-The ``frozen`` figures are 0 cells added, 0 removed, 0 resized, 0 moved and 81 nets rerouted. No antenna
-needed a diode. Setup WNS +0.465 ns (slow) and hold WNS +0.076 ns (fast) clear the ECO goals of +0.333 and
-+0.050 ns in every mode. The first sign-off run of this result stopped in ``clocks`` and ``drc`` when the
-disk filled up for a moment, with the other ten groups passed; the run above is the second, whole.
+``frozen`` finds no change to the base layers, pins or outline, ``equiv`` proves the routed netlist equal to the
+patched copy's synthesis, and no antenna needed a diode. Sign-off's extraction leaves lane 2's path 0.12 ns
+more slack than the router's.
 
-The goals were judged in a run of their own with ``bench``, ``placement`` and ``slack``
-(``--only placement,slack,bench,goals``). Sign-off takes the file names of the patched copy's ``design.json``
-from the folder it runs in. Run from the repository's root, its ``bench`` group compiled the released RTL
-and bench and failed one of 17 items (``unknown test eco_trial``). Run from inside the patched copy, with
-the same configuration and folders, it compiled the patched RTL and bench::
+The ``slack`` group fails on one endpoint::
 
-   cd build/eco4/channel/project
-   signoff run signoff/jujuy_sf_eco.toml --only placement,slack,bench,goals -j 4 -D base=<root>/build/L9 -D eco=<root>/build/eco4/channel
+   fail setup/func/slow_1p08V_125C: -0.014147 ns (at least 0), u_core.u_votes.g_lane[2].u_lane.sum_count[2][2]$_DFF_PP0_/Q to u_core.u_votes.g_lane[2].u_lane.peak_count[0]$_DFF_PP0_/D; 1 of 14261 endpoints miss, by 0.01415 ns in all
+   fail setup/mbist/slow_1p08V_125C: -0.014147 ns (at least 0), the same path
+
+The goals were judged in a run of their own, from inside the patched copy, so that ``bench`` compiles the
+patched RTL and bench::
+
+   cd build/eco5/channel/project
+   signoff run signoff/jujuy_sf_eco.toml --only placement,slack,bench,goals -j 4 -D base=<root>/build/Y3 -D eco=<root>/build/eco5/channel
    PASS  bench        17 of 17 items passed
    PASS  placement    3 of 3 items passed
-   PASS  slack        63 of 63 items passed
-   PASS  goals        7 of 7 items passed
-   figures: bench_workload_start_ns=84308 bench_workload_end_ns=3.1527e+05 bench_seed_cycles=453 bench_latency_cycles=525 die_area_um2=3.4371e+06 ...
+   FAIL  slack        61 of 63 items passed
+   FAIL  goals        6 of 7 items passed
+           fail setup_slack_ns: -0.014147 (at least 0.333)
 
 The goals: 453 cycles a seed and 525 of worst latency (at most 470 and 560), 3.4371e+06 um2 of die, 6.667 ns,
-40,655 placed cells (at most 41,000), setup +0.465 ns (at least +0.333) and hold +0.076 ns (at least
-+0.050). The 12 groups above read no RTL or bench, so the folder they run in does not matter to them:
-``equiv`` proves the routed netlist equal to the patched copy's synthesis, and the rest judge the ECO folder's
-layout against the released one.
-
-Timing before and after on the router's extraction, TNS 0 in every case:
-
-.. list-table::
-   :header-rows: 1
-
-   * - mode
-     - setup slow
-     - hold slow
-     - setup fast
-     - hold fast
-   * - func
-     - +0.409 / +0.409
-     - +0.119 / +0.119
-     - +2.045 / +2.045
-     - +0.070 / +0.070
-   * - shift
-     - +5.407 / +5.407
-     - +0.119 / +0.119
-     - +6.170 / +6.170
-     - +0.070 / +0.070
-   * - mbist
-     - +0.409 / +0.409
-     - +0.119 / +0.119
-     - +2.045 / +2.045
-     - +0.070 / +0.070
-
-Hold of the lane banks' data and mask pins, worst pin of each bank, func mode, before and after. The edit
-reaches no such pin; lane 0 and lane 1 change by a few ps through the moved wires.
-
-.. list-table::
-   :header-rows: 1
-
-   * - bank
-     - slow corner
-     - fast corner
-   * - lane 0 positive, negative
-     - +0.263 / +0.262, +0.274 / +0.274
-     - +0.120 / +0.120, +0.111 / +0.111
-   * - lane 1 positive, negative
-     - +0.226 / +0.223, +0.161 / +0.161
-     - +0.098 / +0.096, +0.078 / +0.078
-   * - lane 2 positive, negative
-     - +0.119 / +0.119, +0.269 / +0.269
-     - +0.072 / +0.072, +0.126 / +0.126
-   * - lane 3 positive, negative
-     - +0.177 / +0.177, +0.164 / +0.164
-     - +0.072 / +0.072, +0.084 / +0.084
+40,809 placed cells (at most 41,000), hold +0.054 ns (at least +0.050) pass; setup -0.014 ns (at least +0.333)
+fails.
 
 Bench
 ~~~~~
 
 The patched copy's bench, at 6.667 ns: ``eco_trial`` and ``sustained`` give BENCH PASS (453 cycles a seed, 525
 cycles of worst latency, as released). ``eco_trial`` on the released RTL with the patched bench gives BENCH FAIL
-with 20 errors, among them ``fabric register answered after 0 wait states, expected 1`` and ``a seed whose
-highest bin holds one vote gave ... count 1 ..., expected an empty segment``. The released bench on the patched
-RTL fails ``sustained`` with 3 errors (``fabric register answered after 1 wait states, expected none``), as it
-should.
+with 20 errors, among them ``AHB read of 004 took 0 wait states, expected 1`` and segment mismatches where a
+seed whose best bin holds one vote was expected empty. The released bench on the patched RTL fails
+``sustained`` with 3 errors (``fabric register answered after 1 wait states, expected none``), as it should.
 
 Hand-off
 ~~~~~~~~
 
-The hand-off of the result was built in the patched copy, because its gate-level workload runs need the
-patched bench. The copy starts from 1cbe90e, which holds the hand-off rules for an ECO folder, so no file was
-copied in::
+The hand-off of the result was built in the patched copy, whose gate-level workload runs need the patched
+bench::
 
-   cd build/eco4/channel/project
-   make handoff HANDOFF_FROM=<root>/build/eco4/channel HANDOFF=<root>/build/eco4/handoff
-   make handoff-readback HANDOFF_FROM=<root>/build/eco4/channel HANDOFF=<root>/build/eco4/handoff
+   cd build/eco5/channel/project
+   make handoff HANDOFF_FROM=<root>/build/eco5/channel HANDOFF=<root>/build/eco5/handoff
+   make handoff-readback HANDOFF_FROM=<root>/build/eco5/channel HANDOFF=<root>/build/eco5/handoff
 
-``make handoff`` built all 50 files of the folder. Its first run stopped in the power checks on the same
-moment of a full disk as the first sign-off run; the second went through, 16 minutes. Its checks on the
+``make handoff`` built all 50 files of the folder in 23 minutes, beside the sign-off run. Its checks on the
 result::
 
    RESET_X PASS on final: no unknown control output in 465 samples over 2551 ns
@@ -351,45 +287,89 @@ result::
    SCAN_FAULT PASS on final_fault: chain 3 found broken by the tracer and the simulation, all others pass
    MBIST_NETLIST PASS on final: done in 5651 core cycles, fail 0, flags 000 as expected
    MBIST_FAULT PASS on final_fault: memory 9 reported failing alone, done in 5651 core cycles, fail 1, flags 200 as expected
-   POWER RATIO PASS: virus 117.094 mW / sustained 54.481 mW = 2.149, minimum 1.30
-   CLOCK POWER PASS: sustained clock network 10.334 mW, limit 10.40 mW
-   SUSTAINED POWER PASS: sustained total 54.481 mW, limit 55.00 mW
-   IR DROP PASS: at 1.25 x virus power VDD 18.65 mV, VSS 19.50 mV, limit 24.00 mV; at 1.00 x VDD 14.92 mV, VSS 15.60 mV, limit 19.20 mV
-   EM PASS: worst ratio 0.828 (VDD Metal1 grid), limit scale 1.00
+   POWER RATIO PASS: virus 116.783 mW / sustained 54.395 mW = 2.147, minimum 1.30
+   CLOCK POWER PASS: sustained clock network 10.145 mW, limit 10.40 mW
+   SUSTAINED POWER PASS: sustained total 54.395 mW, limit 55.00 mW
+   IR DROP PASS: at 1.25 x virus power VDD 18.80 mV, VSS 19.69 mV, limit 24.00 mV; at 1.00 x VDD 15.04 mV, VSS 15.75 mV, limit 19.20 mV
+   EM PASS: worst ratio 0.782 (VDD Metal1 grid), limit scale 1.00
 
-The abstract keeps the release's size (2104.8 by 1632.96 um) and its 691 pins, each the same as in the release
-layout's own abstract. The read-back on its views::
+The abstract keeps the release's size (2104.8 by 1632.96 um) and its 691 pins.
 
-   LEF PINS 691, DEF PINS 691
-   LEF PINS largest difference in centre or size: 0.0000 um (none)
-   CAND func_slow: 192 of 192 bits pass one stage-1 and one stage-2 register, worst slack between them 1.716 ns; model arcs from cand_in: 0
-   CAND func_fast: 192 of 192 bits pass one stage-1 and one stage-2 register, worst slack between them 0.555 ns; model arcs from cand_in: 0
-   READBACK PASS: 0 faults
+The read-back of the views had not finished when this record was written; the timing models of ``func`` at
+the slow corner read back within the tolerance by then (the largest difference 13.8 ps, at ``scan_in[3]``).
 
-The read-back took 19 minutes. The largest difference between a Liberty model and flat timing, the core reset
-aside (an asynchronous input under a maximum delay, 0.68 ns slow, listed as a note), is 12.7 ps at
-``seed_data[23]`` in ``func`` at the slow corner, against the 20 ps tolerance. Scan inputs differ by at most
-11.9 ps.
+Full patch
+----------
+
+Run on the release layout, once::
+
+   make metal-eco ECO_BASE=build/Y3 ECO_PATCH=tests/cases/eco_trial.patch ECO_BUILD=build/eco5/full ECO_COMMIT=369efa2
+
+The mapping gives 28 gates and one flop (a21oi 4, inv 5, nand2 5, nor2 14) with 8 changed registers, the
+``peak_count[0]`` and ``product_valid`` of each lane, as before. The assignment no longer refuses it. The spine
+clusters of the release layout sit at (823, 718), (750, 333), (728, 612) and (951, 280) um, and the seed cluster
+``seed_0`` at (853, 1111) um, and each lane's nand2 and nor2 find free spares within 200 um of the places the
+assignment gives them, the mean of the pins each connects:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - ``product_valid`` register
+     - product-stage spares
+   * - 0
+     - (591, 624) um
+     - ``seed_0`` nand2, nor2
+   * - 1
+     - (588, 601) um
+     - ``lane1_spine`` nand2, nor2
+   * - 2
+     - (909, 609) um
+     - ``lane0_spine`` nand2, nor2
+   * - 3
+     - (1041, 597) um
+     - ``lane3_spine`` nand2, nor2
+
+The other cells use ``ahb``, ``lane0_neg``, ``lane1_channel``, ``lane2_channel``, ``lane2_neg`` and
+``lane3_channel``, 29 spares in all, the farthest 180.3 um from its cell. The route::
+
+   ECO edit: 28 new nets, 29 spares, 78 nets with changed pins
+   ECO route: 1335 clock nets held, 78 nets under eco_clock_spacing
+   ECO DRC: 0 violations
+   ECO cells: all 140588 as released
+   CLOCK SPACING 6089 new shapes of 263 changed signal nets against 73 clock nets with a non-default rule (8391 shapes as released)
+   CLOCK SPACING PASS
+
+and the timing step fails::
+
+   func   slow         +0.395   -0.287       +0.171   +0.171          -0.511          0.000
+   mbist  slow         +0.395   -0.287       +0.171   +0.171          -0.511          0.000
+   TIMING FAIL: setup -0.287 ns in func at slow, under +0.333
+
+(``shift`` and the fast corner keep their released figures, hold +0.058 ns fast.) Eight endpoints are under
++0.333 ns at the slow corner in ``func``: lane 0's ``product_radius_high[19]`` -0.287, ``[18]`` -0.047,
+``[17]`` +0.052, ``[15]`` +0.225 ns, lane 2's ``peak_count[0]`` -0.177 ns and ``product_radius_high[19]``
++0.065 and ``[18]`` +0.125 ns, lane 3's ``product_radius_high[19]`` +0.302 ns. Lane 0's worst path starts at
+``in_r[6]``: the net of ``_47326_`` that carries it now also feeds the radius limit's nand2 in ``seed_0``, about
+490 um north of lane 0's ``product_valid`` register, and drives 0.090 pF at 0.84 ns of slew. The full
+patch's result was not taken further: no checks, sign-off, bench or hand-off.
 
 Failures shown
 --------------
 
-- The full trial patch is refused by the assignment for want of nand2 and nor2 spares within 200 um of the
-  product stage (above).
-- The stage as it was fails the clock spacing check on the channel patch in seven places (above).
+- Both patches fail the stage's timing step: the channel patch by 0.469 ns and the full patch by 0.620 ns under
+  +0.333 ns, each at the slow corner in ``func`` and ``mbist``.
+- Sign-off's ``slack`` group and the ``setup_slack_ns`` goal fail on the channel patch's result (-0.014 ns).
+- The planted clock-spacing wire fails the check at that wire, as it should.
 - ``eco_trial`` fails on the released RTL (20 errors), and the released bench fails on the patched RTL.
-- Sign-off's ``bench`` group, run from the repository's root with the ECO configuration, compiles the released
-  RTL and bench and fails ``eco_trial`` as an unknown test. Run from inside the patched copy it passes.
-- The first sign-off run and the first ``make handoff`` stopped when the disk filled up for a moment; both
-  passed when run again unchanged.
 
 Not checked
 -----------
 
-- The full patch's product-stage change was not placed, routed or timed, so the spine clusters' reach is
-  judged on the assignment's placement of the patch cells only.
-- Sign-off groups outside the 12 above and ``bench`` and ``goals`` (coverage, mutants, gate-level
-  simulation, rtl, power, IR and the rest) were not run on the result. The power and IR figures above come
-  from the hand-off's own checks.
-- The clock spacing rule was tried on this one patch. A patch whose nets must pass through a crowded clock
-  root may find no route under the rule; the stage then stops with the router's failure.
+- No repair pass (``ECO_REPAIR``) was written for either patch, so whether spare buffers can bring lane 2's
+  ``peak_count[0]`` or lane 0's product stage over +0.333 ns is open.
+- The full patch's result was not checked, signed off, simulated or handed off.
+- The read-back of the channel patch's hand-off views did not finish.
+- Sign-off groups outside the 12 above and ``bench`` and ``goals`` (coverage, mutants, gate-level simulation,
+  rtl, power, IR and the rest) were not run on the result. The power and IR figures above come from the
+  hand-off's own checks.
