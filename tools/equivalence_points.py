@@ -107,6 +107,11 @@ def extract(arguments):
             sys.exit("net %s has no cell driver" % net)
         cell_type, instance, pins = instances[driver[net]]
         if is_register(cell_type):
+            # A spare flop stitched into the scan chain ahead of a point reaches it only through SCD, which
+            # the held scan enable deselects; its output is a free leaf that the RTL does not read
+            if instance not in source_of and instance.startswith("spare_"):
+                leaves[net] = ("spare", instance, "same")
+                continue
             if instance not in source_of:
                 sys.exit("flip-flop %s is not in the register record" % instance)
             leaves[net] = ("register",) + source_of[instance]
@@ -207,6 +212,8 @@ def wrap(arguments):
     for k, leaf in enumerate(cone["leaves"]):
         base = leaf["source"].split("[")[0]
         if leaf["kind"] == "port" and base in cone["held"]:
+            continue
+        if leaf["kind"] == "spare":
             continue
         if leaf["kind"] == "port":
             found = re.match(r"^(.*?)(?:\[(\d+)\])?$", leaf["source"])
