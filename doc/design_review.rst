@@ -357,3 +357,13 @@ Checked and found sound: the timing arithmetic (0.333 + 0.851 = 1.184 ns; 182 en
 1.25 times the virus power) and current density (about 0.81); the 41,000-cell goal (about 2,370 cells over
 release 1.2); the bench's ``+period_ns`` argument, and the netlist benches, which run without timing
 annotation.
+
+Outcome on the release 2.0 layout (run records ``speed_grade_2_0``, ``release_2_0`` and ``eco_trial_2_0``): the
+locked top-level, refit, vote-array, seed-unit and BIST benches pass unchanged at 6.667 ns, with 453 cycles a
+seed, 525 cycles of worst latency and BIST in 5,650 cycles, so no cycle figure changed (finding 19). The
+hit-buffer read and the refit's first products sum to +0.973 ns (half 0) and +1.395 ns (half 1) on the release
+layout, over the +0.666 ns aim, but to -0.941 and -0.435 ns at its placement before repair; the product stage
+placed between the halves made both cycles miss, so the macros stay (finding 20). Sign-off ``slack`` in ``mbist``
+passes at +0.379 ns, and the collars' paths from ``A_DOUT`` no longer appear among the worst; the final-netlist
+BIST and its fault run pass (finding 21). The clock network draws 10.14 mW after routing against 10.4 mW, with
+release 1.2's tree settings, and 6.5 to 7.3 mW read after the tree on placement estimates (finding 22).

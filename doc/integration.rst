@@ -2,7 +2,30 @@ Integration notes
 =================
 
 Jujuy-SF is delivered as a hard block for the sector processor, which places four of them, one per chamber
-station. These notes cover what the chip needs to know to place, supply, clock and test the block.
+station. These notes cover what the chip needs to know to place, supply, clock and test the block. They
+describe release 2.0, the 150 MHz grade; release 1.2 (133 MHz) is rebuilt from its commit.
+
+Release 2.0 for the chip
+------------------------
+
+Release 2.0 runs the core clock at 150 MHz (6.667 ns) and goes into the slot of release 1.2 unchanged: the
+outline, the pins and their shapes, the supply taps and the TopMetal2 keep-out are the same, and the 2.0 LEF
+replaces the 1.2 LEF. What the chip sees at the ports, cycle by cycle, is that of release 1.2.
+
+- Clock: ``clk`` may run at up to 150 MHz. A part closed at 150 MHz also serves a 133 MHz sector processor.
+  ``hclk`` stays at 50 MHz and the shift clocks at 25 MHz.
+- Port budgets are unchanged in nanoseconds (hits and seeds 3.0 ns, segments 3.4 ns, candidate bus 3.8 ns,
+  AHB 11 ns on ``hclk``), so the chip's share of each port path keeps its length while the period shrinks:
+  the wire between two blocks on the candidate bus has 6.667 - 3.8 - 0.225 = 2.64 ns, against 3.49 ns at
+  133 MHz.
+- Power and supply current grow with the clock: 54.4 mW sustained and 116.8 mW under the power virus
+  (typical corner), against 47.4 and 102.5 mW in release 1.2, so the block draws about 97 mA from VDD at the
+  virus power.
+- The hand-off timing models are written at 6.667 ns, one session for each mode and corner, and must replace
+  those of release 1.2 in the chip's timing. ``rst_n`` and the crossings are bounded by one core period,
+  6.667 ns.
+- Memory BIST takes 5,650 core cycles, three more than in release 1.2.
+
 
 Views
 -----
@@ -105,18 +128,19 @@ north pin and 2 x 5 cuts on a 5 x 10 um west pin.
      - 14.0
 
 Each VSS pin lies 30 um along the edge from its VDD pin (east on the north edge, north on the west edge) and 7 um
-nearer the edge. The block draws 92.5 mA from VDD at the power-virus workload (111 mW, typical corner), so a tap carries at most about
-31 mA at 1.25 times that power, against 10 mA a cut for TopVia2 in the technology LEF. The currents come from the
-drop analysis of the power-integrity record.
+nearer the edge. The tap currents above come from the drop analysis of release 1.0, at 92.5 mA from VDD and 111 mW
+of virus power. Release 2.0 draws 116.8 mW under the power virus at 150 MHz (typical corner), about 97 mA, so each
+tap carries about 5% more than listed (an estimate scaled from release 1.0's analysis): at most about 33 mA at 1.25
+times that power, against 10 mA a cut for TopVia2 in the technology LEF.
 
-At 1.25 times the virus power the block's own static drop is 17.8 mV on VDD and 18.6 mV on VSS, with ideal
-supplies at the pins. The specification's 24 mV (2%) is the block's share. The chip's grid adds its own drop
-from the bumps to these pins, so the chip's budget must leave room for the block's 18.6 mV.
+At 1.25 times the 150 MHz virus power the block's own static drop is 18.8 mV on VDD and 19.7 mV on VSS, with ideal
+supplies at the pins (release 2.0 run record). The specification's 24 mV (2%) is the block's share. The chip's grid
+adds its own drop from the bumps to these pins, so the chip's budget must leave room for the block's 19.7 mV.
 
 Clocks and resets
 -----------------
 
-- ``clk`` is the 133 MHz core clock (7.518 ns). The block's tree has at most 3.0 ns of insertion delay and
+- ``clk`` is the 150 MHz core clock (6.667 ns). The block's tree has at most 3.0 ns of insertion delay and
   0.6 ns of skew. Port budgets are counted from the mean clock arrival at the registers.
 - ``hclk`` is the 50 MHz AHB clock, asynchronous to ``clk``.
 - ``rst_n`` is asynchronous and is synchronized inside. ``hresetn`` must be released in step with ``hclk``,
@@ -132,7 +156,7 @@ Candidate bus
 In function and in memory BIST, ``cand_out`` after a ``clk`` edge equals ``cand_in`` two edges earlier, as long
 as ``scan_en`` was low at both edges. This also holds while either reset is asserted, since the two stages have
 no reset and no clock gate. The sorter counts on that delay. Input and output budgets are 3.8 ns each, so the
-chip has 3.5 ns of the period for the wire between two blocks.
+chip has 2.64 ns of the 6.667 ns period for the wire between two blocks.
 
 While ``scan_en`` is high, both stages are scan flops: stage 1 is the first 192 positions of chain 0, and stage 2
 is spread along chain 6. ``cand_in`` is then ignored, and ``cand_out[i]`` shows the scan data in stage-2 flop i,
@@ -151,8 +175,8 @@ Test
 Scan
 ~~~~
 
-Every register is a scan flop (6,011 of them), in eight chains with no inversion. Chains 0 to 6 are clocked by
-``clk`` (843 or 844 flops each) and chain 7 by ``hclk`` (106 flops). No chain crosses a clock domain, so there
+Every register is a scan flop (6,463 of them, the 64 spare flops included), in eight chains with no inversion.
+Chains 0 to 6 are clocked by ``clk`` (907 or 908 flops each) and chain 7 by ``hclk`` (108 flops). No chain crosses a clock domain, so there
 is no lock-up latch.
 
 .. list-table::
@@ -181,7 +205,7 @@ is no lock-up latch.
   drives the reset pin of every core flop and ``hresetn`` that of chain 7. Both resets must stay released
   while shifting and capturing, because a low reset clears its flops and breaks their chains.
 - No reset is needed before the first load, since a flush sets every flop.
-- A load takes 844 edges (33.8 us at 40 ns), and the next load shifts out the previous capture.
+- A load takes 908 edges (36.3 us at 40 ns), and the next load shifts out the previous capture.
 - The shift constraints give the tester 10 ns of the 40 ns period outside the block, counted from the mean
   clock arrival, on ``scan_in``, ``scan_en``, ``test_mode`` and ``rst_n``, and on ``scan_out``.
 - To return to function, set ``test_mode`` and ``scan_en`` to 0, hold both resets low for at least 160 ns with
@@ -190,14 +214,14 @@ is no lock-up latch.
 Memory BIST
 ~~~~~~~~~~~
 
-- Hold ``test_mode`` and ``scan_en`` at 0, run ``clk`` at 133 MHz and ``hclk`` at 50 MHz, and release both
+- Hold ``test_mode`` and ``scan_en`` at 0, run ``clk`` at up to 150 MHz and ``hclk`` at 50 MHz, and release both
   resets.
 - Raise ``mbist_en``. It is asynchronous and is synchronized by two ``clk`` stages. BIST cannot be started over
   AHB.
 - Within 8 core cycles ``seed_ready`` and ``hit_ready`` go low, and radius-time table accesses get an ERROR
   response.
-- All twelve memories run at once: two March C- passes and one pseudorandom pass. ``mbist_done`` rises 5,648
-  core cycles (42.5 us) after ``mbist_en``, and ``mbist_fail`` is valid on the same edge. Both stay until
+- All twelve memories run at once: two March C- passes and one pseudorandom pass. ``mbist_done`` rises 5,650
+  core cycles (37.7 us at 150 MHz) after ``mbist_en``, and ``mbist_fail`` is valid on the same edge. Both stay until
   ``mbist_en`` falls.
 - ``STATUS`` (0x004) shows ``BIST_ACTIVE`` [1], ``BIST_DONE`` [2] and ``BIST_FAIL`` [3]. ``BIST`` (0x01C) holds a
   fail flag per memory in [11:0], done in [16] and fail in [17], and keeps them until the next run or a core
@@ -212,7 +236,7 @@ The final netlist's scan and memory BIST simulations are in the run record of th
 Metal-only changes
 ------------------
 
-From release 1.2 the block carries 532 spare cells in 28 clusters, so a fault found after the masks are made
+From release 1.2 the block carries spare cells (608 in 32 clusters in release 2.0), so a fault found after the masks are made
 can be mended in the block's metal layers alone (specification, section Release 1.2 targets). Such a change
 keeps the abstract, and the chip must leave the block's metal to the block:
 
@@ -252,7 +276,7 @@ patch in ``eco/``::
 
 The change may be handed over only when all of these pass:
 
-- ``make metal-eco`` ends with ``TIMING PASS``: setup at least +0.376 ns and hold at least +0.050 ns in every
+- ``make metal-eco`` ends with ``TIMING PASS``: setup at least +0.333 ns and hold at least +0.050 ns in every
   mode at both corners, the SRAM data and mask pins included. The stage has already stopped on any cell that
   moved or changed, on a DRC violation and on an antenna.
 - ``make metal-eco-checks`` gives ``ECO CHECKS PASS`` (clock check, scan shift through every chain and memory

@@ -27,7 +27,7 @@ Every port but the AHB-Lite slave, ``hclk`` and ``hresetn`` belongs to the core 
      - in
      - 1
      - 
-     - core clock, 133 MHz (7.518 ns)
+     - core clock, 150 MHz (6.667 ns) from release 2.0; 133 MHz (7.518 ns) up to release 1.2
    * - ``rst_n``
      - in
      - 1

@@ -971,6 +971,57 @@ and the function and the cycle behaviour at every port are those of release 1.2.
 their shapes, the supply taps and the TopMetal2 keep-out stay, so the 2.0 abstract replaces the 1.2 abstract
 unchanged. A part closed at 150 MHz also serves a 133 MHz sector processor.
 
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - goal of release 2.0
+     - release 2.0
+     - release 1.2
+   * - core clock period, ``func`` and ``mbist``
+     - at most 6.667 ns
+     - 6.667 ns
+     - 7.518 ns
+   * - setup WNS, slow corner, every mode
+     - at least +0.333 ns
+     - +0.379 ns
+     - +0.480 ns (bar +0.376 ns)
+   * - hold WNS, fast corner, every mode, clock-gating checks included
+     - at least +0.050 ns
+     - +0.054 ns
+     - +0.059 ns
+   * - placed standard cells, spares counted apart
+     - at most 41,000 with 608 spares
+     - 40,809 (40,201 and 608 spares)
+     - 38,555 (38,023 and 532 spares)
+   * - clock network and total power, sustained run, typical corner
+     - at most 10.4 and 55.0 mW
+     - 10.14 and 54.40 mW
+     - 8.28 and 47.37 mW
+   * - power virus over sustained power
+     - at least 1.3
+     - 2.147 (116.80 mW)
+     - 2.163 (102.46 mW)
+   * - static IR drop at 1.25 times the virus power, VDD and VSS
+     - under 24 mV each
+     - 18.81 and 19.69 mV
+     - 16.15 and 17.07 mV
+   * - current density, worst share of the limit
+     - at most 1
+     - 0.782
+     - 0.722
+   * - skew, insertion delay, slow corner
+     - at most 0.6 and 3.0 ns
+     - 0.574 and 1.964 ns
+     - 0.517 and 1.813 ns
+   * - SRAM clock lead over the driving registers, slow corner
+     - 0.3 to 0.4 ns
+     - 0.322 to 0.362 ns
+     - 0.311 to 0.376 ns
+
+The release 2.0 figures come from its release run (run record ``release_2_0``), the release 1.2 figures from run
+record ``release_1_2``.
+
 Clocks and budgets at 6.667 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1110,8 +1161,10 @@ The halves fill the two north corners and the refit sits in the east column, so 
 ``a_`` registers between the radius-time tables pulled the capture registers 800 um from half 0's pins and
 left both cycles short (read -0.113 ns, products -0.146 ns, run record ``speed_grade_2_0``). The north edge
 between the tables carries the seed and hit pins, so the halves cannot move next to each other either. The
-macros therefore stay where release 1.2 put them. The capture registers sit within 160 um of their data pins,
-and repair at the margins below closes both cycles.
+macros therefore stay where release 1.2 put them, and repair at the margins below closes both cycles. On the
+release layout the capture registers of half 0 lie up to 450 um from their data pins (half 1: 253 um), since the
+placer pulls them toward the refit; on the first candidate, whose placement kept its own buffers, they lay
+within 160 um.
 
 Memory BIST at 6.667 ns
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -184,9 +184,16 @@ Hit-buffer read and products, summed slack (``scripts/hit_read_budget.tcl``, sig
    * - L6 routed, sign-off's parasitics
      - +0.473, +0.536, +1.009 ns
      - +0.588, +0.940, +1.528 ns
+   * - Y3 (release) at detailed placement, before repair
+     - -0.081, -0.861, -0.941 ns
+     - -0.015, -0.420, -0.435 ns
+   * - Y3 (release) routed, sign-off's parasitics
+     - +0.469, +0.504, +0.973 ns
+     - +0.511, +0.884, +1.395 ns
 
-At the first placement the sums are under the +0.666 ns aim, half 0's by 0.639 ns, because neither path has
-been repaired yet; on the routed layout both are over it.
+At the first placement the sums are under the +0.666 ns aim, because neither path has been repaired yet; on
+the routed layouts both are over it. Without the placement's buffers (Y3) the unrepaired sums are lower still,
+and half 0's capture registers lie up to 450 um from the data pins, against 159 um in L6.
 
 Clock power after the tree, before routing (``make clock-power``, sustained run, typical corner, placement
 estimates): b0 9.60 mW, L1 6.58 mW, L6 7.33 mW. On L6's routed wires the clock network draws 10.35 mW.
