@@ -11,7 +11,7 @@ threads, 32 spare clusters of 19 cells, 608 spares). Two patches were run, each 
 release 1.2, the trial is not a release and its result is not handed over.
 
 - The channel patch ``tests/cases/eco_trial_channel.patch`` is routed with no DRC fault and keeps the clock
-  spacing, and its checks, the patched bench, the hand-off's checks and 11 of the 12 sign-off groups pass.
+  spacing, and its checks, the patched bench, the hand-off's checks, the read-back and 11 of the 12 sign-off groups pass.
   It fails on timing: lane 2's ``peak_count[0]`` ends at -0.136 ns of setup on the router's extraction and at
   -0.014 ns at sign-off, in ``func`` and ``mbist`` at the slow corner, against the goal of +0.333 ns.
 - The full trial patch ``tests/cases/eco_trial.patch`` is no longer refused: every lane's product-stage change
@@ -295,8 +295,17 @@ result::
 
 The abstract keeps the release's size (2104.8 by 1632.96 um) and its 691 pins.
 
-The read-back of the views had not finished when this record was written; the timing models of ``func`` at
-the slow corner read back within the tolerance by then (the largest difference 13.8 ps, at ``scan_in[3]``).
+The read-back on its views, 18 minutes::
+
+   LEF PINS 691, DEF PINS 691
+   LEF PINS largest difference in centre or size: 0.0000 um (none)
+   CAND func_slow: 192 of 192 bits pass one stage-1 and one stage-2 register, worst slack between them 1.797 ns; model arcs from cand_in: 0
+   CAND func_fast: 192 of 192 bits pass one stage-1 and one stage-2 register, worst slack between them 0.586 ns; model arcs from cand_in: 0
+   READBACK PASS: 0 faults
+
+The largest difference between a Liberty model and flat timing, the core reset aside (an asynchronous input
+under a maximum delay, 0.763 ns slow and 0.304 ns fast in ``func`` and ``mbist``, listed as a note), is 13.8 ps
+at ``scan_in[3]`` at the slow corner.
 
 Full patch
 ----------
@@ -369,7 +378,6 @@ Not checked
 - No repair pass (``ECO_REPAIR``) was written for either patch, so whether spare buffers can bring lane 2's
   ``peak_count[0]`` or lane 0's product stage over +0.333 ns is open.
 - The full patch's result was not checked, signed off, simulated or handed off.
-- The read-back of the channel patch's hand-off views did not finish.
 - Sign-off groups outside the 12 above and ``bench`` and ``goals`` (coverage, mutants, gate-level simulation,
   rtl, power, IR and the rest) were not run on the result. The power and IR figures above come from the
   hand-off's own checks.
