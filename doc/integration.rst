@@ -67,8 +67,9 @@ Use the models with the 5% OCV derate on the block's instance, as the block was 
 output arcs read up to 0.14 ns better than flat timing. ``rst_n`` and ``mbist_en`` are asynchronous, and the
 models cannot express their bound of one core period without clock latency, so the chip must keep their
 spread within that itself. The models and SPEF are more pessimistic than the block's sign-off: on the
-hand-off SPEF the block's worst slacks are +0.112 ns setup (slow) and +0.035 ns hold (fast) in release 1.1,
-against +0.472 and +0.058 ns at sign-off (release 1.0: +0.497 and +0.046 ns, against +0.822 and +0.069 ns).
+hand-off SPEF the block's worst slacks are +0.227 ns setup (slow) and +0.049 ns hold (fast) in release 2.0,
+against +0.379 and +0.054 ns at sign-off. Release 1.1 read +0.112 and +0.035 ns against +0.472 and +0.058 ns,
+and release 1.0 +0.497 and +0.046 ns against +0.822 and +0.069 ns.
 The models come from the layout tool's timer, which takes two inputs of a gate that one net drives as
 switching together; against flat timing in plain OpenSTA they read up to 0.035 ns worse at input hold
 (``ahb_hready``, slow corner) and never more than 0.017 ns better. The run record of the hand-off read-back

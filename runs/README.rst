@@ -236,3 +236,40 @@ shown unrepaired. Area is the cells and macros as placed.
      - 0
      - 0
      - 1,667,224
+   * - `speed_grade_2_0 <speed_grade_2_0.rst>`_, first layout
+     - release 1.2's RTL under the 6.667 ns constraints (b0): extracted route; sign-off timing only. The die
+       grew with the netlist, so the outline was frozen
+     - +0.332
+     - 0
+     - +0.058 (fast corner)
+     - 0
+     - 0 (router)
+     - 1,680,201
+   * - `speed_grade_2_0 <speed_grade_2_0.rst>`_, release candidate
+     - release 2.0's RTL, 32 clusters, frozen outline, margins of 0.45 ns at global route (L6, commit
+       d5fd6cb); sign-off timing only. Eleven other layouts in the record decided the flow
+     - +0.447
+     - 0
+     - +0.072 (fast corner)
+     - 0
+     - 0 (router)
+     - 1,713,891
+   * - `release_2_0 <release_2_0.rst>`_
+     - release 2.0 from a clean clone: SIGNOFF PASS with the release bars at 6.667 ns, MAKE SIGNOFF PASS at
+       commit 4827a42, hand-off and read-back
+     - +0.379
+     - 0
+     - +0.054 (fast corner)
+     - 0
+     - 0
+     - 1,714,897
+   * - `eco_trial_2_0 <eco_trial_2_0.rst>`_
+     - metal-only ECO trial on release 2.0: the trial without the spine change maps to 20 gates and one flop,
+       routes clean and passes every check but setup (lane 2's peak count); the full trial maps onto 29
+       spares and misses setup by 0.287 ns in the stage
+     - -0.014
+     - -0.014
+     - +0.054 (fast corner)
+     - 0
+     - 0
+     - 1,714,897

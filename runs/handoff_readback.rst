@@ -341,3 +341,24 @@ The 24 notes are of the kinds that release 1.1's read-back explained, among them
 reads up to 0.744 ns better than flat timing in OpenSTA because its max-delay arc includes the clock latency
 that the flat check leaves out. On the hand-off SPEF the slacks are +0.283 ns setup and +0.037 ns hold
 (release 1.1: +0.112 and +0.035 ns), more pessimistic than the sign-off's +0.480 and +0.059 ns.
+
+Release 2.0
+-----------
+
+The hand-off views of the release 2.0 run at commit ``369efa2`` (run record ``release_2_0``; the same final DEF
+as the release commit) were read back with the script of the same commit, on eight CPUs in 19 minutes::
+
+   make handoff-readback THREADS=8 CPUS=0-7
+   LEF PINS 691, DEF PINS 691
+   LEF PINS largest difference in centre or size: 0.0000 um (none)
+   SDC func_slow core_clk       setup     0.227     0.228     0.227     0.227     0.228
+   SDC func_slow core_clk       hold      0.196     0.195     0.196     0.196     0.195
+   SDC func_fast core_clk       setup     2.030     2.032     2.030     2.030     2.031
+   SDC func_fast core_clk       hold      0.049     0.049     0.049     0.049     0.049
+   CAND func_fast: 192 of 192 bits pass one stage-1 and one stage-2 register, worst slack between them 0.585 ns
+   READBACK PASS: 0 faults
+
+The timing views are written at 6.667 ns, one session for each mode and corner. On the hand-off SPEF the slacks
+are +0.227 ns setup and +0.049 ns hold (release 1.2: +0.283 and +0.037 ns), more pessimistic than the sign-off's
++0.379 and +0.054 ns, since the hand-off scales every resistance and capacitance by 1.11 and 0.89. The LEF
+matches release 1.2's final LEF in SIZE, 691 pins and 699 shapes (``scripts/compare_lef.py``, 0 differences).
