@@ -71,10 +71,21 @@ $(ECO_BUILD)/patch.json: $(ECO_NETLIST) $(ECO_RELEASED)/final.odb scripts/eco_ma
 		$(addprefix --liberty ,$(ECO_LIBERTY)) --work $(ECO_BUILD)/map --output $@ > $(ECO_BUILD)/logs/map.log 2>&1 \
 		|| (tail -30 $(ECO_BUILD)/logs/map.log; exit 1)
 
+# The setup slack of each released net that the patch may tap, on the released layout, so that a
+# cell that taps a net with little slack is placed beside that net's driver
+$(ECO_BUILD)/net_slacks.txt: $(ECO_BUILD)/patch.json $(ECO_RELEASED)/final.odb flow/metal_eco_slacks.tcl $(BACKEND_COMMON)
+	$(PYTHON) -c 'import json, sys; [print(c["net"], c["driver"]) for b in json.load(open(sys.argv[1]))["boundaries"] for c in b["candidates"]]' \
+		$(ECO_BUILD)/patch.json > $(ECO_BUILD)/taps.txt
+	ECO_RELEASED=$(ECO_RELEASED) ECO_TAPS=$(ECO_BUILD)/taps.txt ECO_SLACKS=$@.new \
+		$(PINNED) $(PLACE_AND_ROUTE) flow/metal_eco_slacks.tcl > $(ECO_BUILD)/logs/net_slacks.log 2>&1 \
+		|| (tail -30 $(ECO_BUILD)/logs/net_slacks.log; exit 1)
+	mv $@.new $@
+
 # The edit file applied to the released netlist is proved equal to the patched netlist before the
 # router takes it
-$(ECO_BUILD)/edits.json: $(ECO_BUILD)/patch.json $(ECO_RELEASED)/final.def scripts/eco_assign.py scripts/eco_check.py
+$(ECO_BUILD)/edits.json: $(ECO_BUILD)/patch.json $(ECO_BUILD)/net_slacks.txt $(ECO_RELEASED)/final.def scripts/eco_assign.py scripts/eco_check.py
 	$(PINNED) $(PYTHON) scripts/eco_assign.py --patch $(ECO_BUILD)/patch.json --def $(ECO_RELEASED)/final.def \
+		--slacks $(ECO_BUILD)/net_slacks.txt \
 		--liberty $(firstword $(ECO_LIBERTY)) --output $@ > $(ECO_BUILD)/logs/assign.log 2>&1 \
 		|| (tail -30 $(ECO_BUILD)/logs/assign.log; exit 1)
 	$(PINNED) $(PYTHON) scripts/eco_check.py --released $(ECO_RELEASED)/final.v --patched $(ECO_NETLIST) \

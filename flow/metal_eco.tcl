@@ -333,6 +333,54 @@ if {$failed} {
     }
 }
 
+# CLOCK SPACING OF THE NEW WIRES
+# The router holds the clock wires as fixed wires and at a few places cannot keep the rule's spacing
+# from them (DRT-9933). The project's clock spacing check finds those places on the routed nets; each
+# net there loses its wires and is routed again with the clock wire's rule area blocked on that layer,
+# for at most three rounds. The blockages are removed afterwards.
+set routed_nets [dict keys $touched]
+for {set round 1} {$round <= 3} {incr round} {
+    set prefix $build/reports/metal_eco_spacing_$round
+    write_def $prefix.def
+    set handle [open $prefix.nets w]
+    puts -nonewline $handle [join [lmap net $routed_nets {string cat [$net getName] "\n"}] ""]
+    close $handle
+    set failed [catch {exec openroad -python -exit scripts/eco_clock_spacing.py $prefix.def --nets $prefix.nets \
+        --macros {*}$::env(MACROS) --faults $prefix.faults 2>@1} output]
+    set summary [lsearch -all -inline -regexp [split $output "\n"] {^CLOCK SPACING (PASS|FAIL|FAULT|closest)}]
+    puts [join $summary "\n"]
+    if {!$failed} {
+        break
+    }
+    if {![file exists $prefix.faults]} {
+        error "ECO: the clock spacing check failed without a list of faults: [lindex [split [string trim $output] "\n"] end]"
+    }
+    set handle [open $prefix.faults]
+    set areas [lsearch -all -inline -not [split [read $handle] "\n"] ""]
+    close $handle
+    if {![llength $areas] || $round == 3} {
+        error "ECO: clock spacing not kept after $round routes"
+    }
+    global_route -start_incremental
+    set obstructions {}
+    set again [dict create]
+    foreach area $areas {
+        if {![regexp {^(\S+) (\S+) (-?\d+) (-?\d+) (-?\d+) (-?\d+)$} $area -> net_name layer_name x1 y1 x2 y2]} {
+            error "ECO: unread clock spacing fault: $area"
+        }
+        dict set again [find_net $net_name] 1
+        lappend obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] $x1 $y1 $x2 $y2]
+    }
+    puts "ECO clock spacing round $round: [dict size $again] nets routed again around [llength $obstructions] clock wires"
+    lassign [route_again [dict keys $again]] failed text
+    foreach obstruction $obstructions {
+        odb::dbObstruction_destroy $obstruction
+    }
+    if {$failed} {
+        error "ECO: detailed routing around the clock wires failed"
+    }
+}
+
 # ANTENNAS
 # The router's bridges change layers; a net that still breaks the rule gets a free diode of the
 # nearest spare cluster, which is a connection and no new cell

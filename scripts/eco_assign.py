@@ -122,6 +122,7 @@ class Node:
         self.clock = clock
         self.position = None
         self.spare = None
+        self.critical = []          # released nets under the critical slack that the cell taps
 
 
 def patch_nodes(patch):
@@ -168,9 +169,16 @@ def components(nodes, rewires):
 
 # PLACES
 class Places:
-    def __init__(self, layout, patch):
+    def __init__(self, layout, patch, slacks=None, critical=None):
         self.layout = layout
         self.boundaries = {boundary["name"]: boundary["candidates"] for boundary in patch["boundaries"]}
+        self.slacks = slacks or {}
+        self.critical = critical
+
+    def is_critical(self, net):
+        """A released net whose setup slack lies under the critical figure; unknown nets are not."""
+        slack = self.slacks.get(net)
+        return self.critical is not None and slack is not None and slack < self.critical
 
     def of_driver(self, driver):
         if driver.startswith("PIN:"):
@@ -214,16 +222,28 @@ def place_nodes(nodes, rewires, places):
             if node.name in names:
                 node.position = centre
     # Each cell moves to the mean of the pins that it connects, the released nets taken at their
-    # nearest copy, for a fixed number of rounds.
+    # nearest copy, for a fixed number of rounds. A cell that taps released nets with too little
+    # setup slack moves to the mean of those nets' drivers alone: the wire to its input is load on
+    # the released net's own paths, and the rest of its wires run on new nets.
     for _ in range(PLACEMENT_ROUNDS):
         for node in nodes:
             points = []
+            critical = []
+            critical_nets = []
             for signal in node.pins.values():
                 if internal(signal):
                     points += [other.position for other in by_signal[signal] if other is not node]
                     points += sinks.get(signal, [])
                 elif re.fullmatch(r"b\d+", signal):
-                    points.append(places.of_driver(places.candidate(signal, node.position)["driver"]))
+                    candidate = places.candidate(signal, node.position)
+                    point = places.of_driver(candidate["driver"])
+                    points.append(point)
+                    if places.is_critical(candidate["net"]):
+                        critical.append(point)
+                        critical_nets.append(candidate["net"])
+            node.critical = critical_nets
+            if critical:
+                points = critical
             if points:
                 node.position = (sum(point[0] for point in points) / len(points),
                                  sum(point[1] for point in points) / len(points))
@@ -280,6 +300,25 @@ def assign_kind(kind, wanted, spares, reach):
     return taken, len(in_reach), crowded
 
 
+def read_slacks(path):
+    slacks = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words:
+            continue
+        if len(words) != 2:
+            raise AssignError(f"{path}:{number}: expected a net and its slack: {line!r}")
+        if words[1] == "unconstrained":
+            continue
+        try:
+            slacks[words[0]] = float(words[1])
+        except ValueError:
+            raise AssignError(f"{path}:{number}: slack is no number: {line!r}") from None
+    if not slacks:
+        raise AssignError(f"{path}: no slack read")
+    return slacks
+
+
 def main():
     parser = argparse.ArgumentParser(description="Assign the mapped patch to free spare cells and write the edit file")
     parser.add_argument("--patch", required=True, help="patch description from the mapping (JSON)")
@@ -289,6 +328,10 @@ def main():
     # cluster of another lane, so 200 um, about half that gap, reaches a lane's own clusters from its
     # channel and seldom the clusters of two lanes at once.
     parser.add_argument("--reach", type=float, default=200.0, help="largest distance from a cell's place to its spare, um")
+    parser.add_argument("--slacks", help="setup slack of the released nets that the patch taps: lines of net and ns")
+    # A 200 um branch on a released net cost a tapped path of the release 2.0 layout 0.68 ns at the slow
+    # corner; a net with less than 1 ns of slack is therefore tapped beside its driver.
+    parser.add_argument("--critical", type=float, default=1.0, help="slack under which a tapped net is critical, ns")
     parser.add_argument("--output", required=True, help="edit file (JSON)")
     arguments = parser.parse_args()
     try:
@@ -307,7 +350,8 @@ def build(arguments):
     cells = eco_netlist.read_cells([arguments.liberty])
     layout = eco_netlist.Layout(arguments.def_file)
     spares = find_spares(layout, cells)
-    places = Places(layout, patch)
+    slacks = read_slacks(arguments.slacks) if arguments.slacks else None
+    places = Places(layout, patch, slacks, arguments.critical if slacks is not None else None)
     rewires = patch["rewire"]
     for rewire in rewires:
         master = layout.components.get(rewire["instance"], (None,))[0]
@@ -420,6 +464,10 @@ def build(arguments):
             "spares_by_cluster": {cluster: dict(sorted(kinds.items())) for cluster, kinds in sorted(used.items())},
             "reach_um": arguments.reach,
             "largest_distance_um": round(max(gaps), 1) if gaps else 0.0,
+            "critical_slack_ns": places.critical,
+            "critical_taps": [{"spare": node.spare.name, "nets": {net: places.slacks[net] for net in node.critical},
+                               "distance_um": round(distance(node.position, node.spare.location), 1)}
+                              for node in sorted(nodes, key=lambda node: node.spare.name) if node.critical],
             "free_spares_left": dict(sorted(free_left.items())),
             "released_def": str(arguments.def_file),
             "patch": str(arguments.patch),
@@ -439,6 +487,11 @@ def report(edits):
     print(f"Spares used by cluster (reach {summary['reach_um']:g} um, farthest {summary['largest_distance_um']:g} um):")
     for cluster, kinds in summary["spares_by_cluster"].items():
         print(f"  {cluster:16s} " + ", ".join(f"{kind} {count}" for kind, count in kinds.items()))
+    if summary["critical_slack_ns"] is not None:
+        print(f"Taps of released nets under {summary['critical_slack_ns']:g} ns of setup slack, each cell beside the driver:")
+        for tap in summary["critical_taps"]:
+            nets = ", ".join(f"{net} {slack:+.3f} ns" for net, slack in tap["nets"].items())
+            print(f"  {tap['spare']:28s} {tap['distance_um']:6.1f} um from the drivers of {nets}")
     print(f"Edits: {len(edits['new_nets'])} new nets, {len(edits['spares'])} spares, {len(edits['rewire'])} rewired pins")
 
 

@@ -140,6 +140,7 @@ def main():
     parser.add_argument("--nets", required=True, help="file of the changed nets, the name first on each line")
     parser.add_argument("--released", help="released DEF: shapes that a changed net already had there are not new")
     parser.add_argument("--macros", nargs="+", required=True)
+    parser.add_argument("--faults", help="file for each fault's net, layer and the clock wire's box grown by the rule, in database units")
     arguments = parser.parse_args()
 
     with open(arguments.nets) as handle:
@@ -188,6 +189,7 @@ def main():
     checked_shapes = 0
     kept_shapes = 0
     faults = []
+    areas = []
     worst = None
     for name in names:
         net = block.findNet(name)
@@ -215,6 +217,8 @@ def main():
                     if worst is None or distance - reach < worst[0]:
                         worst = (distance - reach, name, clock_name, layer_name, distance, reach)
                     if distance < reach:
+                        areas.append(f"{name} {layer_name} {clock_box[0] - reach} {clock_box[1] - reach} "
+                                     f"{clock_box[2] + reach} {clock_box[3] + reach}")
                         faults.append(f"{name} on {layer_name} at ({box[0] / units:.3f}, {box[1] / units:.3f}) is "
                                       f"{distance / units:.3f} um from clock net {clock_name}, rule {reach / units:.3f} um")
 
@@ -223,6 +227,9 @@ def main():
     if worst is not None:
         print(f"CLOCK SPACING closest: {worst[1]} to {worst[2]} on {worst[3]}, {worst[4] / units:.3f} um against "
               f"{worst[5] / units:.3f} um")
+    if arguments.faults:
+        with open(arguments.faults, "w") as handle:
+            handle.write("".join(area + "\n" for area in areas))
     for fault in faults:
         print(f"CLOCK SPACING FAULT {fault}")
     if faults:
