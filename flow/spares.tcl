@@ -26,20 +26,22 @@ set planned_clusters 32
 
 # CLUSTERS
 # Name, clock port of the domain, and the query for the point that the cluster serves:
+#   between MACRO MACRO   centre of the channel between the two macros' pin edges
 #   pins MACRO            beside the macro's pin row, outside its halo
 #   registers PATTERN     median place of the registers whose names match
+#   unless UM FIRST LATER the point of the query FIRST, or that of LATER where it lies more than UM from it
 # Patterns are regular expressions on names without escapes; a macro pattern must match one macro.
 set clusters {
-    lane0_channel  clk   {registers {^u_core\.u_votes\.g_lane.0.\.u_lane\.peak_(count|bin)\[}}
+    lane0_channel  clk   {unless 100 {between {lane\[0\].*u_bank_neg} {lane\[0\].*u_bank_pos}} {registers {^u_core\.u_votes\.g_lane.0.\.u_lane\.peak_(count|bin)\[}}}
     lane0_pos      clk   {pins {lane\[0\].*u_bank_pos}}
     lane0_neg      clk   {pins {lane\[0\].*u_bank_neg}}
-    lane1_channel  clk   {registers {^u_core\.u_votes\.g_lane.1.\.u_lane\.peak_(count|bin)\[}}
+    lane1_channel  clk   {unless 100 {between {lane\[1\].*u_bank_neg} {lane\[1\].*u_bank_pos}} {registers {^u_core\.u_votes\.g_lane.1.\.u_lane\.peak_(count|bin)\[}}}
     lane1_pos      clk   {pins {lane\[1\].*u_bank_pos}}
     lane1_neg      clk   {pins {lane\[1\].*u_bank_neg}}
-    lane2_channel  clk   {registers {^u_core\.u_votes\.g_lane.2.\.u_lane\.peak_(count|bin)\[}}
+    lane2_channel  clk   {unless 100 {between {lane\[2\].*u_bank_neg} {lane\[2\].*u_bank_pos}} {registers {^u_core\.u_votes\.g_lane.2.\.u_lane\.peak_(count|bin)\[}}}
     lane2_pos      clk   {pins {lane\[2\].*u_bank_pos}}
     lane2_neg      clk   {pins {lane\[2\].*u_bank_neg}}
-    lane3_channel  clk   {registers {^u_core\.u_votes\.g_lane.3.\.u_lane\.peak_(count|bin)\[}}
+    lane3_channel  clk   {unless 100 {between {lane\[3\].*u_bank_neg} {lane\[3\].*u_bank_pos}} {registers {^u_core\.u_votes\.g_lane.3.\.u_lane\.peak_(count|bin)\[}}}
     lane3_pos      clk   {pins {lane\[3\].*u_bank_pos}}
     lane3_neg      clk   {pins {lane\[3\].*u_bank_neg}}
     refit_0        clk   {registers {^u_core\.u_refit\.[abc]_}}
@@ -133,6 +135,19 @@ proc query_point {query} {
     global block pin_halo cluster_gap
     set arguments [lassign $query kind]
     switch $kind {
+        between {
+            lassign [pin_row [find_macro [lindex $arguments 0]]] first_x first_edge
+            lassign [pin_row [find_macro [lindex $arguments 1]]] second_x second_edge
+            return [list [expr {($first_x + $second_x) / 2}] [expr {($first_edge + $second_edge) / 2}]]
+        }
+        unless {
+            lassign $arguments distance first later
+            set first_point [query_point $first]
+            set later_point [query_point $later]
+            set gap [ord::dbu_to_microns [expr {round(hypot([lindex $first_point 0] - [lindex $later_point 0], [lindex $first_point 1] - [lindex $later_point 1]))}]]
+            puts [format "SPARES unless: %s lies %.1f um from %s" [lrange $later 0 1] $gap [lrange $first 0 1]]
+            return [expr {$gap > $distance ? $later_point : $first_point}]
+        }
         pins {
             lassign [pin_row [find_macro [lindex $arguments 0]]] x edge outward
             return [list $x [expr {$edge + $outward * [ord::microns_to_dbu [expr {$pin_halo + $cluster_gap}]]}]]
