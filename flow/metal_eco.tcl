@@ -335,18 +335,22 @@ if {$failed} {
 
 # CLOCK SPACING OF THE NEW WIRES
 # The router holds the clock wires as fixed wires and at a few places cannot keep the rule's spacing
-# from them (DRT-9933). The project's clock spacing check finds those places on the routed nets; each
-# net there loses its wires and is routed again with the clock wire's rule area blocked on that layer,
-# for at most three rounds. The blockages are removed afterwards.
-set routed_nets [dict keys $touched]
+# from them (DRT-9933); the nets that it moves to make way carry no rule at all. The project's clock
+# spacing check finds those places on every net whose wires differ from the release's, as the stage's
+# result is judged; each net there loses its wires and is routed again under the rule with the clock
+# wire's rule area blocked on that layer, for at most three rounds. The blockages are removed afterwards.
+set handle [open $build/reports/metal_eco_edited_nets.txt w]
+puts -nonewline $handle [join [lmap net [dict keys $touched] {string cat [$net getName] "\n"}] ""]
+close $handle
 for {set round 1} {$round <= 3} {incr round} {
     set prefix $build/reports/metal_eco_spacing_$round
     write_def $prefix.def
-    set handle [open $prefix.nets w]
-    puts -nonewline $handle [join [lmap net $routed_nets {string cat [$net getName] "\n"}] ""]
-    close $handle
+    if {[catch {exec python3 scripts/route_changes.py $released/final.def $prefix.def \
+            --edited $build/reports/metal_eco_edited_nets.txt --list $prefix.nets 2>@1} output]} {
+        error "ECO: the changed wires were not listed: [lindex [split [string trim $output] "\n"] end]"
+    }
     set failed [catch {exec openroad -python -exit scripts/eco_clock_spacing.py $prefix.def --nets $prefix.nets \
-        --macros {*}$::env(MACROS) --faults $prefix.faults 2>@1} output]
+        --released $released/final.def --macros {*}$::env(MACROS) --faults $prefix.faults 2>@1} output]
     set summary [lsearch -all -inline -regexp [split $output "\n"] {^CLOCK SPACING (PASS|FAIL|FAULT|closest)}]
     puts [join $summary "\n"]
     if {!$failed} {
