@@ -153,8 +153,9 @@ puts "ECO rule eco_clock_spacing for the changed nets, spacing of [$clock_rule g
 # The router moves wires of other nets to make way, clock trunks too, and a moved clock net shifts skew
 # and SRAM clock leads that a metal-only change cannot pad again (a trial edit of 37 spares moved nine
 # clock nets and cost 3 ps of hold). Clock nets are therefore held as special nets during the route,
-# whose wires the router leaves as they are.
-proc route_again {nets} {
+# whose wires the router leaves as they are. With hold_signals set, every other routed net is held too,
+# so that the router moves no wire but those of the nets given.
+proc route_again {nets {hold_signals 0}} {
     set ruled {}
     foreach net $nets {
         if {[$net getWire] ne "NULL"} {
@@ -167,7 +168,8 @@ proc route_again {nets} {
     }
     set held {}
     foreach net [$::block getNets] {
-        if {[$net getSigType] eq "CLOCK" && ![$net isSpecial] && $net ni $nets} {
+        if {([$net getSigType] eq "CLOCK" || ($hold_signals && [$net getWire] ne "NULL")) && ![$net isSpecial] &&
+            $net ni $nets} {
             $net setSpecial
             lappend held $net
         }
@@ -183,7 +185,7 @@ proc route_again {nets} {
     foreach net $ruled {
         $net setNonDefaultRule NULL
     }
-    puts "ECO route: [llength $held] clock nets held, [llength $ruled] nets under eco_clock_spacing"
+    puts "ECO route: [llength $held] [expr {$hold_signals ? "nets" : "clock nets"}] held, [llength $ruled] nets under eco_clock_spacing"
     puts -nonewline $text
     if {$failed} {
         append text "\n$message"
@@ -376,7 +378,7 @@ for {set round 1} {$round <= 3} {incr round} {
         lappend obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] $x1 $y1 $x2 $y2]
     }
     puts "ECO clock spacing round $round: [dict size $again] nets routed again around [llength $obstructions] clock wires"
-    lassign [route_again [dict keys $again]] failed text
+    lassign [route_again [dict keys $again] 1] failed text
     foreach obstruction $obstructions {
         odb::dbObstruction_destroy $obstruction
     }
