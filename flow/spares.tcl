@@ -29,19 +29,20 @@ set planned_clusters 32
 #   between MACRO MACRO   centre of the channel between the two macros' pin edges
 #   pins MACRO            beside the macro's pin row, outside its halo
 #   registers PATTERN     median place of the registers whose names match
-#   unless UM FIRST LATER the point of the query FIRST, or that of LATER where it lies more than UM from it
+#   reach PATTERN         place of the matching register that brings the most of them within the ECO
+#                         reach of a cluster, counting the clusters placed before
 # Patterns are regular expressions on names without escapes; a macro pattern must match one macro.
 set clusters {
-    lane0_channel  clk   {unless 100 {between {lane\[0\].*u_bank_neg} {lane\[0\].*u_bank_pos}} {registers {^u_core\.u_votes\.g_lane.0.\.u_lane\.peak_(count|bin)\[}}}
+    lane0_channel  clk   {between {lane\[0\].*u_bank_neg} {lane\[0\].*u_bank_pos}}
     lane0_pos      clk   {pins {lane\[0\].*u_bank_pos}}
     lane0_neg      clk   {pins {lane\[0\].*u_bank_neg}}
-    lane1_channel  clk   {unless 100 {between {lane\[1\].*u_bank_neg} {lane\[1\].*u_bank_pos}} {registers {^u_core\.u_votes\.g_lane.1.\.u_lane\.peak_(count|bin)\[}}}
+    lane1_channel  clk   {between {lane\[1\].*u_bank_neg} {lane\[1\].*u_bank_pos}}
     lane1_pos      clk   {pins {lane\[1\].*u_bank_pos}}
     lane1_neg      clk   {pins {lane\[1\].*u_bank_neg}}
-    lane2_channel  clk   {unless 100 {between {lane\[2\].*u_bank_neg} {lane\[2\].*u_bank_pos}} {registers {^u_core\.u_votes\.g_lane.2.\.u_lane\.peak_(count|bin)\[}}}
+    lane2_channel  clk   {between {lane\[2\].*u_bank_neg} {lane\[2\].*u_bank_pos}}
     lane2_pos      clk   {pins {lane\[2\].*u_bank_pos}}
     lane2_neg      clk   {pins {lane\[2\].*u_bank_neg}}
-    lane3_channel  clk   {unless 100 {between {lane\[3\].*u_bank_neg} {lane\[3\].*u_bank_pos}} {registers {^u_core\.u_votes\.g_lane.3.\.u_lane\.peak_(count|bin)\[}}}
+    lane3_channel  clk   {between {lane\[3\].*u_bank_neg} {lane\[3\].*u_bank_pos}}
     lane3_pos      clk   {pins {lane\[3\].*u_bank_pos}}
     lane3_neg      clk   {pins {lane\[3\].*u_bank_neg}}
     refit_0        clk   {registers {^u_core\.u_refit\.[abc]_}}
@@ -60,10 +61,10 @@ set clusters {
     bist           clk   {registers {^u_bist\.}}
     cand_stage1    clk   {registers {^u_cand_stage1\.}}
     cand_stage2    clk   {registers {^u_cand_stage2\.}}
-    lane0_spine    clk   {registers {^u_core\.u_votes\.g_lane.0.\.u_lane\.in_r\[}}
-    lane1_spine    clk   {registers {^u_core\.u_votes\.g_lane.1.\.u_lane\.in_r\[}}
-    lane2_spine    clk   {registers {^u_core\.u_votes\.g_lane.2.\.u_lane\.in_r\[}}
-    lane3_spine    clk   {registers {^u_core\.u_votes\.g_lane.3.\.u_lane\.in_r\[}}
+    lane0_spine    clk   {reach {^u_core\.u_votes\.g_lane.0.\.u_lane\.(in|product)_}}
+    lane1_spine    clk   {reach {^u_core\.u_votes\.g_lane.1.\.u_lane\.(in|product)_}}
+    lane2_spine    clk   {reach {^u_core\.u_votes\.g_lane.2.\.u_lane\.(in|product)_}}
+    lane3_spine    clk   {reach {^u_core\.u_votes\.g_lane.3.\.u_lane\.(in|product)_}}
 }
 
 # A cluster beside a pin row stands this far outside the halo, leaving the first rows there to the
@@ -71,13 +72,11 @@ set clusters {
 # got larger leaf clock buffers and 1.5 mW more sustained clock power.
 set cluster_gap 12.0
 
-# Each lane's maximum search and the radius registers of its vote input stage get a cluster. At 6.667
-# ns a patch's gates must lie within about 100 um of the registers that they feed or tap: on a layout
-# with lane 2's maximum search 170 um from the channel between its banks, the trial patch's two legs
-# to and from the channel cost its peak count 1.70 ns, and a tap of the radius terms from a cluster
-# 340 um away cost the radius product 0.68 ns. The search registers sit beside one bank's pins in some
-# lanes and at the end of the banks in others, and the radius registers lie 600 to 900 um from the
-# lane's base terms, so both clusters follow the registers and not the channel.
+# A lane's input and product stages split in the spine: the radius terms sit near the seed unit,
+# the base terms 600 to 900 um north of them. One cluster cannot reach both, so each spine cluster
+# goes where it reaches most of its lane's stage registers that no earlier cluster reaches.
+set eco_reach 200.0
+set placed_points {}
 
 # QUERIES
 proc plain_name {object} {
@@ -131,22 +130,18 @@ proc stage_registers {pattern} {
     return $places
 }
 
+proc within {first second reach} {
+    expr {hypot([lindex $first 0] - [lindex $second 0], [lindex $first 1] - [lindex $second 1]) <= $reach}
+}
+
 proc query_point {query} {
-    global block pin_halo cluster_gap
+    global block pin_halo cluster_gap eco_reach placed_points
     set arguments [lassign $query kind]
     switch $kind {
         between {
             lassign [pin_row [find_macro [lindex $arguments 0]]] first_x first_edge
             lassign [pin_row [find_macro [lindex $arguments 1]]] second_x second_edge
             return [list [expr {($first_x + $second_x) / 2}] [expr {($first_edge + $second_edge) / 2}]]
-        }
-        unless {
-            lassign $arguments distance first later
-            set first_point [query_point $first]
-            set later_point [query_point $later]
-            set gap [ord::dbu_to_microns [expr {round(hypot([lindex $first_point 0] - [lindex $later_point 0], [lindex $first_point 1] - [lindex $later_point 1]))}]]
-            puts [format "SPARES unless: %s lies %.1f um from %s" [lrange $later 0 1] $gap [lrange $first 0 1]]
-            return [expr {$gap > $distance ? $later_point : $first_point}]
         }
         pins {
             lassign [pin_row [find_macro [lindex $arguments 0]]] x edge outward
@@ -155,6 +150,39 @@ proc query_point {query} {
         registers {
             set places [stage_registers [lindex $arguments 0]]
             return [list [median [lmap place $places {lindex $place 0}]] [median [lmap place $places {lindex $place 1}]]]
+        }
+        reach {
+            set places [stage_registers [lindex $arguments 0]]
+            set reach [ord::microns_to_dbu $eco_reach]
+            set open {}
+            foreach place $places {
+                set reached 0
+                foreach point $placed_points {
+                    if {[within $place $point $reach]} {
+                        set reached 1
+                        break
+                    }
+                }
+                if {!$reached} {
+                    lappend open $place
+                }
+            }
+            set best [lindex $places 0]
+            set best_count -1
+            foreach candidate $places {
+                set count 0
+                foreach place $open {
+                    incr count [within $place $candidate $reach]
+                }
+                if {$count > $best_count} {
+                    set best $candidate
+                    set best_count $count
+                }
+            }
+            puts [format "SPARES reach %s: %d of %d registers beyond %.0f um of the clusters before, %d of them reached from (%.1f, %.1f)" \
+                [lindex $arguments 0] [llength $open] [llength $places] $eco_reach $best_count \
+                [ord::dbu_to_microns [lindex $best 0]] [ord::dbu_to_microns [lindex $best 1]]]
+            return $best
         }
     }
     error "unknown query '$kind'"
@@ -275,6 +303,7 @@ foreach {cluster domain query} $clusters {
     $low setDoNotTouch 1
     $high setDoNotTouch 1
 
+    lappend placed_points [list [expr {$left + $outline_width / 2}] [expr {$bottom + $outline_height / 2}]]
     set distance [expr {abs($left + $outline_width / 2 - $target_x) + abs($bottom + $outline_height / 2 - $target_y)}]
     puts [format "SPARES %-14s %-5s at (%7.1f, %7.1f), %5.1f um from its point, %d flops, query %s" $cluster $domain \
         [ord::dbu_to_microns [expr {$left + $outline_width / 2}]] [ord::dbu_to_microns [expr {$bottom + $outline_height / 2}]] \
