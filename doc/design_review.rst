@@ -366,4 +366,6 @@ layout, over the +0.666 ns aim, but to -0.941 and -0.435 ns at its placement bef
 placed between the halves made both cycles miss, so the macros stay (finding 20). Sign-off ``slack`` in ``mbist``
 passes at +0.379 ns, and the collars' paths from ``A_DOUT`` no longer appear among the worst; the final-netlist
 BIST and its fault run pass (finding 21). The clock network draws 10.14 mW after routing against 10.4 mW, with
-release 1.2's tree settings, and 6.5 to 7.3 mW read after the tree on placement estimates (finding 22).
+release 1.2's tree settings, and 6.5 to 7.3 mW read after the tree on placement estimates (finding 22). The
+ECO trial, which no finding covers, misses its setup bar on the release layout in three attempts and stands in
+``signoff/pending``; clusters moved to the registers that it changes cost more cells than the goal leaves.

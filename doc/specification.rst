@@ -928,6 +928,11 @@ with 63 near neighbours and the mapping is made again, for up to 20 rounds. Each
 free spare of its type within 200 um, and ``scripts/eco_check.py`` proves the edit file, applied to the released
 netlist, equal to the patched netlist before the router starts.
 
+A cell's place is the mean of the pins that it connects, except where it taps a released net with less than 1
+ns of setup slack at the slow corner on the released layout (``flow/metal_eco_slacks.tcl``): such a cell goes
+beside that net's driver, since the wire to its input loads the net's own paths, and its long wires then run on
+new nets. The assignment log lists these taps with their slack and the distance of the spare from the driver.
+
 - A new register is a spare ``sdfrbp_1`` of its clock domain. Only D and ``RESET_B`` are rewired. Q keeps the
   net that continues its scan chain, and the clock and scan pins stay as the release made them.
 - A register that the RTL clock-gates is built from a spare flop on the free-running clock, with a spare mux2
@@ -941,7 +946,11 @@ netlist, equal to the patched netlist before the router starts.
 The layout side works on a copy of the released database. It connects the spares, rewires the pins, and
 destroys the wires of the changed nets alone. The router then routes those nets with every clock net held as
 it is, because a moved clock wire would shift the skew and the SRAM clock leads, which no metal-only change can
-pad again. Antennas are cured by metal bridges, and a net that still breaks the rule takes a free diode of the
+pad again. The changed nets carry a rule with the clock rule's spacing while they are routed. Where the router
+cannot keep that spacing from a held clock wire (DRT-9933), or moves another net, which carries no such rule,
+too close to one, the clock spacing check of the result, run inside the stage on every net whose wires differ
+from the release's, finds the place. The net there is routed again under the rule, with every other wire held
+and that clock wire's rule area blocked on the layer, for at most three rounds. Antennas are cured by metal bridges, and a net that still breaks the rule takes a free diode of the
 nearest cluster. The stage fails on any DRC violation, on an antenna left over and on any cell added, removed,
 moved or resized. Timing is mended only by rewiring, spare buffers and spare delay cells (``ECO_REPAIR`` names
 such an edit file), never by a resize or a move.
@@ -1222,6 +1231,18 @@ the register of its lane's input and product stages that brings the most of them
 lands there. Placing all four clusters on the valid registers was tried in five layouts and gave 450 to 640
 more placed cells each time (41,114 to 41,341), over the goal, through more fanout and setup repeaters, so
 the spine clusters stay where the reach query puts them (run record ``speed_grade_2_0``).
+
+The ECO trial (release 2.0 targets, item 5) misses its setup bar on this placement. Lane 2's maximum search
+sits at the east end of its banks, 170 um from ``lane2_channel``, so the change to its ``peak_count[0]`` runs
+out to the cluster and back; and lane 0's radius registers lie 800 um from its base terms, with no cluster
+nearer than 197 um to the radius gate that its product-stage change taps. Two layouts placed clusters at those
+registers: ``laneN_channel`` at lane N's peak registers and ``laneN_spine`` at its radius registers (``in_r``),
+all eight or only lane 2's channel cluster with the four spine clusters. On both the full trial passed the ECO
+stage, and the checks of its results failed only where the layouts themselves missed the release's bars:
+41,161 and 41,044 placed cells against 41,000, the first also 0.699 ns of skew and 10.49 mW of clock power, the
+second -0.011 ns of hold at an SRAM BIST address pin at sign-off. The clusters take sites among the densest
+logic, and the repairs around them cost 235 to 352 cells against the release's 191 to spare. The clusters stay
+at the places above, and the trial stands in ``signoff/pending`` (run record ``eco_trial_2_0``).
 
 Setup and hold repair margins at 6.667 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -264,9 +264,10 @@ shown unrepaired. Area is the cells and macros as placed.
      - 0
      - 1,714,897
    * - `eco_trial_2_0 <eco_trial_2_0.rst>`_
-     - metal-only ECO trial on release 2.0: the trial without the spine change maps to 20 gates and one flop,
-       routes clean and passes every check but setup (lane 2's peak count); the full trial maps onto 29
-       spares and misses setup by 0.287 ns in the stage
+     - metal-only ECO trial on release 2.0, three attempts: on the release layout the trial without the spine
+       change passes every check but setup (lane 2's peak count), and the full trial misses by 0.248 ns in the
+       stage with the spares assigned by slack; on two layouts with clusters at the registers (S1, S2) both
+       pass the stage, but those layouts miss the cell goal and hold or skew. Pending
      - -0.014
      - -0.014
      - +0.054 (fast corner)

@@ -4,11 +4,150 @@ ECO trial on release 2.0
 .. image:: eco_trial_2_0.png
    :width: 700
 
-The metal-only ECO stage was judged on the release 2.0 layout at 6.667 ns: commit 369efa2, with the signal pins
-at their release 1.2 places, the placement without the buffers of the timing-driven placement, and the
-registers behind the core-clock input ports given more hold margin (RTL frozen at 62d704d, built at eight
-threads, 32 spare clusters of 19 cells, 608 spares). Two patches were run, each through the stage once. As in
-release 1.2, the trial is not a release and its result is not handed over.
+The metal-only ECO stage was judged on the release 2.0 layout at 6.667 ns in three attempts, and the trial
+misses its setup bar of +0.333 ns on that layout. It stands in ``signoff/pending`` under the project key
+``eco_trial_2_0:setup_slack``. As in release 1.2, the trial is not a release and its results are not handed over.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - layout
+     - channel patch (without the spine change)
+     - full patch
+   * - 1: spares assigned by distance (stage of commit ``369efa2``)
+     - release 2.0 (``369efa2``, the layout of ``4827a42``)
+     - -0.136 ns in the stage, -0.014 ns at sign-off; every other check passes
+     - -0.287 ns in the stage
+   * - 2: cells that tap nets with little slack placed beside the nets' drivers (stage of commit ``0929af5``)
+     - release 2.0
+     - -0.136 ns in the stage (unchanged)
+     - -0.248 ns in the stage
+   * - 3a: clusters at the lanes' peak and radius registers, all eight lane clusters moved (commit ``b75d757``,
+       stage of ``9bed5c3``)
+     - not a release: 41,161 placed cells, skew 0.699 ns, clock power 10.49 mW
+     - +0.368 ns in the stage
+     - +0.369 ns in the stage, +0.417 ns at sign-off; 12 sign-off groups pass; the result's clock check fails
+       on the layout's skew
+   * - 3b: as 3a with only lane 2's channel cluster moved (commit ``c5aba48``, stage of ``0929af5``)
+     - not a release: 41,044 placed cells, hold -0.011 ns at sign-off
+     - +0.421 ns in the stage
+     - +0.421 ns in the stage, +0.359 ns setup at sign-off; the result's checks pass; sign-off ``slack``
+       fails on the layout's own hold miss
+
+The first picture shows the channel patch on the release layout (attempt 1); the second, below, the full patch
+of attempt 3b. The best figures on the release layout are -0.014 ns at sign-off for the channel patch and
+-0.248 ns in the stage for the full patch.
+
+The cause lies in the release layout's spare places, not in the stage. Lane 2's maximum search sits at the east
+end of its banks, 170 um from ``lane2_channel``, the nearest cluster, so its change runs out to the spares and
+back over 340 um on single-strength gates. Lane 0's radius registers lie 800 um from its base terms, and the
+nearest cluster to the radius gate that its product-stage change taps (``_47326_``, +0.54 ns of slack) is
+``intake_rt0``, 197 um away; the branch loads that gate's net on the radius product's path. Clusters placed at
+those registers (attempt 3) let both patches pass, but the repairs around the clusters, which take sites among
+the densest logic, cost 235 to 352 placed cells against the 191 that the release layout leaves under its goal,
+and each of the two layouts missed a further bar of the release (skew and clock power, or hold). The release
+keeps its layout (specification, section Spare cells of release 2.0).
+
+Attempt 2: spares assigned by slack
+-----------------------------------
+
+The stage now reads the setup slack of every released net that the mapped patch may tap, on the released
+layout (``flow/metal_eco_slacks.tcl``), and a cell that taps a net with less than 1 ns places itself beside that
+net's driver instead of at the mean of its pins. On the release layout, with the patched copies of attempt 1::
+
+   make metal-eco ECO_BASE=build/Y3 ECO_PATCH=tests/cases/eco_trial.patch ECO_BUILD=build/eco10/full ECO_COMMIT=4827a42
+
+   Spares used by cluster (reach 200 um, farthest 196.9 um):
+   Taps of released nets under 1 ns of setup slack, each cell beside the driver:
+     spare_intake_rt0_nand2_1      196.9 um from the drivers of _22130_ +0.537 ns
+     spare_intake_rt0_nor2_1       188.6 um from the drivers of u_core.u_votes.g_lane\[0\].u_lane.in_r\[8\] +0.813 ns
+     spare_lane1_spine_nand2_0     104.0 um from the drivers of _21067_ +0.666 ns
+     spare_lane2_neg_nor2_1        161.0 um from the drivers of _10974_ +0.950 ns
+     spare_lane3_spine_nand2_1     124.8 um from the drivers of _19034_ +0.569 ns
+     ...
+   func   slow         +0.395   -0.248       +0.171   +0.171          -0.248          0.000
+   TIMING FAIL: setup -0.248 ns in func at slow, under +0.333
+
+Lane 0's radius cells moved from ``seed_0`` (340 um from ``_47326_``) to ``intake_rt0`` (197 um), and lane 0's
+``product_radius_high[19]`` went from -0.287 to +0.152 ns; lane 3's ended at +0.250 ns. The worst endpoint is
+now lane 2's ``peak_count[0]`` at -0.248 ns: every cluster lies 161 um or more from its gates. The channel patch
+taps one net under 1 ns (``_10974_``, lane 2's maximum search) and gives -0.136 ns as in attempt 1. A slack
+file with a value that is no number, or with no slack at all, stops the assignment::
+
+   eco_assign: error: /tmp/bad_slacks.txt:2: slack is no number: '_10974_ notanumber'
+   eco_assign: error: /tmp/empty_slacks.txt: no slack read
+
+Attempt 3: clusters at the registers
+------------------------------------
+
+.. image:: eco_trial_2_0_moved.png
+   :width: 700
+
+Two layouts (S1 and S2 in run record ``speed_grade_2_0``) placed the lane clusters at the registers that the
+trial's changes feed and tap: ``laneN_channel``
+at the median place of lane N's ``peak_count`` and ``peak_bin`` registers and ``laneN_spine`` at that of its
+``in_r`` registers. Layout 3a moved all eight; layout 3b kept each channel cluster of release 1.2 unless the
+peak registers lay more than 100 um from it (lanes 0, 1 and 3 lie within 86, 3 and 56 um), so it moved lane 2's
+channel cluster and the four spine clusters. Each was built from a clean clone with ``make signoff
+SIGNOFF_FLAGS=--release`` at eight threads.
+
+On layout 3a the assignment by distance refused the full patch: a nand2 and a nor2 placed at the mean of their
+pins, near (815, 860) um between lane 0's radius and valid registers, had no spare within 200 um. With the
+assignment by slack every tap of a net under 1 ns lies 5 to 59 um from its driver, the farthest spare 124 um
+from its place. The stage routed it with one round of the clock spacing check (one wire 0.430 um from a clock
+wire against 0.440 um), and timing held at the released figures::
+
+   ECO edit: 28 new nets, 29 spares, 76 nets with changed pins
+   ECO clock spacing round 1: 1 nets routed again around 1 clock wires
+   CLOCK SPACING PASS
+   ECO DRC: 0 violations
+   func   slow         +0.368   +0.369       +0.153   +0.153           0.000          0.000
+   func   fast         +2.016   +2.015       +0.071   +0.071           0.000          0.000
+
+Sign-off's 12 layout groups passed on the result (setup +0.417 ns, hold +0.074 ns). ``make metal-eco-checks``
+failed on the clock check, whose skew of 0.699 ns belongs to the layout itself, and the layout's release run
+failed the cell goal (41,161), the skew and the sustained clock power (10.490 mW against 10.4 mW). Its tree
+spread the registers' clock arrivals over 0.418 ns, against 0.271 ns in the release layout, with a
+``buf_2`` at the third level of the core tree in front of the refit's and the intake's leaves.
+
+Layout 3b passed the clock check (skew 0.581 ns) and read 6.31 mW of clock power after the tree against the
+release layout's 6.51 mW. Both patches pass the stage on it. The full patch (commit ``0929af5``'s stage)::
+
+   Spares used by cluster (reach 200 um, farthest 138.5 um)
+   ECO clock spacing round 1: 2 nets routed again around 5 clock wires
+   ECO route: 41268 nets held, 2 nets under eco_clock_spacing
+   CLOCK SPACING PASS
+   ROUTES nets with changed wires: 199, of which 76 edited and 123 moved by the router
+   func   slow         +0.421   +0.421       +0.133   +0.133           0.000          0.000
+   func   fast         +1.947   +1.946       +0.058   +0.058           0.000          0.000
+   TIMING PASS: setup at least +0.333 ns and hold at least +0.050 ns after the ECO in every mode and corner
+
+``make metal-eco-checks`` passed (clock spacing with its planted fault, clocks, scan shift, BIST), and sign-off
+passed 11 of its 12 layout groups; ``slack`` failed on the layout's own hold miss, which the change does not
+touch::
+
+   fail hold/func/fast_1p32V_m40C: -0.011032 ns (at least 0), u_core.u_votes.g_lane[2].u_lane.u_bank_pos.u_collar.command[6]$_DFF_PP0_/Q
+        to u_core.u_votes.g_lane[2].u_lane.u_bank_pos.u_macro/A_BIST_ADDR[0]; 6 of 14254 endpoints miss
+
+The layout's release run gave SIGNOFF FAIL on ``slack`` (that hold miss, in every mode) and ``goals`` (41,044
+placed cells against 41,000, hold). The flow had read +0.058 ns of hold there with the kit's Liberty.
+
+Two faults of the stage came to light on these layouts and are mended: the router left new wires closer to a
+held clock wire than the rule (DRT-9933), and moved neighbouring nets, which carry no rule, within 0.215 um of
+clock pad nets (rule 0.440 um). The stage now runs the result's clock spacing check itself, on every net whose
+wires changed, and routes each faulting net again under the rule with every other wire held and the clock
+wire's rule area blocked (specification, section Metal-only ECO stage). The channel patch on layout 3b needed
+that hold of the other wires: with only the clock nets held, three rounds each moved further nets into the
+clock pads' spacing beside lane 0's bank, and the stage stopped.
+
+Attempt 1: spares assigned by distance
+--------------------------------------
+
+The rest of this record is the first attempt, on commit 369efa2, with the signal pins at their release 1.2
+places, the placement without the buffers of the timing-driven placement, and the registers behind the
+core-clock input ports given more hold margin (RTL frozen at 62d704d, built at eight threads, 32 spare clusters
+of 19 cells, 608 spares). Two patches were run, each through the stage once.
 
 - The channel patch ``tests/cases/eco_trial_channel.patch`` is routed with no DRC fault and keeps the clock
   spacing, and its checks, the patched bench, the hand-off's checks, the read-back and 11 of the 12 sign-off groups pass.
@@ -18,13 +157,8 @@ release 1.2, the trial is not a release and its result is not handed over.
   finds its nand2 and nor2 spares within 200 um. It routes with no DRC fault and keeps the clock spacing, but
   its setup ends at -0.287 ns at lane 0's ``product_radius_high[19]``.
 
-The picture shows the four lanes after the channel patch (``make metal-eco-picture`` with the window 300 to
-1500 um by 540 to 1160 um): the used spares in magenta, the rewired ``peak_count[0]`` registers in cyan and the
-changed nets in green. Lane 2's register sits at the right edge, 160 um east of the ``lane2_channel`` cluster
-that serves it.
-
 Against the earlier layout
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The last judgement ran on a build of 1cbe90e, which placed with the timing-driven placement's buffers. The
 patches, the synthesis and the stage are the same. Synthesis inputs other than the two patched RTL files hash as
@@ -366,18 +500,27 @@ patch's result was not taken further: no checks, sign-off, bench or hand-off.
 Failures shown
 --------------
 
-- Both patches fail the stage's timing step: the channel patch by 0.469 ns and the full patch by 0.620 ns under
-  +0.333 ns, each at the slow corner in ``func`` and ``mbist``.
+- On the release layout both patches fail the stage's timing step in every attempt: the channel patch by 0.469
+  ns and the full patch by 0.620 ns (attempt 1) and 0.581 ns (attempt 2) under +0.333 ns, each at the slow
+  corner in ``func`` and ``mbist``.
 - Sign-off's ``slack`` group and the ``setup_slack_ns`` goal fail on the channel patch's result (-0.014 ns).
-- The planted clock-spacing wire fails the check at that wire, as it should.
+- The layouts of attempt 3 fail the release's bars: 3a the cell goal, the clock check's skew and the clock power
+  check; 3b the cell goal and sign-off hold. The result of the full patch on 3a fails the clock check with its
+  base, and on 3b sign-off ``slack`` with its base.
+- The planted clock-spacing wire fails the check at that wire, as it should, on attempt 1's channel result and
+  attempt 3's full results.
 - ``eco_trial`` fails on the released RTL (20 errors), and the released bench fails on the patched RTL.
 
 Not checked
 -----------
 
-- No repair pass (``ECO_REPAIR``) was written for either patch, so whether spare buffers can bring lane 2's
-  ``peak_count[0]`` or lane 0's product stage over +0.333 ns is open.
-- The full patch's result was not checked, signed off, simulated or handed off.
+- No repair pass (``ECO_REPAIR``) was written. On the release layout lane 2's gates lie 161 um or more from
+  every cluster; a spare buffer in the cluster would drive only the leg back to the register, while the leg out
+  stays on the released single-strength gate (``_36170_``, an o21ai_1), which lost 0.52 ns there in attempt 1.
+- On the release layout the full patch's result was not checked, signed off, simulated or handed off.
+- On the layouts of attempt 3, neither result was handed off, and the patched copy's bench, ``goals`` and the
+  sign-off groups outside the 12 layout groups were not run on them; the channel patch's results were judged by
+  the stage alone.
 - Sign-off groups outside the 12 above and ``bench`` and ``goals`` (coverage, mutants, gate-level simulation,
-  rtl, power, IR and the rest) were not run on the result. The power and IR figures above come from the
-  hand-off's own checks.
+  rtl, power, IR and the rest) were not run on attempt 1's channel result. Its power and IR figures come from
+  the hand-off's own checks.

@@ -97,6 +97,18 @@ Runs
      - +0.430 to +0.460 / +0.051 to +0.070
      - not run
      - 41,114 to 41,341
+   * - S1
+     - Y3 with every lane's channel cluster at its peak registers and its spine cluster at its ``in_r``
+       registers (commit b75d757)
+     - +0.368 / +0.071
+     - +0.417 / +0.074
+     - 41,161
+   * - S2
+     - Y3 with lane 2's channel cluster at its peak registers and every spine cluster at its ``in_r`` registers
+       (commit c5aba48)
+     - +0.421 / +0.058
+     - +0.359 / -0.011
+     - 41,044
 
 b0: the first layout
 --------------------
@@ -231,3 +243,22 @@ then read a hold miss at an input port that the flow had passed:
 Y3 repairs the registers behind the core-clock input ports against 0.07 ns more hold uncertainty in the ECO
 stage (seven buffers) and passes at +0.379 ns setup and +0.054 ns hold with 40,809 cells. Y3 is the release
 layout.
+
+S1 and S2: spares for the ECO trial
+-----------------------------------
+
+The ECO trial misses setup on Y3 because lane 2's maximum search and lane 0's radius terms lie 170 to 200 um
+from the nearest clusters (run record ``eco_trial_2_0``). S1 and S2 put clusters at those registers, from Y3's
+global placement on; both were run from a clean clone with ``make signoff SIGNOFF_FLAGS=--release`` at eight
+threads, and the full trial passed the ECO stage on each. Neither is a release:
+
+- S1 moved all eight lane clusters. Sign-off passed but for the cell goal (41,161), and the project's checks
+  failed the skew (0.699 ns against 0.6 ns; the registers' arrivals spread over 0.418 ns, against 0.271 ns in
+  Y3) and the sustained clock power (10.490 mW against 10.4 mW; total 54.747 mW, virus ratio 2.140).
+- S2 kept the channel clusters of lanes 0, 1 and 3, whose peak registers lie within 86 um of them. Skew 0.581
+  ns, clock power after the tree 6.31 mW (Y3 6.51 mW). Sign-off failed the cell goal (41,044) and hold, -0.011
+  ns at lane 2's ``u_bank_pos`` ``A_BIST_ADDR[0]`` and five more SRAM BIST pins, where the flow read +0.058 ns.
+
+Both add 235 to 352 cells to Y3's 40,809: the clusters take sites among the densest logic, as the spine
+clusters on the valid registers did in L7 to L8. Y3 stays the release layout, and ``flow/spares.tcl`` is again
+Y3's (commit 5fb01fd).
