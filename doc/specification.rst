@@ -1240,8 +1240,10 @@ registers: ``laneN_channel`` at lane N's peak registers and ``laneN_spine`` at i
 all eight or only lane 2's channel cluster with the four spine clusters. On both the full trial passed the ECO
 stage, and the checks of its results failed only where the layouts themselves missed the release's bars:
 41,161 and 41,044 placed cells against 41,000, the first also 0.699 ns of skew and 10.49 mW of clock power, the
-second -0.011 ns of hold at an SRAM BIST address pin at sign-off. The clusters take sites among the densest
-logic, and the repairs around them cost 235 to 352 cells against the release's 191 to spare. The clusters stay
+second -0.011 ns of hold at an SRAM BIST address pin at sign-off. The extra 235 to 352 cells,
+against the release's 191 to spare, came from the setup repair on the global routes, which starts from the
+placement that the clusters change: on the second layout it inserted 812 buffers against the release's 339,
+and fanout repeaters rose from 908 to 1,340 over the whole die. The clusters stay
 at the places above, and the trial stands in ``signoff/pending`` (run record ``eco_trial_2_0``).
 
 Setup and hold repair margins at 6.667 ns

@@ -44,9 +44,11 @@ end of its banks, 170 um from ``lane2_channel``, the nearest cluster, so its cha
 back over 340 um on single-strength gates. Lane 0's radius registers lie 800 um from its base terms, and the
 nearest cluster to the radius gate that its product-stage change taps (``_47326_``, +0.54 ns of slack) is
 ``intake_rt0``, 197 um away; the branch loads that gate's net on the radius product's path. Clusters placed at
-those registers (attempt 3) let both patches pass, but the repairs around the clusters, which take sites among
-the densest logic, cost 235 to 352 placed cells against the 191 that the release layout leaves under its goal,
-and each of the two layouts missed a further bar of the release (skew and clock power, or hold). The release
+those registers (attempt 3) let both patches pass, but both layouts came out 235 to 352 placed cells above the
+release layout, which leaves 191 under its goal, and each missed a further bar of the release (skew and clock
+power, or hold). The extra cells came from the setup repair on the global routes, which starts from the
+placement that the clusters change (812 buffers inserted on S2 against 339 on the release layout, and 1,340
+fanout repeaters against 908, spread over the whole die), not from the clusters' own sites. The release
 keeps its layout (specification, section Spare cells of release 2.0).
 
 Attempt 2: spares assigned by slack

@@ -259,6 +259,9 @@ threads, and the full trial passed the ECO stage on each. Neither is a release:
   ns, clock power after the tree 6.31 mW (Y3 6.51 mW). Sign-off failed the cell goal (41,044) and hold, -0.011
   ns at lane 2's ``u_bank_pos`` ``A_BIST_ADDR[0]`` and five more SRAM BIST pins, where the flow read +0.058 ns.
 
-Both add 235 to 352 cells to Y3's 40,809: the clusters take sites among the densest logic, as the spine
-clusters on the valid registers did in L7 to L8. Y3 stays the release layout, and ``flow/spares.tcl`` is again
+Both add 235 to 352 cells to Y3's 40,809. The difference arises in the setup repair on the global routes
+(``flow/global_route.tcl``): Y3's started from +0.094 ns and inserted 339 buffers, S2's from +0.025 ns and
+inserted 812, with 218 hold buffers inside that repair, and the fanout repeaters rose from 908 to 1,340 in
+every part of the die, not around the moved clusters alone. The spine clusters on the valid registers (L7 to
+L8) showed the same rise. Y3 stays the release layout, and ``flow/spares.tcl`` is again
 Y3's (commit 5fb01fd).
