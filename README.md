@@ -23,7 +23,10 @@ supply taps, so its LEF replaces release 1.2's unchanged. The RTL changes are th
 compare, the seed unit's clock-gate enable from registers and the hit handshake formed for both outcomes; the flow
 keeps the frozen outline and pins, re-derived repair margins, placement without the placer's own buffers and four
 more spare clusters in the central spine (specification, section Release 2.0 targets; `runs/speed_grade_2_0.rst`).
-The figures below come from the release runs. The commits after `4827a42` change documents and run records only.
+The figures below come from the release runs. The commits after `4827a42` change the metal-only ECO stage
+(spares assigned by slack, clock spacing rounds), run records and documents; a clean clone of `5fb01fd`
+rebuilt the same final DEF with SIGNOFF PASS and MAKE SIGNOFF PASS (`runs/release_2_0.rst`). The ECO trial
+on the release layout stands in `signoff/pending` after three attempts (open points below).
 
 **Release 1.2 stands at commit `a6ce503`**, **release 1.1 at `8c3a4fb`** and **release 1.0 at `01b2976`**; each
 is rebuilt from its commit (`runs/release_1_2.rst`, `runs/release_1_1.rst`, `runs/release_1_0.rst`, where the
@@ -55,7 +58,7 @@ is rebuilt from its commit (`runs/release_1_2.rst`, `runs/release_1_1.rst`, `run
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 14 of 20 | 28 of 30, 14 of 20 | sign-off `mutants` |
 | abstract | each LEF replaces the one before unchanged | same SIZE, pins and pin shapes as 1.1 | same SIZE, pins and pin shapes as 1.2 (0 differences) | `scripts/compare_lef.py` |
 | hand-off views read back | LEF, constraints and models agree with the layout | pass | pass, 0 faults | `scripts/handoff_readback.py` |
-| ECO trial: `frozen`, `equiv`, timing in every mode, checks, bench | pass; setup and hold bars of the release | pass; 0 cells changed; +0.480 and +0.058 ns | fail: every check passes but setup, -0.014 ns at sign-off; full patch -0.287 ns in the stage | `make metal-eco`, `signoff/jujuy_sf_eco.toml` |
+| ECO trial: `frozen`, `equiv`, timing in every mode, checks, bench | pass; setup and hold bars of the release | pass; 0 cells changed; +0.480 and +0.058 ns | pending after three attempts: without the spine change every check passes but setup, -0.014 ns at sign-off; full patch -0.248 ns in the stage | `make metal-eco`, `signoff/jujuy_sf_eco.toml`, `signoff/pending` |
 
 The hand-off folder of each release (`make handoff` at its commit) holds the GDS, LEF, netlist, SPEF at
 both corners, Liberty models and SDC of each mode, the power-virus activity, the IR maps and the scan and BIST
@@ -64,19 +67,22 @@ grade changes for the chip.
 
 ### Open points
 
-None of these fails the release's sign-off or the project's checks of `make signoff`, so there is no
-`signoff/pending` list. The ECO trial misses its own timing bar on the release layout (first point below); it is
-judged outside `make signoff`, as in release 1.2.
+None of these fails the release's sign-off or the project's checks of `make signoff`. The ECO trial misses its
+own timing bar on the release layout after three attempts and stands in `signoff/pending` under the project
+key `eco_trial_2_0:setup_slack` (first point below); it is judged outside `make signoff`, as in release 1.2.
 
-- Release 2.0, the ECO trial misses its timing bar on the release layout (`runs/eco_trial_2_0.rst`). The trial
-  without the spine change maps to 20 gates and one flop on spares, routes clean, keeps the clock nets'
-  spacing, and passes `frozen`, `equiv`, the clock, scan and BIST checks, the patched bench, the hand-off and
-  its read-back; but lane 2's `peak_count[0]` lies 160 um from its cluster, the rewired path runs out and back,
-  and sign-off reads -0.014 ns of setup there (the stage itself -0.136 ns). The full trial, with the product
-  stage's change in the spine, now maps onto spares (29 of them) and misses by 0.287 ns in the stage. Timing
-  repair by spare buffers and delay cells (`ECO_REPAIR`) was not tried. On the layout before the pins were
-  frozen the trial without the spine change passed every check and the full one was refused for want of spine
-  spares in reach; spine clusters on the lanes' valid registers cost 450 to 640 placed cells in six layouts.
+- Release 2.0, the ECO trial misses its setup bar of +0.333 ns on the release layout (`runs/eco_trial_2_0.rst`).
+  The trial without the spine change maps to 20 gates and one flop on spares, routes clean, keeps the clock
+  nets' spacing, and passes `frozen`, `equiv`, the clock, scan and BIST checks, the patched bench, the hand-off
+  and its read-back, but reads -0.014 ns of setup at sign-off (-0.136 ns in the stage) at lane 2's
+  `peak_count[0]`, whose gates lie 161 um or more from every cluster, so the rewired path runs out and back.
+  The full trial, with the product stage's change in the spine, misses by 0.287 ns in the stage with the
+  spares assigned by distance and by 0.248 ns with cells that tap nets under 1 ns of slack placed beside their
+  drivers. Two layouts with clusters at lane 2's peak registers and the lanes' radius registers let both
+  patches pass the stage (+0.369 and +0.421 ns), but the setup repair on the global routes of those layouts
+  added 235 to 352 cells over the release's, past the cell goal (41,161 and 41,044), and one missed skew and clock power, the other hold (-0.011 ns at
+  an SRAM BIST pin). Timing repair by spare buffers (`ECO_REPAIR`) was not written: a buffer in the cluster
+  drives only the leg back.
 - Release 2.0, margins that are thin: skew is 0.574 ns at the slow corner against 0.6 ns (the SRAM clock pins
   lead their registers by up to 0.362 ns); the sustained clock power is
   10.14 mW against 10.4 mW; hold is +0.054 ns against +0.050 ns; the placed cells are 191 under their goal.
@@ -106,8 +112,11 @@ judged outside `make signoff`, as in release 1.2.
   joins such a change at its hold cell ran only on hand-written edits of release 1.1; the reroute of a pin
   without access and the connection of a cluster's diode never ran.
 - ECO stage, limits: the mapping minimizes area and does not steer toward the plentiful spare types; the
-  assignment measures straight-line distance and not timing; a register moved to another clock gate, a new
-  clock gate, a set flop and a falling-edge register are refused.
+  assignment weighs timing only by placing a cell that taps a net under 1 ns of setup slack beside that net's
+  driver, and otherwise measures straight-line distance; a register moved to another clock gate, a new clock
+  gate, a set flop and a falling-edge register are refused. The stage's router reports violations left
+  (DRT-9910) in its clock spacing rounds that the final DRC check of every net does not find; the stage
+  trusts the final check, and sign-off's `drc` and `routing` groups passed on the results that had such rounds.
 - Mutants (`runs/mutants.rst`): the first draw's control figure is exactly on its bar (14 of 20), with six
   survivors that are equivalent, each with its argument. Seed 1 cannot be judged: the sign-off's mutant
   harness gives the core reset synchronizer a reset that the simulator never updates. Three survivors of
