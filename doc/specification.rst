@@ -958,13 +958,15 @@ such an edit file), never by a resize or a move.
 A result is judged on four things, and each must pass:
 
 - ``make metal-eco`` itself, which times every mode at both corners on the extracted wires before and after the
-  change. It fails under +0.376 ns of setup or +0.050 ns of hold, the data and mask pins of every SRAM included,
-  and lists the banks that the change reaches.
+  change. It fails under the release's setup bar (+0.376 ns in release 1.2, +0.333 ns in release 2.0) or
+  +0.050 ns of hold, the data and mask pins of every SRAM included, and lists the banks that the change
+  reaches.
 - ``signoff run signoff/jujuy_sf_eco.toml -D base=<released> -D eco=<result>``, with the limits of the release.
   Its ``[frozen]`` table starts from the released final DEF and keeps ``base_layers``, ``pins`` and
   ``outline``, so a cell that is added, removed, moved or resized fails it. ``equiv`` compares the routed
   netlist with the patched RTL's synthesized netlist. Its goals are those of the release: at most 39,032 placed
-  cells, setup WNS at least +0.376 ns and hold WNS at least +0.050 ns in every mode.
+  cells and setup WNS at least +0.376 ns in release 1.2, at most 41,000 cells and at least +0.333 ns in release
+  2.0, and hold WNS at least +0.050 ns in every mode.
 - ``make metal-eco-checks``: the clock check, and scan shift through every chain and memory BIST of all 12
   macros on the result's netlist.
 - The patched copy's testbench, with a test of the change that fails on the released RTL.
