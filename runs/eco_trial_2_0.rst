@@ -513,6 +513,17 @@ Failures shown
   attempt 3's full results.
 - ``eco_trial`` fails on the released RTL (20 errors), and the released bench fails on the patched RTL.
 
+SRAM data pins
+--------------
+
+``tests/cases/eco_sram_pin.patch`` (bits 15 and 21 of every bank's write data XORed with two address bits) was
+run on the release layout as on release 1.2, and the mapping refuses it in the same way::
+
+   make metal-eco ECO_BASE=build/Y3 ECO_PATCH=tests/cases/eco_sram_pin.patch ECO_BUILD=build/eco11/sram ECO_COMMIT=4827a42
+   eco_map: error: macro pin u_core.u_votes.g_lane\[0\].u_lane.u_bank_neg.u_macro/B_DIN[21]: no hold cell in
+   front of it feeds only pins that change the same way (chain: sg13g2_buf_1); the stage never connects a
+   changed signal at an SRAM data or mask pin itself
+
 Not checked
 -----------
 
