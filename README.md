@@ -80,9 +80,10 @@ key `eco_trial_2_0:setup_slack` (first point below); it is judged outside `make 
   spares assigned by distance and by 0.248 ns with cells that tap nets under 1 ns of slack placed beside their
   drivers. Two layouts with clusters at lane 2's peak registers and the lanes' radius registers let both
   patches pass the stage (+0.369 and +0.421 ns), but the setup repair on the global routes of those layouts
-  added 235 to 352 cells over the release's, past the cell goal (41,161 and 41,044), and one missed skew and clock power, the other hold (-0.011 ns at
-  an SRAM BIST pin). Timing repair by spare buffers (`ECO_REPAIR`) was not written: a buffer in the cluster
-  drives only the leg back.
+  added 235 to 352 cells over the release's, past the cell goal (41,161 and 41,044), and one missed skew and
+  clock power, the other hold (-0.011 ns at an SRAM BIST pin). Timing repair by spare buffers (`ECO_REPAIR`)
+  was not written: a buffer in the cluster drives only the leg back. The SRAM data pin patch is refused by the
+  mapping on 2.0 as on 1.2.
 - Release 2.0, margins that are thin: skew is 0.574 ns at the slow corner against 0.6 ns (the SRAM clock pins
   lead their registers by up to 0.362 ns); the sustained clock power is
   10.14 mW against 10.4 mW; hold is +0.054 ns against +0.050 ns; the placed cells are 191 under their goal.
