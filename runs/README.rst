@@ -256,7 +256,8 @@ shown unrepaired. Area is the cells and macros as placed.
      - 1,713,891
    * - `release_2_0 <release_2_0.rst>`_
      - release 2.0 from a clean clone: SIGNOFF PASS with the release bars at 6.667 ns, MAKE SIGNOFF PASS at
-       commit 4827a42, hand-off and read-back
+       commit 4827a42 and again at 5fb01fd with the same final DEF, hand-off and read-back, the kit's whole
+       DRC deck with the extra rules (862 rules, no marker)
      - +0.379
      - 0
      - +0.054 (fast corner)

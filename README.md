@@ -51,7 +51,7 @@ is rebuilt from its commit (`runs/release_1_2.rst`, `runs/release_1_1.rst`, `run
 | static IR drop at the virus power | 19.2 mV (1.6%) | 13.7 mV | 15.80 mV | sign-off `ir` |
 | current density | the technology LEF's limits | 0.722 of the limit | 0.782 of the limit | `make em-check` |
 | die area | at most 3,440,000 um2 | 3,437,054 um2 | 3,437,054 um2 (the same outline) | sign-off `goals` |
-| DRC, LVS, antennas | clean | clean, also under the kit's extra rules | clean (extra rules not run on 2.0) | sign-off `drc`, `lvs`, `antenna` |
+| DRC, LVS, antennas | clean | clean, also under the kit's extra rules | clean, also under the kit's extra rules (862 rules, 0 markers) | sign-off `drc`, `lvs`, `antenna`, `make drc-full-deck` |
 | equivalence, routed netlist | proved | proved through the placed netlist | proved through the placed netlist | sign-off `equiv`, `make equivalence-final` |
 | scan chains and memory BIST, final netlist | every chain, all 12 macros | pass, with fault runs | pass, 8 chains of 6,463 flops, BIST in 5,650 cycles, with fault runs | `make dft-checks` |
 | coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off `coverage` |
@@ -108,7 +108,6 @@ key `eco_trial_2_0:setup_slack` (first point below); it is judged outside `make 
   and +0.072 ns.
 - Release 2.0: the routed netlist is proved against the placed one from a reset of both domains with the
   registers free, since the register-by-register comparison left 62 clock-gate copies without a partner.
-- Release 2.0: the kit's extra DRC rules were not run on the 2.0 layout.
 - ECO stage, what the trials did not exercise: no trial reaches an SRAM data or mask pin, so the rule that
   joins such a change at its hold cell ran only on hand-written edits of release 1.1; the reroute of a pin
   without access and the connection of a cluster's diode never ran.
