@@ -3,7 +3,7 @@
 # routed netlist against the placed one, register by register, through the clock-gate copies of the
 # tree; and the refit's four products of the routed netlist against the RTL, register by register. The
 # target takes the netlists as they stand and builds no layout stage, so run it after make finish.
-EQUIVALENCE_BUILD ?= build/equivalence_final
+EQUIVALENCE_BUILD ?= $(BUILD)/equivalence_final
 REFIT_PRODUCTS := u_core.u_refit.a_slope_y* u_core.u_refit.a_radius_secant* u_core.u_refit.d_y_residual* \
 	u_core.u_refit.d_y_square*
 

@@ -1,12 +1,12 @@
 # POWER RATIO AND IR DROP
 # The sustained and power-virus workloads on the routed netlist, their power at the typical corner, and
 # the static drop of each rail at the virus power scaled up. ROUTED is the folder that holds final.def,
-# final.v and final.spef; these targets never rerun the back end. This file needs BUILD, TOP, PINNED,
+# final.v and final.spef; these targets never rerun the back end. This file needs BUILD, LEVEL, TOP, PINNED,
 # PYTHON, SIMULATE, CELL_MODELS, SRAM_MODELS, BENCH_FILES, MACROS, stamp and FORCE, so it is included
 # after the rest of the Makefile.
 ROUTED ?= $(BUILD)
-POWER_IR ?= build/power_ir
-SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+POWER_IR ?= $(BUILD)/power_ir
+SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
 POWER_THREADS ?= 4
 ANNOTATION_MIN ?= 95
 
