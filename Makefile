@@ -1,7 +1,16 @@
 .DEFAULT_GOAL := all
 
+# The top module, and the level that names the build, netlist, timing and sign-off folders: both levels
+# have top module jujuy_sf, and each has its settings file flow/levels/LEVEL.tcl and sign-off
+# configuration signoff/LEVEL.toml
 TOP := jujuy_sf
-BUILD := build/$(TOP)
+LEVELS := jujuy_sf jujuy_sf_short
+LEVEL ?= jujuy_sf
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL $(LEVEL) is none of $(LEVELS))
+endif
+BUILD := build/$(LEVEL)
+LEVEL_SETTINGS := flow/levels/$(LEVEL).tcl
 THREADS ?= 8
 CPUS ?= 0-7
 PINNED := taskset -c $(CPUS)
@@ -10,16 +19,16 @@ PYTHON ?= python3
 DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 MACROS := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
-FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/constraints.tcl constraints/func.sdc
+FLOW_COMMON := flow/settings.tcl $(LEVEL_SETTINGS) flow/libraries.tcl flow/constraints.tcl constraints/func.sdc
 STAGES := floorplan macros pins scan_swap power place_global spares scan_stitch place_detail
 
 include tools/tools.mk
 include tools/dft.mk
 
-export BUILD MACROS THREADS
+export BUILD LEVEL MACROS THREADS
 export NETLIST := $(BUILD)/synth/$(TOP).v
 
-.PHONY: all synth $(STAGES) simulate equivalence early power-estimate clock-power check-floorplan picture signoff final drc-full-deck readme-picture release-picture clean FORCE
+.PHONY: all synth signoff-level $(STAGES) simulate equivalence early power-estimate clock-power check-floorplan picture signoff final drc-full-deck readme-picture release-picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: place_detail
@@ -66,7 +75,7 @@ endef
 
 $(eval $(call layout_stage,floorplan,$(NETLIST)))
 $(eval $(call layout_stage,macros,$(BUILD)/floorplan.odb))
-$(eval $(call layout_stage,pins,$(BUILD)/macros.odb flow/pin_places.csv))
+$(eval $(call layout_stage,pins,$(BUILD)/macros.odb $(shell sed -n 's/^set pin_places //p' $(LEVEL_SETTINGS))))
 $(eval $(call layout_stage,scan_swap,$(BUILD)/pins.odb))
 $(eval $(call layout_stage,power,$(BUILD)/scan_swap.odb))
 $(eval $(call layout_stage,place_global,$(BUILD)/power.odb))
@@ -96,10 +105,10 @@ equivalence: place_detail
 	$(PINNED) $(EQUIVALENCE) $(BUILD)/place_detail.v $(BUILD)/equivalence $(TOP) $(THREADS) "$(MACROS)" $(DESIGN_FILES)
 
 early: place_detail
-	signoff run signoff/$(TOP).toml --early $(BUILD)/place_detail.def
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/place_detail.def
 
 check-floorplan: place_detail
-	$(PYTHON) scripts/check_floorplan.py $(BUILD)/place_detail.def
+	$(PYTHON) scripts/check_floorplan.py $(BUILD)/place_detail.def --level $(LEVEL)
 
 # Power of the sustained and power-virus workloads on the placed design, typical corner
 power-estimate: $(BUILD)/power/sustained_window.vcd $(BUILD)/power/virus_window.vcd
@@ -119,7 +128,9 @@ picture: place_detail
 
 # SIGN-OFF
 # The sign-off command, then the project's own checks on the same layout; every step runs, and the
-# target fails if one does
+# target fails if one does. make signoff signs off every level side by side, each on its own cores at the
+# same thread count, or only the level named on the command line (make signoff LEVEL=jujuy_sf_short);
+# make signoff-level signs off LEVEL alone.
 final: finish
 
 # SIGNOFF_FLAGS=--release applies the release bars
@@ -128,24 +139,41 @@ SIGNOFF_FLAGS ?=
 # Release 2.0 core clock period in func and mbist, as sign-off reads the constraints
 CORE_PERIOD_MAX := 6.667
 
-signoff: place_detail finish gds
+SIGNOFF_LEVELS ?= $(if $(filter command line,$(origin LEVEL)),$(LEVEL),$(LEVELS))
+CPUS_jujuy_sf ?= 0-7
+CPUS_jujuy_sf_short ?= 8-14
+
+signoff:
+	@mkdir -p build/logs
+	@$(foreach level,$(SIGNOFF_LEVELS),($(MAKE) --no-print-directory LEVEL=$(level) CPUS=$(CPUS_$(level)) signoff-level \
+		> build/logs/signoff_$(level).log 2>&1; echo $$? > build/logs/signoff_$(level).status) &) wait
 	@failed=""; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
-	$(PYTHON) scripts/check_period.py build/signoff/$(TOP)/timing --max-ns $(CORE_PERIOD_MAX) || failed="$$failed period"; \
+	for level in $(SIGNOFF_LEVELS); do \
+		echo "=== level $$level (build/logs/signoff_$$level.log)"; \
+		grep -E '^(SIGNOFF |MAKE SIGNOFF|CHECK |.*(PASS|FAIL):)' build/logs/signoff_$$level.log; \
+		[ "$$(cat build/logs/signoff_$$level.status)" = 0 ] || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "MAKE SIGNOFF FAIL:$$failed"; exit 1; fi; \
+	echo "MAKE SIGNOFF PASS: $(SIGNOFF_LEVELS)"
+
+signoff-level: place_detail finish gds
+	@failed=""; \
+	signoff run signoff/$(LEVEL).toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
+	$(PYTHON) scripts/check_period.py build/signoff/$(LEVEL)/timing --max-ns $(CORE_PERIOD_MAX) || failed="$$failed period"; \
 	$(MAKE) check-floorplan || failed="$$failed floorplan"; \
 	$(MAKE) check-clocks CHECK_STAGE=final || failed="$$failed clocks"; \
 	$(MAKE) dft-checks DFT_STAGE=final || failed="$$failed dft"; \
 	$(MAKE) equivalence-final || failed="$$failed equivalence"; \
 	$(MAKE) power-checks ROUTED=$(BUILD) || failed="$$failed power"; \
-	if [ -n "$$failed" ]; then echo "MAKE SIGNOFF FAIL:$$failed"; exit 1; fi; \
-	echo "MAKE SIGNOFF PASS"
+	if [ -n "$$failed" ]; then echo "MAKE SIGNOFF FAIL ($(LEVEL)):$$failed"; exit 1; fi; \
+	echo "MAKE SIGNOFF PASS ($(LEVEL))"
 
 # The kit's whole DRC deck, extra rules included, on one core for about 70 minutes: a copy of the
 # configuration that differs only in extra_rules
 drc-full-deck: gds
-	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/$(TOP).toml > build/$(TOP)_full_deck.toml
-	grep -q '^extra_rules = true$$' build/$(TOP)_full_deck.toml
-	signoff run build/$(TOP)_full_deck.toml --only drc -j 1 --out build/signoff/drc_full_deck
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/$(LEVEL).toml > build/$(LEVEL)_full_deck.toml
+	grep -q '^extra_rules = true$$' build/$(LEVEL)_full_deck.toml
+	signoff run build/$(LEVEL)_full_deck.toml --only drc -j 1 --out build/signoff/drc_full_deck_$(LEVEL)
 
 # Small picture of the final layout for the README
 readme-picture: $(BUILD)/final.def flow/picture.tcl

@@ -2,7 +2,7 @@
 # The stages after placement. Each reads the database of the one before it and reruns when its
 # script, the shared settings or that database change. This file needs BUILD, PINNED, PLACE_AND_ROUTE,
 # MACROS, stamp and FORCE of the Makefile, so it is included after the layout stages.
-BACKEND_COMMON := flow/settings.tcl flow/corners.tcl flow/constraints.tcl constraints/func.sdc tools/layout_options.tcl
+BACKEND_COMMON := flow/settings.tcl $(LEVEL_SETTINGS) flow/corners.tcl flow/constraints.tcl constraints/func.sdc tools/layout_options.tcl
 CORNERS := slow fast
 MODES := func shift mbist
 CHECK_STAGE ?= final
@@ -70,4 +70,4 @@ check-clocks: $(BUILD)/$(CHECK_STAGE).def
 	if [ -n "$$failed" ]; then echo "clock check failed:$$failed"; exit 1; fi
 
 # The sign-off reads the final DEF and GDS
-signoff: $(BUILD)/final.def $(BUILD)/final.gds
+signoff-level: $(BUILD)/final.def $(BUILD)/final.gds

@@ -5,7 +5,9 @@
 # included after tools/power.mk.
 # The views come from a release's build folder or from the folder of a metal-only ECO result, which
 # holds the same final files:
-#   make handoff [HANDOFF_FROM=build/eco_fix HANDOFF=build/handoff_eco_fix]
+#   make handoff                      both levels' folders, build/LEVEL/handoff, each read back
+#   make handoff LEVEL=NAME           one level's (also with HANDOFF_FROM and HANDOFF, as below)
+#   make handoff-level LEVEL=NAME [HANDOFF_FROM=build/eco_fix HANDOFF=build/handoff_eco_fix]
 HANDOFF_FROM ?= $(BUILD)
 HANDOFF ?= $(HANDOFF_FROM)/handoff
 HANDOFF_LOGS := $(HANDOFF)/logs
@@ -31,7 +33,7 @@ RC_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 RC_FACTOR_slow := 1.11
 RC_FACTOR_fast := 0.89
 
-.PHONY: handoff handoff-checks handoff-readback views pin-table-doc
+.PHONY: handoff handoff-level handoff-checks handoff-readback views pin-table-doc
 
 # COMMANDS
 # Each rule runs its command as written here, and the manifest lists it the same way
@@ -139,7 +141,18 @@ handoff-checks:
 # FOLDER AND MANIFEST
 # The read-back of the views (scripts/handoff_readback.py) works in readback/, which is no part of the
 # hand-off
-handoff: $(HANDOFF)/jujuy_sf.gds $(HANDOFF)/jujuy_sf.lef $(HANDOFF)/jujuy_sf.v $(HANDOFF_SPEF) $(HANDOFF_LIBERTY) \
+HANDOFF_LEVELS ?= $(if $(filter command line,$(origin LEVEL) $(origin HANDOFF_FROM)),$(LEVEL),$(LEVELS))
+
+handoff:
+	@failed=""; \
+	for level in $(HANDOFF_LEVELS); do \
+		echo "=== hand-off of level $$level"; \
+		$(MAKE) --no-print-directory LEVEL=$$level handoff-level handoff-readback || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "HANDOFF FAIL:$$failed"; exit 1; fi; \
+	echo "HANDOFF PASS: $(HANDOFF_LEVELS)"
+
+handoff-level: $(HANDOFF)/jujuy_sf.gds $(HANDOFF)/jujuy_sf.lef $(HANDOFF)/jujuy_sf.v $(HANDOFF_SPEF) $(HANDOFF_LIBERTY) \
 		$(HANDOFF_SDC) $(HANDOFF)/pin_table.rst handoff-checks $(HANDOFF)/power/virus_window.vcd.zst
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) --exclude readback
 

@@ -93,8 +93,13 @@ set bank_height [expr {$row_height * ceil([height_of [dict get $banks 0 pos]] / 
 set west_lanes [expr {($lanes + 1) / 2}]
 set spine [expr {$spine_share * $core_width}]
 set lane_top [expr {$row_height * floor(($north_y - $pin_halo - $north_band) / $row_height)}]
-set south_top [expr {$core_bottom + $south_share * $core_height}]
-set channel [expr {$row_height * floor((($lane_top - $south_top) / $west_lanes - 2 * $bank_height) / $row_height)}]
+# The south band as the level gives it: a height in um, or a share of the core height
+if {[info exists south_band]} {
+    set south_top [expr {$core_bottom + $south_band}]
+} else {
+    set south_top [expr {$core_bottom + $south_share * $core_height}]
+}
+set channel [expr {$row_height * floor((($lane_top - $south_top) / $west_lanes - 2 * $bank_height) / $row_height + 1e-6)}]
 if {$channel < 2 * $pin_halo + 4 * $row_height} {
     error "lane channel of $channel um leaves no rows between the bank halos"
 }
@@ -167,8 +172,9 @@ foreach master [lsort -unique [lmap inst $macros {[$inst getMaster] getName}]] {
 # CANDIDATE STAGES
 # Fences near their pin edges
 set die [$block getDieArea]
+# The fence band ends at the core's bottom where the south band is lower than the fence and its gap
 set band_top [expr {$south_top - $edge_halo}]
-set band_bottom [expr {$band_top - $stage_band}]
+set band_bottom [expr {max($band_top - $stage_band, $core_bottom)}]
 set fences [dict create \
     u_cand_stage1 [list $core_left [expr {[ord::dbu_to_microns [$die xMin]] + $stage_reach}]] \
     u_cand_stage2 [list [expr {[ord::dbu_to_microns [$die xMax]] - $stage_reach}] $core_right]]

@@ -5,7 +5,7 @@
 # and routes the changed nets of a copy of the released database. This file needs PINNED, PYTHON,
 # PLACE_AND_ROUTE, SYNTHESIZE's settings and the backend stages, so it is included after flow/backend.mk.
 #   make metal-eco ECO_BASE=build/NAME [ECO_PATCH=...] [ECO_BUILD=...] [ECO_COMMIT=...]
-ECO_BASE ?= build/$(TOP)
+ECO_BASE ?= build/$(LEVEL)
 ECO_PATCH ?= tests/cases/eco_trial.patch
 ECO_BUILD ?= build/eco_trial
 # The commit of the released layout, whose files the patched copy starts from

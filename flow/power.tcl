@@ -72,7 +72,7 @@ foreach supply {VDD VSS} {
     set shapes [upright_shapes $net $top_layer]
     set shift [expr {$supply eq "VDD" ? 0 : $rail_step}]
     set ring [lindex [lsort -integer -index 0 $shapes] 0]
-    foreach share {0.1667 0.5 0.8333} {
+    foreach share $tap_north_shares {
         set vdd_strap [nearest_shape [upright_shapes [$block findNet VDD] $top_layer] [ord::microns_to_dbu [expr {$share * $die_width}]]]
         set strap [nearest_shape $shapes [expr {([lindex $vdd_strap 0] + [lindex $vdd_strap 2]) / 2 + $shift}]]
         lassign $strap left bottom right top
@@ -81,7 +81,7 @@ foreach supply {VDD VSS} {
         $pin setPlacementStatus FIRM
         lappend taps [list $supply north [ord::dbu_to_microns [expr {($left + $right) / 2}]] [ord::dbu_to_microns [expr {$top - $tap / 2}]]]
     }
-    foreach share {0.75 0.25} {
+    foreach share $tap_west_shares {
         lassign $ring left bottom right top
         set middle [expr {[ord::microns_to_dbu [expr {$share * $die_height}]] + $shift}]
         set pin [odb::dbBPin_create $bterm]

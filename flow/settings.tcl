@@ -1,11 +1,7 @@
 # OUTLINE
+# The top module; the level, which names the build folder, may differ from it. Outline, band heights,
+# pin places, taps and spare places are the level's, in flow/levels/LEVEL.tcl, sourced at the end.
 set top jujuy_sf
-set utilization 0.46
-set aspect_ratio 1.3
-# Core of the RTL frozen for release 1.0, at the utilization and aspect above. It stays fixed, so that
-# every later abstract replaces the last at the chip; a larger netlist only raises the utilization.
-set frozen_core_width 2053.92
-set frozen_core_height 1580.04
 # Room outside the core for the supply ring on Metal5 and TopMetal1
 set core_margin 25.0
 set site CoreSite
@@ -15,12 +11,8 @@ set site CoreSite
 set pin_halo 40.0
 set edge_halo 10.0
 set macro_gap 20.0
-# Logic band between the north macros and the first lane, below their halo
-set north_band 80.0
 # Central spine between the west and east lane columns, as a share of the core width
 set spine_share 0.10
-# South band for the candidate bus, AHB slave and test logic, as a share of the core height
-set south_share 0.22
 # The candidate stages lie within this distance of their die edge
 set stage_reach 190.0
 set stage_band 150.0
@@ -61,3 +53,10 @@ set tree_fanout 8
 # CELLS
 # Clock gates come only from the RTL wrapper, and latches, three-state and scan cells only by intent
 set layout_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_dl* sg13g2_ebufn_* sg13g2_einvn_*}
+
+# LEVEL
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : $top}]
+if {![file exists flow/levels/$level.tcl]} {
+    error "level $level has no settings file flow/levels/$level.tcl"
+}
+source flow/levels/$level.tcl

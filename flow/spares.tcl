@@ -25,57 +25,23 @@ set contents {
 set planned_clusters 32
 
 # CLUSTERS
-# Name, clock port of the domain, and the query for the point that the cluster serves:
+# The level's settings file holds the table of clusters: name, clock port of the domain, and the query
+# for the point that the cluster serves:
 #   between MACRO MACRO   centre of the channel between the two macros' pin edges
 #   pins MACRO            beside the macro's pin row, outside its halo
 #   registers PATTERN     median place of the registers whose names match
 #   reach PATTERN         place of the matching register that brings the most of them within the ECO
 #                         reach of a cluster, counting the clusters placed before
+#   unless UM FIRST LATER the point of the query FIRST, or that of LATER where it lies more than UM from it
 # Patterns are regular expressions on names without escapes; a macro pattern must match one macro.
-set clusters {
-    lane0_channel  clk   {between {lane\[0\].*u_bank_neg} {lane\[0\].*u_bank_pos}}
-    lane0_pos      clk   {pins {lane\[0\].*u_bank_pos}}
-    lane0_neg      clk   {pins {lane\[0\].*u_bank_neg}}
-    lane1_channel  clk   {between {lane\[1\].*u_bank_neg} {lane\[1\].*u_bank_pos}}
-    lane1_pos      clk   {pins {lane\[1\].*u_bank_pos}}
-    lane1_neg      clk   {pins {lane\[1\].*u_bank_neg}}
-    lane2_channel  clk   {between {lane\[2\].*u_bank_neg} {lane\[2\].*u_bank_pos}}
-    lane2_pos      clk   {pins {lane\[2\].*u_bank_pos}}
-    lane2_neg      clk   {pins {lane\[2\].*u_bank_neg}}
-    lane3_channel  clk   {between {lane\[3\].*u_bank_neg} {lane\[3\].*u_bank_pos}}
-    lane3_pos      clk   {pins {lane\[3\].*u_bank_pos}}
-    lane3_neg      clk   {pins {lane\[3\].*u_bank_neg}}
-    refit_0        clk   {registers {^u_core\.u_refit\.[abc]_}}
-    refit_1        clk   {registers {^u_core\.u_refit\.(d|sum)_}}
-    refit_2        clk   {registers {^u_core\.u_refit\.u_(determinant|numerator|slope|position)_}}
-    refit_3        clk   {registers {^u_core\.u_refit\.(held_|step|state|read_delay|fit_count|first_step|released)}}
-    intake_rt0     clk   {pins {u_intake\.u_rt0\.}}
-    intake_rt1     clk   {pins {u_intake\.u_rt1\.}}
-    buffer         clk   {registers {^u_core\.u_buffer\.half_}}
-    seed_0         clk   {registers {^u_core\.u_seed\.(g_table|vote_secant)}}
-    seed_1         clk   {registers {^u_core\.u_seed\.g_root}}
-    peak           clk   {registers {^u_core\.u_votes\.u_peak\.}}
-    seg_out        clk   {registers {^u_core\.u_seg_out\.}}
-    ahb            hclk  {registers {^u_ahb\.}}
-    regs           clk   {registers {^u_core_regs\.}}
-    bist           clk   {registers {^u_bist\.}}
-    cand_stage1    clk   {registers {^u_cand_stage1\.}}
-    cand_stage2    clk   {registers {^u_cand_stage2\.}}
-    lane0_spine    clk   {reach {^u_core\.u_votes\.g_lane.0.\.u_lane\.(in|product)_}}
-    lane1_spine    clk   {reach {^u_core\.u_votes\.g_lane.1.\.u_lane\.(in|product)_}}
-    lane2_spine    clk   {reach {^u_core\.u_votes\.g_lane.2.\.u_lane\.(in|product)_}}
-    lane3_spine    clk   {reach {^u_core\.u_votes\.g_lane.3.\.u_lane\.(in|product)_}}
-}
+set clusters $spare_clusters
 
 # A cluster beside a pin row stands this far outside the halo, leaving the first rows there to the
 # SRAM input hold cells. A layout with 25 um here and the candidate clusters held outside their fences
 # got larger leaf clock buffers and 1.5 mW more sustained clock power.
 set cluster_gap 12.0
 
-# A lane's input and product stages split in the spine: the radius terms sit near the seed unit,
-# the base terms 600 to 900 um north of them. One cluster cannot reach both, so each spine cluster
-# goes where it reaches most of its lane's stage registers that no earlier cluster reaches.
-set eco_reach 200.0
+# Places of the clusters made so far, for the reach query; its distance, eco_reach, is the level's
 set placed_points {}
 
 # QUERIES
@@ -142,6 +108,14 @@ proc query_point {query} {
             lassign [pin_row [find_macro [lindex $arguments 0]]] first_x first_edge
             lassign [pin_row [find_macro [lindex $arguments 1]]] second_x second_edge
             return [list [expr {($first_x + $second_x) / 2}] [expr {($first_edge + $second_edge) / 2}]]
+        }
+        unless {
+            lassign $arguments distance first later
+            set first_point [query_point $first]
+            set later_point [query_point $later]
+            set gap [ord::dbu_to_microns [expr {round(hypot([lindex $first_point 0] - [lindex $later_point 0], [lindex $first_point 1] - [lindex $later_point 1]))}]]
+            puts [format "SPARES unless: %s lies %.1f um from %s" [lrange $later 0 1] $gap [lrange $first 0 1]]
+            return [expr {$gap > $distance ? $later_point : $first_point}]
         }
         pins {
             lassign [pin_row [find_macro [lindex $arguments 0]]] x edge outward

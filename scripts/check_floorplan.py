@@ -176,12 +176,20 @@ def main():
     parser = argparse.ArgumentParser(description="floorplan and scan targets of a placed DEF")
     parser.add_argument("def_file")
     parser.add_argument("--netlist", help="synthesized netlist; default synth/jujuy_sf.v beside the DEF")
-    parser.add_argument("--settings", default="flow/settings.tcl")
-    parser.add_argument("--config", default="signoff/jujuy_sf.toml")
+    parser.add_argument("--level", default="jujuy_sf",
+                        help="level whose outline and taps the DEF is held to: flow/levels/LEVEL.tcl and signoff/LEVEL.toml")
+    parser.add_argument("--settings", default="flow/settings.tcl", help="shared settings; the level's file adds to them")
+    parser.add_argument("--config", help="sign-off configuration with the taps; default signoff/LEVEL.toml")
     arguments = parser.parse_args()
+    arguments.config = arguments.config or "signoff/%s.toml" % arguments.level
     netlist = arguments.netlist or os.path.join(os.path.dirname(arguments.def_file), "synth", "jujuy_sf.v")
 
     settings = read_settings(arguments.settings)
+    level_settings = os.path.join("flow", "levels", arguments.level + ".tcl")
+    if not os.path.exists(level_settings):
+        sys.exit("CHECK FLOORPLAN FAIL: level %s has no settings file %s" % (arguments.level, level_settings))
+    settings.update(read_settings(level_settings))
+    print("info  level %s: %s and %s" % (arguments.level, level_settings, arguments.config))
     masters = {}
     read_lef(os.path.join(PLATFORM, "sg13g2_stdcell.lef"), masters)
     design = read_def(arguments.def_file)
