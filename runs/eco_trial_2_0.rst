@@ -6,7 +6,7 @@ ECO trial on release 2.0
 
 The metal-only ECO stage was judged on the release 2.0 layout at 6.667 ns in three attempts, and the trial
 misses its setup bar of +0.333 ns on that layout. It stands in ``signoff/pending`` under the project key
-``eco_trial_2_0:setup_slack``. As in release 1.2, the trial is not a release and its results are not handed over.
+``eco_trial_2_0_setup_slack``. As in release 1.2, the trial is not a release and its results are not handed over.
 
 .. list-table::
    :header-rows: 1

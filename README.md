@@ -69,7 +69,7 @@ grade changes for the chip.
 
 None of these fails the release's sign-off or the project's checks of `make signoff`. The ECO trial misses its
 own timing bar on the release layout after three attempts and stands in `signoff/pending` under the project
-key `eco_trial_2_0:setup_slack` (first point below); it is judged outside `make signoff`, as in release 1.2.
+key `eco_trial_2_0_setup_slack` (first point below); it is judged outside `make signoff`, as in release 1.2.
 
 - Release 2.0, the ECO trial misses its setup bar of +0.333 ns on the release layout (`runs/eco_trial_2_0.rst`).
   The trial without the spine change maps to 20 gates and one flop on spares, routes clean, keeps the clock
