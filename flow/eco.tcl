@@ -54,12 +54,20 @@ dict for {driver target} $targets {
 # Limits are repaired on the extracted wires, and cells on paths under the ECO margin of the
 # specification (section Setup repair margin) are sized up, without new buffers; hold is repaired
 # last, at the ends that miss
-set eco_setup_margin 0.46
+# A level may size to a wider margin (eco_setup_margin_level): the flow reads long nets on weak drivers up to
+# 0.25 ns more optimistically than sign-off
+set eco_setup_margin [expr {[info exists eco_setup_margin_level] ? $eco_setup_margin_level : 0.46}]
 set eco_hold_margin 0.07
 set cap_margin 15
 set slew_margin 10
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
-repair_setup_by_sizing $eco_setup_margin
+# A level may let this repair add buffers as well (eco_setup_buffers_level): the global-route repair then
+# works to a lower margin and leaves the detours of the extracted routes to this one
+if {[info exists eco_setup_buffers_level] && $eco_setup_buffers_level} {
+    repair_setup_on_routes $eco_setup_margin
+} else {
+    repair_setup_by_sizing $eco_setup_margin
+}
 repair_missed_hold $eco_hold_margin
 
 # PORT REGISTERS

@@ -59,7 +59,8 @@ dict for {driver target} $targets {
 # the SRAM inputs binding at the slow one. Sign-off extracts at 1.12 times the nominal capacitance, so
 # repairs keep a margin under the limits, and wires over 1 mm, such as the candidate bus between its
 # stages, get repeaters.
-set setup_margin 0.45
+# A level may repair to its own margin (setup_margin_level), where the ECO stage sizes to a wider one
+set setup_margin [expr {[info exists setup_margin_level] ? $setup_margin_level : 0.45}]
 set hold_margin 0.07
 set cap_margin 15
 set slew_margin 10
@@ -110,6 +111,31 @@ report_tns -digits 3
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
 report_design_area
+
+# SECOND REPAIR
+# Routing the repaired design again can lengthen a long net's route: on one layout the hit buffer's read
+# wire to its capture registers went from +0.221 ns after the repair to -0.343 ns on the new routes. Where
+# setup misses on the new routes, the repair runs once more on them and only the changed nets are routed
+# again; a layout that meets setup there skips it.
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0.0} {
+    puts "GLOBAL ROUTE second repair on the new routes"
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build/reports/global_route_congestion_second.rpt
+    global_connect
+    estimate_parasitics -global_routing
+    foreach corner {slow fast} {
+        report_checks -path_delay max -scenes $corner -group_path_count 30 -fields {fanout cap slew} -digits 3 > $build/reports/global_route_setup_$corner.rpt
+        report_checks -path_delay min -scenes $corner -group_path_count 30 -fields {fanout cap slew} -digits 3 > $build/reports/global_route_hold_$corner.rpt
+    }
+    report_worst_slack -max -digits 3
+    report_tns -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -min -digits 3
+    report_design_area
+}
 
 # Detailed routing starts only with setup nearly met, within 1% of the period
 set setup_floor -0.075

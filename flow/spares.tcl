@@ -199,8 +199,39 @@ foreach blockage [$block getBlockages] {
     lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-# Lower left corner of the outline centred on the point, moved the shortest way out of every obstacle and into the core
+# Lower left corner of the outline centred on the point, moved the shortest way out of every obstacle and
+# into the core. Where that keeps moving between obstacles, the nearest point on rings around the point
+# that clears them is taken.
 proc clear_corner {x y} {
+    global outline_width outline_height
+    set found [clear_from $x $y]
+    if {[llength $found]} {
+        return $found
+    }
+    set step [expr {max($outline_width, $outline_height) / 2}]
+    for {set ring 1} {$ring <= 40} {incr ring} {
+        set best {}
+        for {set turn 0} {$turn < 16} {incr turn} {
+            set angle [expr {$turn * acos(-1) / 8}]
+            set found [clear_from [expr {round($x + $ring * $step * cos($angle))}] [expr {round($y + $ring * $step * sin($angle))}]]
+            if {[llength $found]} {
+                lassign $found left bottom
+                set distance [expr {abs($left + $outline_width / 2 - $x) + abs($bottom + $outline_height / 2 - $y)}]
+                if {![llength $best] || $distance < [lindex $best 0]} {
+                    set best [list $distance $left $bottom]
+                }
+            }
+        }
+        if {[llength $best]} {
+            puts [format "SPARES the point (%.1f, %.1f) lies among obstacles; the nearest clear place on ring %d is taken" \
+                [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $ring]
+            return [lrange $best 1 2]
+        }
+    }
+    error "no free place for a spare cluster near ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
+}
+
+proc clear_from {x y} {
     global obstacles outline_width outline_height block
     set core [$block getCoreArea]
     set left [expr {$x - $outline_width / 2}]
@@ -224,7 +255,7 @@ proc clear_corner {x y} {
             return [list $left $bottom]
         }
     }
-    error "no free place for a spare cluster near ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
+    return {}
 }
 
 # SPARE CELLS

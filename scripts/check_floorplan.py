@@ -266,8 +266,9 @@ def main():
         halo = settings["pin_halo"]
         strip = (box[0], box[3], box[2], box[3] + halo) if pins_up else (box[0], box[1] - halo, box[2], box[1])
         strip = (strip[0], max(strip[1], core[1]), strip[2], min(strip[3], core[3]))
-        blocked = any(block[0] <= strip[0] and block[1] <= strip[1] and block[2] >= strip[2] and block[3] >= strip[3]
-                      for block in design["blockages"])
+        # DEF coordinates are whole database units: compare them to a thousandth of a unit
+        blocked = any(block[0] <= strip[0] + 1e-6 and block[1] <= strip[1] + 1e-6 and block[2] >= strip[2] - 1e-6
+                      and block[3] >= strip[3] - 1e-6 for block in design["blockages"])
         middle_x = (cell_boxes[:, 0] + cell_boxes[:, 2]) / 2
         middle_y = (cell_boxes[:, 1] + cell_boxes[:, 3]) / 2
         inside = numpy.nonzero((middle_x > strip[0]) & (middle_x < strip[2]) & (middle_y > strip[1]) & (middle_y < strip[3]))[0]
