@@ -369,3 +369,84 @@ BIST and its fault run pass (finding 21). The clock network draws 10.14 mW after
 release 1.2's tree settings, and 6.5 to 7.3 mW read after the tree on placement estimates (finding 22). The
 ECO trial, which no finding covers, misses its setup bar on the release layout in three attempts and stands in
 ``signoff/pending``; clusters moved to the registers that it changes cost more cells than the goal leaves.
+
+Release 2.1
+-----------
+
+The release 2.1 change (specification, section Release 2.1: the short-outline derivative) was reviewed in one
+pass, by reading, in ordinary operation, at limits and mode changes and against the budgets, with the
+requirements, the plan, the locked limits, and release 2.0's README, run records, specification, flow scripts,
+floorplan check, CI script and Makefile as input. The die (2104.80 x 1443.96 um, 3,039,247 um2, 368 rows), the
+tap coordinates from the grid script's rule (core top 1417.50 um, VDD ring 1422.0 to 1427.0 um; west taps
+1082.97 and 360.99 um, VSS 30 um higher) and the macro stack (592.82 um left for two channels and the south
+band, above the 95.12 um channel minimum) were recomputed and hold. The plan was fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 23
+     - Spare clusters placed at the lanes' maximum search and radius registers repeat release 2.0's layout
+       S1, which gave 41,161 placed cells, 0.699 ns of skew and 10.49 mW of clock power; S2, with one
+       cluster moved, gave 41,044 cells and -0.011 ns of hold.
+     - high
+     - The extra cells came from the setup repair of a changed placement (812 against 339 buffers) and the
+       skew from one tree buffer, and every derivative layout is a new placement; clusters are placed
+       within 100 um of those registers, judged at the first full layout on cells, clock power, skew and
+       hold, and release 2.0's places stand if the new ones cost a bar that the old ones meet.
+     - first full derivative layout record; the derivative's release run; the ECO trial on the derivative
+   * - 24
+     - The derivative's core aspect (1.477) and starting utilization (53.2%) differ from the statement of
+       work's 1.3:1 at 46%, so the floorplan check with the shared settings fails three items (utilization
+       off by 0.072, aspect by 0.177, core height 1391.04 against 1580.04 um).
+     - high
+     - The statement of work's outline stays the requirement of ``jujuy_sf``; the derivative's outline is
+       its own requirement in the specification's derivative section and its locked limits (die area,
+       taps, 6.667 ns); the floorplan check holds each level to its own figures and eases neither.
+     - ``make check-floorplan`` for both levels, and its failure on a damaged derivative DEF and on each
+       level's DEF held to the other level's outline (CI)
+   * - 25
+     - Release 2.0's DEF cannot stay equal "while no input changes": its outline, pins and spare places sit
+       in shared scripts (flow settings, the pin table, the cluster table) and the Makefile builds folders
+       from ``TOP``, which is ``jujuy_sf`` for both levels, so ``make signoff`` would write one
+       ``build/jujuy_sf/final.def`` twice and the period check would read one timing folder for both.
+     - medium
+     - One settings file per level holding release 2.0's present values for ``jujuy_sf``; a ``LEVEL``
+       variable apart from ``TOP`` names the build, netlist, timing and sign-off folders; a clean-clone
+       rebuild proves release 2.0's DEF (sha256 eb16dd6a...) before the derivative's layouts land, and the
+       release run proves it again.
+     - clean-clone rebuild of ``jujuy_sf`` with its DEF hash (run record ``short_outline_2_1``); the
+       release run
+   * - 26
+     - The bars are kept unchanged while only two of eleven release 2.0 layouts met them (191 cells, 0.026
+       ns of skew, 0.257 mW of clock power and 0.004 ns of hold to spare), and moving pins alone took one
+       layout from 40,655 to 41,551 cells; the derivative moves every west and east pin, every band and the
+       fill.
+     - medium
+     - The bars stay. The first step is one full derivative layout with release 2.0's settings, recording
+       cells after repair, clock power after clock-tree synthesis, skew, hold and congestion, and the band
+       heights are set from it; these figures are named as the derivative's main risk.
+     - first full derivative layout record (run record ``short_outline_2_1``)
+   * - 27
+     - A derivative limits file that differs from release 2.0's only in taps, period and die area keeps
+       ``max_delay_ns = 7.518``, so a crossing constrained at 7.0 ns would pass; and the ECO trial judged
+       with the release 2.0 ECO configuration includes release 2.0's limits, whose north taps (y 1611.00 and
+       1618.00 um) lie above the derivative's die top (1443.96 um), so ``ir`` fails.
+     - medium
+     - The derivative's locked limits set ``max_delay_ns = 6.667`` with the 6.667 ns core period; its ECO
+       trial has its own configuration (``signoff/jujuy_sf_short_eco.toml``) that includes the
+       derivative's limits and freezes the derivative's final DEF.
+     - ``signoff validate`` on the locked file; the derivative ECO trial's sign-off
+
+Checked and found sound: the die, rows and area against the goal (753 um2 under it); the north and west tap
+coordinates and the floorplan check's tap pairing (30.8 um); north and south pin places unchanged; the bus
+pins' 137 um range on the shorter west and east edges; static IR drop with the same current per strap over
+straps 12% shorter. Corrected in the plan: the worst current density sits on the VDD Metal1 rails at the west
+ring beside bus stage 1, not on a north strap, and is expected near 0.89 of the limit; skew is set by the SRAM
+lead and the register spread, not by the tree's span. Not checked at review: CI time, which no run record
+gave.

@@ -1307,3 +1307,141 @@ The clock-tree settings of release 1.2 stay (inverter-pair stages, clusters 12 u
 candidate clusters legalized at their stages). The clock power is read after the tree and before routing
 (``make clock-power``, placement estimates for the wires): 7.33 mW on the release candidate. Routed wires add
 about 3 mW to it, and the release figures come from ``make power-ratio`` on the routed layout.
+
+Release 2.1: the short-outline derivative
+-----------------------------------------
+
+Release 2.1 adds a second level, ``jujuy_sf_short``, for the second sector processor's slot, which is as wide as
+release 2.0's die and 189.00 um lower. It is built from the same RTL, netlist function, cycle behaviour, clocks,
+modes and constraints as release 2.0 (top module ``jujuy_sf``, 6.667 ns). Level ``jujuy_sf`` stays release
+2.0's product: its layout does not change, and its final DEF stays equal to the release's (sha256
+eb16dd6a...). No RTL changes in this release.
+
+Levels
+~~~~~~
+
+What differs between the levels is in one settings file per level, ``flow/levels/LEVEL.tcl``: outline, band
+heights, pin places, the tap rule's inputs, spare cluster places and the derivative's flow options (read
+registers at the hit-buffer pins and the repair margins below). ``flow/settings.tcl`` holds the rest and
+sources the level's file. ``LEVEL`` (default ``jujuy_sf``), apart from the top module, names the build folder
+``build/LEVEL``, the sign-off configuration ``signoff/LEVEL.toml`` and its folder ``build/signoff/LEVEL``.
+``make signoff`` signs off both levels side by side and ``make handoff`` builds and reads back a hand-off
+folder for each.
+
+Slot and outline
+~~~~~~~~~~~~~~~~
+
+The statement of work's outline, 1.3:1 at 46% starting utilization, stays the requirement of ``jujuy_sf``. The
+derivative's outline is its own requirement, set by the slot; the floorplan check holds each level to its own
+figures and eases neither.
+
+- Core 2053.92 x 1391.04 um: 368 rows, 50 fewer than release 2.0's 418, on the same width.
+- Die 2104.80 x 1443.96 um, 3,039,247 um2, 88.4% of release 2.0's die and 753 um2 under the locked 3,040,000.
+- Core aspect 1.48:1 (2053.92 / 1391.04 = 1.477).
+- Starting utilization 53.2%: the same 551,960 um2 of cells and 968,087 um2 of macros over 2.857 mm2 of core.
+
+Band heights
+~~~~~~~~~~~~
+
+The macro rows keep their order, orientation and data flow: the hit-buffer halves and radius-time tables on the
+north edge, each lane's banks facing across its channel, the central spine, the refit and segment output east,
+and the bus band south with no macro over it. From the core's top down:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - release 2.0 (um)
+     - derivative (um)
+   * - north macro row to the core's top
+     - 120.96
+     - 120.96
+   * - pin halo and north band (logic under the north row)
+     - 40 + 80
+     - 40 + 80
+   * - lane row 0: banks and channel
+     - 2 x 139.86 + 215.46
+     - 2 x 139.86 + 215.46
+   * - lane row 1: banks and channel
+     - 2 x 139.86 + 215.46
+     - 2 x 139.86 + 215.46
+   * - south band (bus stages, AHB slave, registers, BIST sequencer)
+     - 347.76
+     - 158.76
+   * - central spine, between the lane columns (width)
+     - 205.39
+     - 205.39
+
+The cut was set from release 2.0's final layout, measured by band (``scripts/band_utilization.py``: placed
+standard-cell area over free area, and signal wire on Metal2 to Metal5 over track length): north band 45% of
+its free area and 18% of its tracks, the channel rows 57% and 61% with 17% and 16%, the south band 19% and
+11%. The south band is the least used on both counts, and cut by the whole 189 um it rises to about 42%,
+still under the channels, so no other band gives up height and the lane rows stay where they stood below the
+die's top. The first full derivative layout confirmed it: south band 33% of its free area and 22% of its
+tracks, north band 51%, channel rows 57% and 58%, no gcell short of tracks at global route, 0.1% of the die
+over 100% of what detailed routing can fill (run record ``short_outline_2_1``). The heights above stand.
+The candidate-stage fences keep their 150 um where the band allows it; in the 158.76 um band each fence runs
+from the core's bottom to 10 um under the lowest banks, 148.76 um.
+
+Pins and taps
+~~~~~~~~~~~~~
+
+Pin names, directions, layers, widths, sides and order stay release 2.0's. North and south pins keep their x
+places exactly; north pins keep their distance from the die's top edge. West and east pins keep their
+distance from the centre of the band that they face, in whole 0.48 um tracks (``flow/pins.tcl``): the
+candidate bus follows its stages' fences (centre 289.07 um in release 2.0, 100.84 um here, so ``cand_in`` and
+``cand_out`` move down 188.16 um together and span 32.16 to 168.96 um on both edges), and the segment port
+follows lane 2's channel (centre 1115.54 um, 926.54 um here: 189.12 um down). The taps follow release 2.0's
+rule on the new die: three north on the TopMetal1 straps nearest 1/6, 1/2 and 5/6 of the width, two on the
+west ring at 3/4 and 1/4 of the die height, VSS one strap pitch from VDD. They land at the locked
+coordinates: VDD (340.44, 1422.00), (1060.44, 1422.00), (1780.44, 1422.00), (18.44, 1082.97),
+(18.44, 360.99); VSS (370.44, 1429.00), (1090.44, 1429.00), (1810.44, 1429.00), (11.44, 1112.97),
+(11.44, 390.99).
+
+Grid
+~~~~
+
+The grid keeps release 2.0's straps, widths, pitches and ring (``flow/power.tcl`` and the shared settings),
+over the shorter core: the vertical TopMetal1 straps are 189 um shorter, and the ring's west side carries the
+two west taps 722 um apart instead of 816 um.
+
+Spare places
+~~~~~~~~~~~~
+
+32 clusters of 19, 608 cells, with release 2.0's contents and rules, placed by query. Each lane's channel
+cluster stands at the centre of its channel unless that lies more than 100 um from the median place of the
+lane's maximum search registers (``peak_count``, ``peak_bin``), and then at that median; each spine cluster
+stands at the median place of its lane's radius registers (``in_r``). Where a query's point lies inside a
+macro and its halo, the cluster takes the nearest clear place on rings around it. On the release layout lanes
+0 and 1 keep their channel centres (58 um from the search registers), lanes 2 and 3 go to their registers
+(293 and 341 um from the channel centres). Release 2.0's places on the same outline and flow (run record
+``short_outline_2_1``) decide whether these stand: they stand where they cost no bar that release 2.0's
+places meet.
+
+Read registers and repair margins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the first derivative layout the placer pulled hit-buffer half 0's capture registers up to 1,464 um from its
+data pins toward the refit, and the read from the macro's clock pin into them, which has about 1 ns after the
+access time, missed the setup bar (+0.282 ns at sign-off) while the products after it kept +0.591 ns. The
+derivative therefore places the registers behind each of half 0's data outputs (its collar's read register
+and its capture register, found through at most two gates) in the four rows under that pin before global
+placement, and holds them there until the rest is placed. The refit's products then carry the wire to the
+east column; repairing them on the global routes to release 2.0's margin of 0.45 ns added about 1,100 buffers
+and rebuilt about 500 cones of logic (41,612 placed cells). The derivative's global-route repair works to
+0.30 ns, the specification's margin for that stage (section Setup repair margin), and its ECO stage repairs on
+the extracted routes to 0.60 ns with buffers as well as sizes: the extracted routes show the detours that the
+estimate misses, and sign-off read long nets on weak drivers up to 0.25 ns worse than the flow's
+extraction. Where setup misses on the routes of the repaired design, the global-route stage repairs once more
+on them. Level ``jujuy_sf`` uses none of these options.
+
+Power, IR drop and current density
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same virus and sustained power (116.8 and 54.4 mW typical in release 2.0) flow through a grid that is
+shorter from the north taps to the south band and whose west taps lie 722 um apart instead of 816 um, so the
+static drop at 1.25 times the virus power is expected at or under release 2.0's 18.81 and 19.69 mV. Release
+2.0's worst current density (0.782 of the limit) sits on the VDD Metal1 rails at the west ring beside bus
+stage 1; the mean power density rises by 1/0.884, so the derivative's is expected near 0.89 of the limit.
+The clock network is expected near release 2.0's, since the tree keeps its settings and the sinks are the
+same; its power is read after the tree and before routing (``make clock-power``).
