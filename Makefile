@@ -28,7 +28,7 @@ include tools/dft.mk
 export BUILD LEVEL MACROS THREADS
 export NETLIST := $(BUILD)/synth/$(TOP).v
 
-.PHONY: all synth signoff-level $(STAGES) simulate equivalence early power-estimate clock-power check-floorplan picture signoff final drc-full-deck readme-picture release-picture clean FORCE
+.PHONY: all synth signoff-level compare-lef $(STAGES) simulate equivalence early power-estimate clock-power check-floorplan picture signoff final drc-full-deck readme-picture release-picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: place_detail
@@ -153,8 +153,20 @@ signoff:
 		grep -E '^(SIGNOFF |MAKE SIGNOFF|CHECK |.*(PASS|FAIL):)' build/logs/signoff_$$level.log; \
 		[ "$$(cat build/logs/signoff_$$level.status)" = 0 ] || failed="$$failed $$level"; \
 	done; \
+	if [ "$(sort $(SIGNOFF_LEVELS))" = "$(sort $(LEVELS))" ]; then \
+		echo "=== abstracts"; $(MAKE) --no-print-directory compare-lef || failed="$$failed abstracts"; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "MAKE SIGNOFF FAIL:$$failed"; exit 1; fi; \
 	echo "MAKE SIGNOFF PASS: $(SIGNOFF_LEVELS)"
+
+# The derivative's abstract against release 2.0's: another SIZE, every pin's name, direction, layers and
+# widths on the same side, north and south pins at the same x; and the comparison fails on a copy with
+# one north pin moved a track
+compare-lef:
+	@test -f build/jujuy_sf/final.lef && test -f build/jujuy_sf_short/final.lef
+	$(PYTHON) scripts/compare_lef.py build/jujuy_sf/final.lef build/jujuy_sf_short/final.lef --derivative
+	$(PYTHON) tests/cases/lef_damage.py build/jujuy_sf_short/final.lef build/jujuy_sf_short/final_damaged.lef
+	! $(PYTHON) scripts/compare_lef.py build/jujuy_sf/final.lef build/jujuy_sf_short/final_damaged.lef --derivative
 
 signoff-level: place_detail finish gds
 	@failed=""; \
