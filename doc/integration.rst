@@ -26,6 +26,37 @@ replaces the 1.2 LEF. What the chip sees at the ports, cycle by cycle, is that o
   6.667 ns.
 - Memory BIST takes 5,650 core cycles, three more than in release 1.2.
 
+Release 2.1: the short-outline derivative
+-----------------------------------------
+
+Release 2.1 adds ``jujuy_sf_short`` for the second sector processor's slot, which is as wide as release 2.0's
+die and 189.00 um lower. Release 2.0's block (level ``jujuy_sf``) is unchanged and stays the part for the
+first slot. The derivative is the same block in another outline.
+
+What it shares with release 2.0:
+
+- The RTL, the netlist function and the cycle behaviour at every port; the top module and cell name
+  ``jujuy_sf``; the clocks (``clk`` up to 150 MHz, ``hclk`` at 50 MHz, shift clocks at 25 MHz), modes,
+  constraints, port budgets and crossings; the memory BIST (5,650 core cycles) and the scan chains (7 on
+  ``clk``, 1 on ``hclk``).
+- Pin names, directions, layers, widths, sides and order; the TopMetal2 keep-out; supply pins on TopMetal1;
+  the power targets (clock network at most 10.4 mW, 55.0 mW sustained, typical corner).
+
+How it differs at the chip:
+
+- Outline: die 2104.80 x 1443.96 um (release 2.0: 2104.80 x 1632.96 um), 3.039 mm2.
+- Pins: north and south pins keep their x places; north pins sit on the new top edge, 189.00 um lower in the
+  chip's frame if the two slots share a bottom edge. On the west and east edges ``cand_in`` and ``cand_out``
+  span 32.16 to 168.96 um (188.16 um lower than in release 2.0, still at one height on both edges, so the
+  bus between neighbouring blocks crosses straight), and ``seg_*`` span 878.88 to 996.00 um (189.12 um lower).
+  ``doc/pin_table.rst`` is release 2.0's; the derivative's hand-off folder holds its own pin table.
+- Supply taps: VDD at (340.44, 1422.00), (1060.44, 1422.00), (1780.44, 1422.00) on the north edge and
+  (18.44, 1082.97), (18.44, 360.99) on the west edge; VSS at (370.44, 1429.00), (1090.44, 1429.00),
+  (1810.44, 1429.00), (11.44, 1112.97), (11.44, 390.99), all on TopMetal1. The chip's grid must reach these.
+- Views: ``make handoff`` builds the derivative's folder in ``build/jujuy_sf_short/handoff/`` with the same
+  file names as release 2.0's (the cell is ``jujuy_sf`` in both), so a chip that uses both parts keeps the
+  two folders apart and renames one cell on import.
+
 
 Views
 -----
