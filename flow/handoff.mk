@@ -5,7 +5,7 @@
 # included after tools/power.mk.
 # The views come from a release's build folder or from the folder of a metal-only ECO result, which
 # holds the same final files:
-#   make handoff                      both levels' folders, build/LEVEL/handoff, each read back
+#   make handoff                      both levels' folders, build/LEVEL/handoff, side by side, each read back
 #   make handoff LEVEL=NAME           one level's (also with HANDOFF_FROM and HANDOFF, as below)
 #   make handoff-level LEVEL=NAME [HANDOFF_FROM=build/eco_fix HANDOFF=build/handoff_eco_fix]
 HANDOFF_FROM ?= $(BUILD)
@@ -143,11 +143,16 @@ handoff-checks:
 # hand-off
 HANDOFF_LEVELS ?= $(if $(filter command line,$(origin LEVEL) $(origin HANDOFF_FROM)),$(LEVEL),$(LEVELS))
 
+# The levels' folders are built side by side, each on the cores that make signoff gives it
 handoff:
+	@mkdir -p build/logs
+	@$(foreach level,$(HANDOFF_LEVELS),($(MAKE) --no-print-directory LEVEL=$(level) CPUS=$(CPUS_$(level)) handoff-level handoff-readback \
+		> build/logs/handoff_$(level).log 2>&1; echo $$? > build/logs/handoff_$(level).status) &) wait
 	@failed=""; \
 	for level in $(HANDOFF_LEVELS); do \
-		echo "=== hand-off of level $$level"; \
-		$(MAKE) --no-print-directory LEVEL=$$level handoff-level handoff-readback || failed="$$failed $$level"; \
+		echo "=== hand-off of level $$level (build/logs/handoff_$$level.log)"; \
+		grep -E '^(LEF PINS|READBACK|manifest)' build/logs/handoff_$$level.log; \
+		[ "$$(cat build/logs/handoff_$$level.status)" = 0 ] || failed="$$failed $$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "HANDOFF FAIL:$$failed"; exit 1; fi; \
 	echo "HANDOFF PASS: $(HANDOFF_LEVELS)"
