@@ -52,7 +52,7 @@ $(POWER_IR)/%_power.txt: $(POWER_IR)/%_window.vcd scripts/power_workload.tcl scr
 
 power-ratio: $(POWER_IR)/sustained_power.txt $(POWER_IR)/virus_power.txt
 	@grep -h '^ANNOTATION' $(POWER_IR)/sustained_power.log $(POWER_IR)/virus_power.log
-	@$(PYTHON) scripts/power_ratio.py $(POWER_IR) --minimum $(RATIO_MIN) \
+	@$(PYTHON) scripts/power_ratio.py $(POWER_IR) --minimum $(RATIO_MIN) --pending signoff/pending --level $(LEVEL) \
 		--clock-max $(CLOCK_MAX) --sustained-max $(SUSTAINED_MAX) > $(POWER_IR)/power_ratio.txt; \
 		status=$$?; cat $(POWER_IR)/power_ratio.txt; exit $$status
 
