@@ -19,7 +19,11 @@ set_dont_use $layout_dont_use
 # these registers has about 1 ns after the macro's access time, against a whole cycle for the paths that
 # follow them; left to the placer, half 0's capture registers went up to 1,464 um from their pins, and a
 # region for them left the collar's read registers 250 um off and the pins' nets long.
+# With read_register_mode "after" the registers and the gates between them and the pin are moved there
+# once the rest is placed instead, in the two rows below the registers, and nothing is held.
 set held {}
+set after_moves {}
+set read_register_after [expr {[info exists read_register_mode] && $read_register_mode eq "after"}]
 if {[info exists read_register_macros]} {
     set block [ord::get_db_block]
     foreach row [$block getRows] {
@@ -45,6 +49,7 @@ if {[info exists read_register_macros]} {
             # Registers behind the pin: a register's D on the net, or on the output of a gate on it, or of
             # a gate after that
             set registers {}
+            set gates {}
             set nets [list [$iterm getNet] 0]
             while {[llength $nets]} {
                 set nets [lassign $nets net depth]
@@ -62,6 +67,9 @@ if {[info exists read_register_macros]} {
                             lappend registers $inst
                         }
                     } elseif {$depth < 2} {
+                        if {$inst ni $gates} {
+                            lappend gates $inst
+                        }
                         foreach output [$inst getITerms] {
                             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                                 lappend nets [$output getNet] [expr {$depth + 1}]
@@ -81,13 +89,32 @@ if {[info exists read_register_macros]} {
                 } else {
                     set y [expr {$row_height * ceil(($edge + $pin_halo) / $row_height - 1e-6) + ($row - 1) * $row_height}]
                 }
-                $register setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-                $register setPlacementStatus FIRM
-                lappend held $register
+                if {$read_register_after} {
+                    lappend after_moves [list $register $x $y]
+                } else {
+                    $register setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+                    $register setPlacementStatus FIRM
+                    lappend held $register
+                }
                 incr placed
             }
+            if {$read_register_after} {
+                set index 0
+                foreach gate $gates {
+                    set row [expr {5 + ($bit + $index) % 2}]
+                    set x [expr {$site_width * round(([ord::dbu_to_microns $pin_x] - [ord::dbu_to_microns [[$gate getMaster] getWidth]] / 2) / $site_width)}]
+                    if {$outward < 0} {
+                        set y [expr {$row_height * floor(($edge - $pin_halo) / $row_height + 1e-6) - $row * $row_height}]
+                    } else {
+                        set y [expr {$row_height * ceil(($edge + $pin_halo) / $row_height - 1e-6) + ($row - 1) * $row_height}]
+                    }
+                    lappend after_moves [list $gate $x $y]
+                    incr index
+                }
+            }
         }
-        puts [format "PLACE %s: %d read registers held below its data pins" [$macro getName] $placed]
+        puts [format "PLACE %s: %d read registers %s below its data pins" [$macro getName] $placed \
+            [expr {$read_register_after ? "to be moved, with their gates," : "held"}]]
     }
 }
 
@@ -97,6 +124,14 @@ global_placement -timing_driven -routability_driven -density $placement_density 
 # The held registers take part in legalization and repair from here on
 foreach register $held {
     $register setPlacementStatus PLACED
+}
+# Registers and gates moved below their pins once the rest is placed; legalization follows later
+foreach move $after_moves {
+    lassign $move inst x y
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+}
+if {[llength $after_moves]} {
+    puts "PLACE [llength $after_moves] read registers and gates moved below their pins"
 }
 
 write_db $build/place_global.odb
