@@ -275,3 +275,34 @@ shown unrepaired. Area is the cells and macros as placed.
      - 0
      - 0
      - 1,714,897
+   * - `short_outline_2_1 <short_outline_2_1.rst>`_, first layout
+     - the short-outline derivative (level ``jujuy_sf_short``, core 2053.92 x 1391.04 um) with release 2.0's
+       flow settings and the south band cut by 189 um (SA); sign-off timing only. Misses setup at hit-buffer
+       half 0's read and skew
+     - +0.282
+     - 0
+     - +0.081 (fast corner)
+     - 0
+     - 0 (router)
+     - 1,711,777
+   * - `short_outline_2_1 <short_outline_2_1.rst>`_, release candidate
+     - half 0's read registers under its pins, global-route repair to 0.30 ns and the ECO stage to 0.60 ns
+       with buffers (V8, commit 0362ff3); SIGNOFF PASS without the release bars. Eleven other layouts in the
+       record decided the flow; the clock network draws 11.41 mW against 10.4 mW (pending)
+     - +0.464
+     - 0
+     - +0.075 (fast corner)
+     - 0
+     - 0
+     - 1,716,794
+   * - `eco_trial_2_1 <eco_trial_2_1.rst>`_
+     - release 2.0's full metal-only ECO trial on the derivative's release layout with its own configuration:
+       28 gates and a flop on 29 spares, every cell as released; passes the stage at +0.410 and +0.072 ns,
+       ``frozen``, ``equiv``, the layout checks, clock spacing, scan and BIST on the ECO netlist, the patched
+       bench, power, drop and goals
+     - +0.464
+     - 0
+     - +0.075 (fast corner)
+     - 0
+     - 0
+     - 1,716,794
