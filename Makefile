@@ -150,7 +150,7 @@ signoff:
 	@failed=""; \
 	for level in $(SIGNOFF_LEVELS); do \
 		echo "=== level $$level (build/logs/signoff_$$level.log)"; \
-		grep -E '^(SIGNOFF |MAKE SIGNOFF|CHECK |.*(PASS|FAIL):)' build/logs/signoff_$$level.log; \
+		grep -E '^(SIGNOFF |MAKE SIGNOFF|CHECK |.*(PASS|FAIL|OPEN):)' build/logs/signoff_$$level.log; \
 		[ "$$(cat build/logs/signoff_$$level.status)" = 0 ] || failed="$$failed $$level"; \
 	done; \
 	if [ "$(sort $(SIGNOFF_LEVELS))" = "$(sort $(LEVELS))" ]; then \
