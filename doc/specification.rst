@@ -1414,9 +1414,9 @@ lane's maximum search registers (``peak_count``, ``peak_bin``), and then at that
 stands at the median place of its lane's radius registers (``in_r``). Where a query's point lies inside a
 macro and its halo, the cluster takes the nearest clear place on rings around it. On the release layout lanes
 0 and 1 keep their channel centres (58 um from the search registers), lanes 2 and 3 go to their registers
-(293 and 341 um from the channel centres). Release 2.0's places on the same outline and flow (run record
-``short_outline_2_1``) decide whether these stand: they stand where they cost no bar that release 2.0's
-places meet.
+(293 and 341 um from the channel centres). With release 2.0's places on the same outline and flow the
+layout came out at 41,387 placed cells, over the goal that these places meet at 40,553, so these stand (run
+record ``short_outline_2_1``, V9 against V8).
 
 Read registers and repair margins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1445,3 +1445,61 @@ static drop at 1.25 times the virus power is expected at or under release 2.0's 
 stage 1; the mean power density rises by 1/0.884, so the derivative's is expected near 0.89 of the limit.
 The clock network is expected near release 2.0's, since the tree keeps its settings and the sinks are the
 same; its power is read after the tree and before routing (``make clock-power``).
+
+Targets of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every target of ``jujuy_sf_short`` is release 2.0's, at 6.667 ns, judged by its own sign-off configuration
+(``signoff/jujuy_sf_short.toml``, which includes its locked limits) with ``--release`` and by the project's
+checks of ``make signoff``. A target that three different, well-founded attempts miss stands in
+``signoff/pending`` with its best figure and cause. Figures from the release 2.1 run (run record
+``release_2_1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - goal
+     - ``jujuy_sf_short``
+   * - die area; supply taps
+     - at most 3,040,000 um2; the locked coordinates
+     - 3,039,247 um2; five a rail at the locked places
+   * - core clock period, ``func`` and ``mbist``
+     - at most 6.667 ns
+     - 6.667 ns
+   * - setup WNS, slow corner, every mode
+     - at least +0.333 ns
+     - +0.464 ns
+   * - hold WNS, fast corner, every mode, clock-gating checks included
+     - at least +0.050 ns
+     - +0.075 ns
+   * - placed standard cells, spares counted apart
+     - at most 41,000 with 608 spares
+     - 40,553 (39,945 and 608 spares)
+   * - clock network and total power, sustained run, typical corner
+     - at most 10.4 and 55.0 mW
+     - 11.41 and 55.67 mW, open in ``signoff/pending`` after three attempts
+   * - power virus over sustained power
+     - at least 1.3
+     - 2.134 (118.81 mW)
+   * - static IR drop at 1.25 times the virus power, VDD and VSS
+     - under 24 mV each
+     - 18.99 and 19.95 mV
+   * - current density, worst share of the limit
+     - at most 1
+     - 0.892
+   * - skew, insertion delay, slow corner; port registers
+     - at most 0.6, 3.0 and 0.3 ns
+     - 0.534, 1.986 and 0.17 ns
+   * - SRAM clock lead over the driving registers, slow corner
+     - 0.3 to 0.4 ns
+     - 0.325 to 0.372 ns
+   * - equivalence; scan and memory BIST on the final netlist, with their fault runs
+     - proved; every chain, all 12 macros
+     - proved; pass
+   * - abstract against release 2.0's
+     - another SIZE, the same pins, sides and layers, north and south pins at the same x
+     - SIZE 2104.8 by 1443.96, 0 differences
+   * - release 2.0's full ECO trial on the release layout
+     - +0.333 and +0.050 ns, and every check of an ECO result
+     - passes (run record ``eco_trial_2_1``)
