@@ -450,3 +450,15 @@ straps 12% shorter. Corrected in the plan: the worst current density sits on the
 ring beside bus stage 1, not on a north strap, and is expected near 0.89 of the limit; skew is set by the SRAM
 lead and the register spread, not by the tree's span. Not checked at review: CI time, which no run record
 gave.
+
+Outcome on the release 2.1 layouts (run records ``short_outline_2_1``, ``release_2_1`` and ``eco_trial_2_1``):
+clean clones after the move to level settings and the release run rebuilt release 2.0's final DEF (finding 25).
+Each level's floorplan check passes on its own layout, fails on the other level's outline and taps, and fails
+on a damaged DEF of each level in CI (finding 24). The first full derivative layout gave 40,552 placed cells,
+7.12 mW of clock power after the tree, 0.632 ns of skew and +0.081 ns of hold, with setup at +0.282 ns at
+hit-buffer half 0's read; the release candidate holds half 0's read registers at its pins and repairs to lower
+global-route margins, and meets cells, skew and hold with 447 cells, 0.066 ns and 0.025 ns to spare, but its
+tree builder chose buffers and the clock network draws 11.41 mW, which stands in ``signoff/pending``
+(finding 26). The clusters placed by query meet the cell goal where release 2.0's places on the same flow gave
+41,387 cells, and release 2.0's full ECO trial passes on the derivative (finding 23). The derivative's ECO
+configuration includes its own limits and its ``ir`` check passes on the trial's result (finding 27).
