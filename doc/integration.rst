@@ -61,7 +61,8 @@ How it differs at the chip:
 Views
 -----
 
-``make handoff`` builds every view from a clean checkout into ``build/jujuy_sf/handoff/``, with a ``MANIFEST``
+``make handoff`` builds every view of each level from a clean checkout into ``build/jujuy_sf/handoff/`` and
+``build/jujuy_sf_short/handoff/``, and reads each folder back; each folder has a ``MANIFEST``
 that gives each file's size, sha256 and the command that made it.
 
 .. list-table::
