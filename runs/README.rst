@@ -306,3 +306,15 @@ shown unrepaired. Area is the cells and macros as placed.
      - 0
      - 0
      - 1,716,794
+   * - `release_2_1 <release_2_1.rst>`_
+     - release 2.1 from a clean clone of f8a6068, both levels side by side: SIGNOFF PASS with the release bars
+       for each, MAKE SIGNOFF PASS with the derivative's clock and sustained power open in the pending list,
+       release 2.0's final DEF rebuilt, the derivative's abstract compared with release 2.0's; hand-off of both,
+       read back with 0 faults for ``jujuy_sf`` and 3 for ``jujuy_sf_short`` (``scan_in[3]``'s model). Figures
+       of ``jujuy_sf_short``
+     - +0.464
+     - 0
+     - +0.075 (fast corner)
+     - 0
+     - 0
+     - 1,716,794

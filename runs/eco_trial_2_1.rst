@@ -109,3 +109,47 @@ The goals: 453 cycles a seed and 525 of worst latency (at most 470 and 560), 3.0
 release 2.0's ECO configuration, whose taps lie above this die's top, would fail it (design review, finding
 27). The trial's setup and hold equal the release layout's: the worst paths are the hit buffer's reads, which
 the patch does not touch.
+
+Hand-off and read-back
+----------------------
+
+The hand-off of the result was built in a patched copy of the release commit ``f8a6068`` (the same derivative
+layout, with the project's power check that reads the pending list), since its gate-level workload runs need the
+patched bench::
+
+   cd build/eco_short/project21
+   make handoff LEVEL=jujuy_sf_short HANDOFF_FROM=<root>/build/eco_short/full HANDOFF=<root>/build/eco_short/handoff
+
+It built all 50 files of the folder in 39 minutes, beside the release run, and its checks passed or stood open as
+on the release layout::
+
+   RESET_X PASS on final: no unknown control output in 465 samples over 2551 ns
+   SCAN_SHIFT PASS on final: 8 chains, 6463 flops, 4 captures, none differ
+   SCAN_FAULT PASS on final_fault: chain 3 found broken by the tracer and the simulation, all others pass
+   MBIST_NETLIST PASS on final: done in 5651 core cycles, fail 0, flags 000 as expected
+   MBIST_FAULT PASS on final_fault: memory 9 reported failing alone, done in 5651 core cycles, fail 1, flags 200 as expected
+   POWER RATIO PASS: virus 109.939 mW / sustained 55.669 mW = 1.975, minimum 1.30
+   CLOCK POWER OPEN: sustained clock network 11.418 mW, limit 10.40 mW (signoff/pending: jujuy_sf_short_clock_power)
+   SUSTAINED POWER OPEN: sustained total 55.669 mW, limit 55.00 mW (signoff/pending: jujuy_sf_short_sustained_power)
+   IR DROP PASS: at 1.25 x virus power VDD 17.65 mV, VSS 18.53 mV, limit 24.00 mV; at 1.00 x VDD 14.12 mV, VSS 14.83 mV, limit 19.20 mV
+   EM PASS: worst ratio 0.821 (VDD Metal1 grid), limit scale 1.00
+
+The abstract keeps the derivative's size (2104.8 by 1443.96 um) and its 691 pins. The read-back fails, as it
+does on the release layout's own folder (run record ``release_2_1``), on one port and nothing else::
+
+   LEF PINS 691, DEF PINS 691
+   LEF PINS largest difference in centre or size: 0.0000 um (none)
+   CAND func_slow: 192 of 192 bits pass one stage-1 and one stage-2 register, worst slack between them 1.973 ns; model arcs from cand_in: 0
+   CAND func_fast: 192 of 192 bits pass one stage-1 and one stage-2 register, worst slack between them 0.621 ns; model arcs from cand_in: 0
+   LIB func_slow test inputs setup or late 0.0217 (scan_in[3]), hold or early 0.0202 (scan_in[3]) ...
+   FAULT LIB func_slow test inputs differs from flat timing in the router by 0.022 ns
+   FAULT LIB shift_slow test inputs differs from flat timing in the router by 0.022 ns
+   FAULT LIB mbist_slow test inputs differs from flat timing in the router by 0.022 ns
+   READBACK FAIL: 3 faults
+
+The slow Liberty model reads ``scan_in[3]``'s setup 0.022 ns and its hold 0.020 ns away from flat timing of
+the netlist, against the read-back's tolerance of 0.02 ns (release 2.0: 0.014 ns). The port's net runs 880 um
+from its pin at the south-east corner to a repeater at (1223.5, 26.5) um in front of chain 3's first flop, in
+the seed table, and the model's arcs for that wire depart from the flat figure. The patch does not touch that port; the miss is
+the release layout's, and it is listed open with the release (README, open points). Everything else of the
+trial passes.

@@ -141,6 +141,25 @@ Runs
      - not run
      - 41,387
      -
+   * - V10
+     - V8 without holding half 0's read registers
+     - +0.282 / +0.071
+     - +0.310 / +0.065
+     - 40,403
+     - 0.613
+   * - V11
+     - V8 with half 0's read registers and their gates moved under the pins after global placement
+     - +0.361 / +0.070
+     - +0.188 / +0.074
+     - 41,386
+     - 0.662
+   * - V13
+     - V8, each port whose lone buffer stands over 50 um from its pin given a buffer at the pin (after the
+       release run, for the hand-off read-back of ``scan_in[3]``)
+     - +0.455 / +0.071
+     - not run
+     - 41,060
+     -
 
 Bars: setup at least +0.333 ns, hold at least +0.050 ns, at most 41,000 placed cells with the 608 spares,
 skew at most 0.6 ns.
@@ -256,3 +275,28 @@ registers, 293 and 341 um from their channel centres; each spine cluster at its 
 peak cluster's point fell inside lane 3's positive bank and its halo, so it took the nearest clear place,
 71 um off. V9 is V8 with release 2.0's places on the same outline and flow: 41,387 placed cells, over the goal
 that V8 meets, so the query's places stand. V9's sign-off timing was not run.
+
+After V8: clock power and the read-back
+---------------------------------------
+
+V8's routed clock network draws 11.41 mW and its sustained run 55.67 mW (limits 10.4 and 55.0 mW). Its tree is
+one of buffers (559 buf_8, 380 buf_2, 139 buf_16), 8.20 mW after the tree, where SA's and release 2.0's paired
+inverters (7.12 and 7.33 mW): the tree builder, with release 2.0's settings, chose buffers on every layout
+that placed half 0's read registers under its pins (SC, V1 to V4, V7 to V9, V11) and inverters on those that did not (SA,
+V10). V10 and V11 were the attempts at the power targets:
+
+- V10, without the held registers and with V8's margins: 10.16 mW and 54.40 mW, both met, with an inverter
+  tree identical in its cells to SA's; setup +0.310 ns at half 0's read (capture registers 1,462 um from their
+  pins), skew 0.613 ns and half 1's SRAM lead 0.286 ns miss.
+- V11, the registers and the gates in front of them moved under the pins after global placement, so that the
+  rest is placed as in SA: a buffer tree again (667 buf_2, 260 buf_8), 10.54 and 54.83 mW; setup +0.188 ns at
+  the peak unit, skew 0.662 ns and 41,386 cells miss.
+
+The power targets stand in ``signoff/pending`` with V8's figures, since every other bar holds only there.
+
+The release run's hand-off read-back of the derivative found ``scan_in[3]``'s timing model 0.022 ns off flat
+timing, over its 0.02 ns tolerance (run record ``release_2_1``). V13 gave every port whose one buffer stands
+over 50 um from its pin a buffer at the pin, in the clock-tree stage: 554 port buffers against 351 and 41,060
+placed cells, over the goal, so V8 stays and the read-back stands open. Applied to ``jujuy_sf``, the same rule
+changed its final DEF (sha256 4aca0ce9...), so it was not kept for either level.
+

@@ -4,73 +4,102 @@ Jujuy-SF is the segment finder of one drift-tube chamber station in a Level-1 mu
 (position and slope) followed by up to 63 hits, votes every hit into a compact Hough space of 24 slope bins by
 256 intercept bins around the seed, takes the highest bin, corrects its line by a least-squares fit of the
 drift-radius residuals, and sends one 64-bit segment per seed. A 192-bit candidate bus crosses the block on two
-pipeline stages. The block is one flat level, `jujuy_sf`, in IHP SG13G2: a 150 MHz core clock (release 2.0;
+pipeline stages. The block is one flat top module, `jujuy_sf`, in IHP SG13G2: a 150 MHz core clock (release 2.0;
 133 MHz up to release 1.2), a 50 MHz AHB-Lite clock, four vote lanes and twelve SRAM macros, with full scan and
-memory BIST.
+memory BIST. It is laid out as two levels: `jujuy_sf`, release 2.0's block in the statement of work's outline,
+and `jujuy_sf_short`, the short-outline derivative of release 2.1 for a slot 189.00 um lower.
 
-![routed layout](runs/layout_small.png)
+![routed layout of jujuy_sf](runs/layout_small.png) ![routed layout of jujuy_sf_short](runs/layout_small_short.png)
 
 ## Status
 
-**Release 2.0, the 150 MHz grade, stands at commit `4827a42`** (RTL frozen at `62d704d`). From a clean clone
-of that commit with an empty `build/`, `make signoff SIGNOFF_FLAGS=--release` at 8 threads gave SIGNOFF PASS
-(30 checks, the release bars and the goals of release 2.0) and MAKE SIGNOFF PASS in 33 minutes. A clean run of
-commit `369efa2`, whose layout is the same (equal final DEF), gave SIGNOFF PASS and failed only the project's own
-proof of the refit products on a spare flop in a scan chain, which `4827a42` mends; its `make handoff` built the
-hand-off folder (50 files) and the read-back passed with 0 faults (`runs/release_2_0.rst`). Release 2.0 runs the core clock
-at 6.667 ns with the function and the cycle behaviour of release 1.2 at every port, in the same outline, pins and
-supply taps, so its LEF replaces release 1.2's unchanged. The RTL changes are the BIST collars' registered
-compare, the seed unit's clock-gate enable from registers and the hit handshake formed for both outcomes; the flow
-keeps the frozen outline and pins, re-derived repair margins, placement without the placer's own buffers and four
-more spare clusters in the central spine (specification, section Release 2.0 targets; `runs/speed_grade_2_0.rst`).
-The figures below come from the release runs. The commits after `4827a42` change the metal-only ECO stage
-(spares assigned by slack, clock spacing rounds), run records and documents; a clean clone of `5fb01fd`
-rebuilt the same final DEF with SIGNOFF PASS and MAKE SIGNOFF PASS (`runs/release_2_0.rst`). The ECO trial
-on the release layout stands in `signoff/pending` after three attempts (open points below).
+**Release 2.1 stands at commit `f8a6068`**: level `jujuy_sf` is release 2.0's block, unchanged, and level
+`jujuy_sf_short` is its short-outline derivative (die 2104.80 x 1443.96 um, 189.00 um lower), from the same RTL,
+constraints and clocks (specification, section Release 2.1: the short-outline derivative). From a clean clone
+of `f8a6068` with an empty `build/` at 8 threads, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for
+both levels and MAKE SIGNOFF PASS in 35 minutes, and `make handoff` built and read back both hand-off folders
+in 30 minutes; `jujuy_sf`'s folder read back with 0 faults, and the derivative's with 3 on one port's timing
+model (open points below; `runs/release_2_1.rst`). Release 2.0's layout is unchanged: the clean clone rebuilt its final
+DEF equal to the release's (sha256 eb16dd6a...), as did clean clones after each step of the move to level
+settings (`runs/short_outline_2_1.rst`). The derivative's final DEF is dde46d5b....
 
-**Release 1.2 stands at commit `a6ce503`**, **release 1.1 at `8c3a4fb`** and **release 1.0 at `01b2976`**; each
-is rebuilt from its commit (`runs/release_1_2.rst`, `runs/release_1_1.rst`, `runs/release_1_0.rst`, where the
-1.0 and 1.1 figures stand).
+The derivative meets every target but three. Two stand open in `signoff/pending` after three attempts, with
+their best figures and cause: its sustained clock network draws 11.41 mW against 10.4 mW, and the sustained run
+55.67 mW against 55.0 mW (`jujuy_sf_short_clock_power`, `jujuy_sf_short_sustained_power`); the project's power
+check reports them OPEN, and MAKE SIGNOFF PASS holds with them open. The third is the read-back of its
+hand-off folder, which misses on `scan_in[3]`'s timing model by 0.002 ns over the tolerance. Release 2.0's full
+ECO trial, which missed on release 2.0's layout, passes on the derivative's in every check and goal, its
+hand-off showing the same read-back miss (`runs/eco_trial_2_1.rst`).
 
-| target | specification | release 1.2 (133 MHz) | release 2.0 (150 MHz) | source |
+**Release 2.0 stands at commit `4827a42`** (RTL frozen at `62d704d`) and is the `jujuy_sf` level of release
+2.1; **release 1.2 at `a6ce503`**, **release 1.1 at `8c3a4fb`** and **release 1.0 at `01b2976`**. Each is
+rebuilt from its commit (`runs/release_2_0.rst`, `runs/release_1_2.rst`, `runs/release_1_1.rst`,
+`runs/release_1_0.rst`, where their figures stand).
+
+| target | specification | `jujuy_sf` (release 2.0's layout) | `jujuy_sf_short` (derivative) | source |
 |---|---|---|---|---|
-| core clock period, `func` and `mbist` | 1.2: 7.518 ns; 2.0: at most 6.667 ns | 7.518 ns | 6.667 ns | sign-off `goals`, `scripts/check_period.py` |
-| setup WNS, slow corner, every mode | at least 5% of the period (+0.376 ns; +0.333 ns) | +0.480 ns | +0.379 ns | sign-off `slack`, `goals` |
-| hold WNS, fast corner, every mode, clock-gating checks included | at least +0.050 ns | +0.059 ns | +0.054 ns | sign-off `slack`, `goals` |
-| placed standard cells, spares counted apart | 1.2 at most 39,032 with 532 spares; 2.0 at most 41,000 with 608 spares | 38,555 (38,023 and 532) | 40,809 (40,201 and 608) | sign-off `goals`, `scripts/cell_breakdown.py` |
-| sustained clock network power, typical | 1.2 at most 9.2 mW; 2.0 at most 10.4 mW | 8.28 mW | 10.14 mW | `make power-ratio` |
-| sustained total power, typical | 1.2 at most 48.5 mW; 2.0 at most 55.0 mW | 47.37 mW | 54.40 mW | `make power-ratio` |
-| power virus over sustained power | at least 1.3 | 2.163 (102.46 mW) | 2.147 (116.80 mW) | `make power-ratio` |
+| outline | `jujuy_sf`: 1.3:1 at 46%; derivative: its slot, die at most 3,040,000 um2 | die 2104.80 x 1632.96 um, core 1.30:1, 46.8% at the start | die 2104.80 x 1443.96 um (3,039,247 um2), core 1.48:1, 53.2% at the start | sign-off `goals`, `make check-floorplan` |
+| core clock period, `func` and `mbist` | at most 6.667 ns | 6.667 ns | 6.667 ns | sign-off `goals`, `scripts/check_period.py` |
+| setup WNS, slow corner, every mode | at least +0.333 ns | +0.379 ns | +0.464 ns | sign-off `slack`, `goals` |
+| hold WNS, fast corner, every mode, clock-gating checks included | at least +0.050 ns | +0.054 ns | +0.075 ns | sign-off `slack`, `goals` |
+| placed standard cells, spares counted apart | at most 41,000 with 608 spares | 40,809 (40,201 and 608) | 40,553 (39,945 and 608) | sign-off `goals`, `scripts/cell_breakdown.py` |
+| sustained clock network power, typical | at most 10.4 mW | 10.14 mW | **11.41 mW, open** (`signoff/pending`) | `make power-ratio` |
+| sustained total power, typical | at most 55.0 mW | 54.40 mW | **55.67 mW, open** (`signoff/pending`) | `make power-ratio` |
+| power virus over sustained power | at least 1.3 | 2.147 (116.80 mW) | 2.134 (118.81 mW) | `make power-ratio` |
 | seed period, 32-hit seeds | 470 cycles | 453 cycles | 453 cycles | bench `sustained`, `virus` |
 | latency, last hit to segment | 560 cycles | 525 cycles | 525 cycles | bench |
-| core clock skew, slow and fast | 0.6 ns | 0.517 and 0.219 ns | 0.574 and 0.278 ns | `make check-clocks` |
-| core insertion delay, slow and fast | 3.0 ns | 1.813 and 0.779 ns | 1.964 and 0.878 ns | `make check-clocks` |
-| port registers from the mean arrival | 0.3 ns | 0.16 ns | 0.19 ns (0.12 ns in the own check) | sign-off `clocks`, `make check-clocks` |
-| SRAM clock lead over the driving registers, slow | 0.3 to 0.4 ns | 0.311 to 0.376 ns | 0.322 to 0.362 ns | `make check-clocks` |
-| static IR drop at 1.25 x the virus power | 24 mV (2%) per rail | 16.15 mV VDD, 17.07 mV VSS | 18.81 mV VDD, 19.69 mV VSS | `make ir-drop` |
-| static IR drop at the virus power | 19.2 mV (1.6%) | 13.7 mV | 15.80 mV | sign-off `ir` |
-| current density | the technology LEF's limits | 0.722 of the limit | 0.782 of the limit | `make em-check` |
-| die area | at most 3,440,000 um2 | 3,437,054 um2 | 3,437,054 um2 (the same outline) | sign-off `goals` |
-| DRC, LVS, antennas | clean | clean, also under the kit's extra rules | clean, also under the kit's extra rules (862 rules, 0 markers) | sign-off `drc`, `lvs`, `antenna`, `make drc-full-deck` |
+| core clock skew, slow and fast | 0.6 ns | 0.574 and 0.278 ns | 0.534 and 0.253 ns | `make check-clocks` |
+| core insertion delay, slow and fast | 3.0 ns | 1.964 and 0.878 ns | 1.986 and 0.877 ns | `make check-clocks` |
+| port registers from the mean arrival, slow | 0.3 ns | 0.19 ns (0.12 ns in the own check) | 0.17 ns (0.13 ns in the own check) | sign-off `clocks`, `make check-clocks` |
+| SRAM clock lead over the driving registers, slow | 0.3 to 0.4 ns | 0.322 to 0.362 ns | 0.325 to 0.372 ns | `make check-clocks` |
+| static IR drop at 1.25 x the virus power | 24 mV (2%) per rail | 18.81 mV VDD, 19.69 mV VSS | 18.99 mV VDD, 19.95 mV VSS | `make ir-drop` |
+| current density | the technology LEF's limits | 0.782 of the limit | 0.892 of the limit | `make em-check` |
+| supply taps | the locked coordinates | five a rail on TopMetal1, release 2.0's | five a rail on TopMetal1 at the derivative's locked coordinates | sign-off `ir`, `make check-floorplan` |
+| DRC, LVS, antennas | clean | clean, also under the kit's extra rules (862 rules, 0 markers) | clean (the kit's extra rules not run) | sign-off `drc`, `lvs`, `antenna`, `make drc-full-deck` |
 | equivalence, routed netlist | proved | proved through the placed netlist | proved through the placed netlist | sign-off `equiv`, `make equivalence-final` |
-| scan chains and memory BIST, final netlist | every chain, all 12 macros | pass, with fault runs | pass, 8 chains of 6,463 flops, BIST in 5,650 cycles, with fault runs | `make dft-checks` |
-| coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 14 of 20 | 28 of 30, 14 of 20 | sign-off `mutants` |
-| abstract | each LEF replaces the one before unchanged | same SIZE, pins and pin shapes as 1.1 | same SIZE, pins and pin shapes as 1.2 (0 differences) | `scripts/compare_lef.py` |
-| hand-off views read back | LEF, constraints and models agree with the layout | pass | pass, 0 faults | `scripts/handoff_readback.py` |
-| ECO trial: `frozen`, `equiv`, timing in every mode, checks, bench | pass; setup and hold bars of the release | pass; 0 cells changed; +0.480 and +0.058 ns | pending after three attempts: without the spine change every check passes but setup, -0.014 ns at sign-off; full patch -0.248 ns in the stage | `make metal-eco`, `signoff/jujuy_sf_eco.toml`, `signoff/pending` |
+| scan chains and memory BIST, final netlist | every chain, all 12 macros | pass, 8 chains of 6,463 flops, BIST in 5,650 cycles, with fault runs | the same | `make dft-checks` |
+| coverage; mutants | 90% of lines and branches; 85% of 30, 70% of 20 | 100% and 100%; 28 of 30, 14 of 20 | the same RTL and benches, passing | sign-off `coverage`, `mutants` |
+| abstract | 2.0: replaces 1.2's unchanged; derivative: another SIZE, same pins and sides, north and south x | same SIZE, pins and shapes as 1.2 | SIZE 2104.8 BY 1443.96, 691 pins, 0 differences | `scripts/compare_lef.py` (`--derivative`) |
+| hand-off views read back | LEF, constraints and models agree with the layout | pass, 0 faults | built; read back with 3 faults: `scan_in[3]`'s model 0.022 ns off flat timing, tolerance 0.02 ns (open) | `scripts/handoff_readback.py` |
+| ECO trial (release 2.0's full trial) | `frozen`, `equiv`, timing in every mode, checks, bench, hand-off | pending after three attempts on release 2.0's layout | pass: 28 gates and a flop on 29 spares, +0.464 and +0.075 ns, every check and goal; its hand-off's read-back misses as the release's | `make metal-eco`, `signoff/jujuy_sf_eco.toml`, `signoff/jujuy_sf_short_eco.toml` |
 
-The hand-off folder of each release (`make handoff` at its commit) holds the GDS, LEF, netlist, SPEF at
-both corners, Liberty models and SDC of each mode, the power-virus activity, the IR maps and the scan and BIST
-simulation logs; the integration notes (`doc/integration.rst`) say how to use each view and what the 150 MHz
-grade changes for the chip.
+`jujuy_sf`'s figures come from release 2.0's release runs and hold for release 2.1, whose run rebuilt the same
+final DEF; `jujuy_sf_short`'s come from the release 2.1 run of `f8a6068` and the derivative's run record. The
+hand-off folder of each level (`make handoff`) holds the GDS, LEF, netlist, SPEF at both corners, Liberty
+models and SDC of each mode, the power-virus activity, the IR maps and the scan and BIST simulation logs; the
+integration notes (`doc/integration.rst`) say how to use each view, what the 150 MHz grade changes for the chip
+and how the derivative differs at the chip.
 
 ### Open points
 
-None of these fails the release's sign-off or the project's checks of `make signoff`. The ECO trial misses its
-own timing bar on the release layout after three attempts and stands in `signoff/pending` under the project
-key `eco_trial_2_0_setup_slack` (first point below); it is judged outside `make signoff`, as in release 1.2.
+Three items stand in `signoff/pending` under project keys, each after three attempts, with its best figure and
+cause: the derivative's clock and sustained power, which the project's power check reports OPEN within `make
+signoff`, and release 2.0's ECO trial, judged outside `make signoff` as in release 1.2. The read-back of the
+derivative's hand-off fails on one port's timing model (below). Nothing else fails the release's sign-off, the
+project's checks of `make signoff` or `make handoff`.
 
+- Release 2.1, the derivative's sustained clock network draws 11.41 mW against 10.4 mW, and the sustained run
+  55.67 mW against 55.0 mW (`runs/short_outline_2_1.rst`). Its layout holds hit-buffer half 0's read and
+  capture registers under the half's data pins, which the setup bar at that read needs (+0.282 ns without
+  them), and with them the tree builder, with release 2.0's settings, built a tree of buffers (8.20 mW after
+  the tree, against 7.12 mW for the inverter pairs of a layout without them). The layout without them (V10)
+  met both power targets (10.16 and 54.40 mW) and missed setup (+0.310 ns), skew (0.613 ns) and half 1's SRAM
+  lead (0.286 ns); with the registers moved after placement (V11) it drew 10.54 mW and missed setup, skew and
+  the cell goal.
+- Release 2.1, the derivative's margins: the placed cells are 447 under their goal, and the hit-buffer reads
+  hold +0.464 ns (half 1) and +0.576 ns (half 0) with half 0's registers held at its pins; IR drop is 19.95 mV
+  on VSS against 24 mV and current density 0.892 of the limit, on the VDD Metal1 grid. Its
+  global-route repair works to 0.30 ns and its ECO stage to 0.60 ns with buffers, where `jujuy_sf` keeps 0.45
+  and 0.46 ns by sizing (specification, section Read registers and repair margins).
+- Release 2.1, the read-back of the derivative's hand-off folder fails on one port: the slow Liberty models read
+  `scan_in[3]`'s setup 0.022 ns and hold 0.020 ns away from flat timing, against the read-back's 0.02 ns
+  tolerance (`jujuy_sf`: 0.014 ns). The port's net runs 880 um from its pin to the length repair's repeater
+  in front of chain 3's first flop, and the port-buffer step, which skips a net that already holds one buffer,
+  gave it none at the pin. Giving such ports a buffer at the pin (V13) cost 507 placed cells, over the goal;
+  one attempt, so this is listed here and not in `signoff/pending`. Every other item of the read-back passes,
+  and the ECO trial's hand-off shows the same miss.
+- Release 2.1, the kit's extra DRC rules were not run on the derivative (they ran on release 2.0's layout, 862
+  rules, no marker).
 - Release 2.0, the ECO trial misses its setup bar of +0.333 ns on the release layout (`runs/eco_trial_2_0.rst`).
   The trial without the spine change maps to 20 gates and one flop on spares, routes clean, keeps the clock
   nets' spacing, and passes `frozen`, `equiv`, the clock, scan and BIST checks, the patched bench, the hand-off
@@ -132,25 +161,31 @@ key `eco_trial_2_0_setup_slack` (first point below); it is judged outside `make 
 The project needs the installed `signoff` command (the sign-off), the tools named in `tools/README.rst`,
 OpenROAD, KLayout, Verilator, zstd, Python 3 and the IHP SG13G2 kit under `$PDK_ROOT`.
 
+Each command works on one level, `LEVEL=jujuy_sf` (the default) or `LEVEL=jujuy_sf_short`, in `build/LEVEL`,
+with the level's settings `flow/levels/LEVEL.tcl` and sign-off configuration `signoff/LEVEL.toml`, except
+`make signoff` and `make handoff`, which take both levels side by side unless `LEVEL` is given.
+
 | command | what it does |
 |---|---|
 | `make` | synthesis and the layout stages through detailed placement |
 | `make finish gds picture` | clock tree, global and detailed routing, the ECO stage on the extracted routes, final database, GDS and picture |
-| `make signoff` | every stage to GDS, the sign-off command and the project's own checks (`SIGNOFF_FLAGS=--release` for the release bars) |
-| `make handoff` | the hand-off folder with its manifest |
-| `make metal-eco ECO_BASE=<release build> ECO_PATCH=<patch> ECO_COMMIT=<release commit>` | the metal-only ECO stage: patched copy, synthesis, difference mapped onto spares, routed result in `build/eco_trial` (`metal-eco-checks` and `metal-eco-picture` after it; sign-off with `signoff/jujuy_sf_eco.toml`) |
-| `make handoff HANDOFF_FROM=<ECO result> HANDOFF=<folder>` | the hand-off views of a metal-only ECO result; `make handoff-readback` reads any hand-off folder back |
+| `make signoff` | for each level every stage to GDS, the sign-off command and the project's own checks (`SIGNOFF_FLAGS=--release` for the release bars), then the derivative's abstract against release 2.0's; `make signoff-level` for `LEVEL` alone |
+| `make handoff` | each level's hand-off folder with its manifest, read back |
+| `make metal-eco LEVEL=... ECO_BASE=<release build> ECO_PATCH=<patch> ECO_COMMIT=<release commit>` | the metal-only ECO stage: patched copy, synthesis, difference mapped onto spares, routed result in `build/eco_trial` (`metal-eco-checks` and `metal-eco-picture` after it; sign-off with `signoff/jujuy_sf_eco.toml` or `signoff/jujuy_sf_short_eco.toml`) |
+| `make handoff LEVEL=... HANDOFF_FROM=<ECO result> HANDOFF=<folder>` | the hand-off views of a metal-only ECO result, read back |
 | `make clock-power` | the sustained power after clock-tree synthesis, before routing |
 | `make release-picture` | the final layout with the spare clusters marked |
 | `make simulate TEST=name` | one run of the testbench in the four-state simulator |
 | `make dft-checks` | reset, scan and memory BIST simulations on the netlist, with their fault runs |
 | `make equivalence-final` | the proofs of the routed netlist |
+| `make compare-lef` | the derivative's abstract against release 2.0's, and the comparison's failure on a damaged copy |
 | `make drc-full-deck` | the kit's whole DRC deck, extra rules included, on one core (about 70 minutes) |
 | `.ci/run` | the CI checks |
 
 The test command is `signoff run signoff/jujuy_sf.toml --only lock,design,bench,coverage,mutants`, which CI
-runs on every change together with the flow through placement, equivalence of the placed netlist with the RTL,
-the early sign-off checks and the floorplan and scan check.
+runs on every change together with, for each level, the flow through placement, the early sign-off checks and
+the floorplan and scan check with its failures on a damaged DEF and on the other level's outline, and the
+equivalence of `jujuy_sf`'s placed netlist with the RTL (232 s on this machine for `7be5209`'s script).
 
 `build/` holds every result and is never committed; each stage keeps a database and reruns when the content of
 its inputs changes.
@@ -164,9 +199,9 @@ its inputs changes.
 | `model/` | the bit-exact Python reference model and the workload generators |
 | `tests/cases/` | vectors generated by the model, and inputs of the project's own checks |
 | `constraints/` | SDC of the `func`, `shift` and `mbist` modes |
-| `flow/` | the layout stages and the hand-off views in OpenROAD Tcl |
+| `flow/` | the layout stages and the hand-off views in OpenROAD Tcl; `flow/levels/` the settings of each level |
 | `tools/` | everything specific to the synthesis, place-and-route, simulation and equivalence tools |
-| `signoff/` | the sign-off configuration and the locked limits |
+| `signoff/` | the sign-off configurations of both levels and their ECO trials, the locked limits and the pending list |
 | `scripts/` | the project's own checks and analysis scripts |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | the table of runs and a record of each run that decided something |
