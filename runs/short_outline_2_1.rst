@@ -153,6 +153,12 @@ Runs
      - +0.188 / +0.074
      - 41,386
      - 0.662
+   * - V14
+     - V8 with half 0's capture registers alone held, its collar's read registers left to the placer
+     - +0.370 / +0.070
+     - not run
+     - 41,686
+     -
    * - V13
      - V8, each port whose lone buffer stands over 50 um from its pin given a buffer at the pin (after the
        release run, for the hand-off read-back of ``scan_in[3]``)
@@ -291,6 +297,9 @@ V10). V10 and V11 were the attempts at the power targets:
 - V11, the registers and the gates in front of them moved under the pins after global placement, so that the
   rest is placed as in SA: a buffer tree again (667 buf_2, 260 buf_8), 10.54 and 54.83 mW; setup +0.188 ns at
   the peak unit, skew 0.662 ns and 41,386 cells miss.
+- V14, after the release run, held half 0's capture registers alone (a change to the held-register step that
+  was not kept) and left its collar's read registers to the placer: a buffer tree again (652 buf_2, 290 buf_8)
+  and 41,686 placed cells; it was stopped before sign-off timing.
 
 The power targets stand in ``signoff/pending`` with V8's figures, since every other bar holds only there.
 
