@@ -159,6 +159,12 @@ Runs
      - not run
      - 41,686
      -
+   * - V15
+     - V8, as V13 but only for lone buffers over 500 um from their pin (5 more port buffers)
+     - +0.435 / +0.070
+     - not run
+     - 41,472
+     -
    * - V13
      - V8, each port whose lone buffer stands over 50 um from its pin given a buffer at the pin (after the
        release run, for the hand-off read-back of ``scan_in[3]``)
@@ -307,5 +313,8 @@ The release run's hand-off read-back of the derivative found ``scan_in[3]``'s ti
 timing, over its 0.02 ns tolerance (run record ``release_2_1``). V13 gave every port whose one buffer stands
 over 50 um from its pin a buffer at the pin, in the clock-tree stage: 554 port buffers against 351 and 41,060
 placed cells, over the goal, so V8 stays and the read-back stands open. Applied to ``jujuy_sf``, the same rule
-changed its final DEF (sha256 4aca0ce9...), so it was not kept for either level.
+changed its final DEF (sha256 4aca0ce9...). V15 applied it only to lone buffers over 500 um from their pin, as a
+setting of the derivative alone (``jujuy_sf`` rebuilt to its release DEF): 5 more port buffers, but the repairs
+that follow from the changed tree stage added 327 hold buffers and 497 fanout repeaters, and the layout came out at
+41,472 placed cells. Neither rule was kept.
 

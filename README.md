@@ -95,8 +95,9 @@ project's checks of `make signoff` or `make handoff`.
   `scan_in[3]`'s setup 0.022 ns and hold 0.020 ns away from flat timing, against the read-back's 0.02 ns
   tolerance (`jujuy_sf`: 0.014 ns). The port's net runs 880 um from its pin to the length repair's repeater
   in front of chain 3's first flop, and the port-buffer step, which skips a net that already holds one buffer,
-  gave it none at the pin. Giving such ports a buffer at the pin (V13) cost 507 placed cells, over the goal;
-  one attempt, so this is listed here and not in `signoff/pending`. Every other item of the read-back passes,
+  gave it none at the pin. Giving such ports a buffer at the pin cost 507 placed cells (V13, every lone buffer
+  over 50 um from its pin) and, through the repairs after it, 919 (V15, over 500 um only), both over the goal;
+  two attempts, so this is listed here and not in `signoff/pending`. Every other item of the read-back passes,
   and the ECO trial's hand-off shows the same miss.
 - Release 2.1, the kit's extra DRC rules were not run on the derivative (they ran on release 2.0's layout, 862
   rules, no marker).
