@@ -21,7 +21,9 @@ both levels and MAKE SIGNOFF PASS in 35 minutes, and `make handoff` built and re
 in 30 minutes; `jujuy_sf`'s folder read back with 0 faults, and the derivative's with 3 on one port's timing
 model (open points below; `runs/release_2_1.rst`). Release 2.0's layout is unchanged: the clean clone rebuilt its final
 DEF equal to the release's (sha256 eb16dd6a...), as did clean clones after each step of the move to level
-settings (`runs/short_outline_2_1.rst`). The derivative's final DEF is dde46d5b....
+settings (`runs/short_outline_2_1.rst`). The derivative's final DEF is dde46d5b.... The commits after `f8a6068`
+change documents, run records, a timing summary script and the summary lines that `make signoff` prints; no
+layout input.
 
 The derivative meets every target but three. Two stand open in `signoff/pending` after three attempts, with
 their best figures and cause: its sustained clock network draws 11.41 mW against 10.4 mW, and the sustained run
