@@ -159,6 +159,12 @@ Runs
      - not run
      - 41,686
      -
+   * - V16
+     - V8 with the held registers spread over eight rows instead of four (a change not kept)
+     - +0.268 / +0.071
+     - not run
+     - 41,602
+     -
    * - V15
      - V8, as V13 but only for lone buffers over 500 um from their pin (5 more port buffers)
      - +0.435 / +0.070
@@ -306,6 +312,9 @@ V10). V10 and V11 were the attempts at the power targets:
 - V14, after the release run, held half 0's capture registers alone (a change to the held-register step that
   was not kept) and left its collar's read registers to the placer: a buffer tree again (652 buf_2, 290 buf_8)
   and 41,686 placed cells; it was stopped before sign-off timing.
+- V16 spread the held registers over eight rows under the pins instead of four, in case the builder's choice
+  followed the room left in the rows beside them: a buffer tree again (636 buf_2, 246 buf_8), 41,602 cells
+  and +0.268 ns in the flow; stopped before sign-off timing.
 
 The power targets stand in ``signoff/pending`` with V8's figures, since every other bar holds only there.
 
