@@ -1433,7 +1433,8 @@ and rebuilt about 500 cones of logic (41,612 placed cells). The derivative's glo
 the extracted routes to 0.60 ns with buffers as well as sizes: the extracted routes show the detours that the
 estimate misses, and sign-off read long nets on weak drivers up to 0.25 ns worse than the flow's
 extraction. Where setup misses on the routes of the repaired design, the global-route stage repairs once more
-on them. Level ``jujuy_sf`` uses none of these options.
+on them. Level ``jujuy_sf`` sets none of these options and meets setup on its new global routes, so its layout
+is release 2.0's.
 
 Power, IR drop and current density
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
