@@ -117,6 +117,19 @@ layout that gave such ports a buffer at the pin as well (V13, run record ``short
 buffers against 351 and came out at 41,060 placed cells, over the goal, so the release keeps V8 and the
 read-back of the derivative stands open (README, open points).
 
+Whole DRC deck on the derivative
+--------------------------------
+
+``make drc-full-deck LEVEL=jujuy_sf_short`` ran the kit's deck with its extra rules on the derivative's GDS, from
+the same final DEF (sha256 dde46d5b...), on one core::
+
+   PASS  drc          3 of 3 items passed, 3395 s
+      gds/wires: 0 shapes of the database are missing from the GDS
+      gds/cells: 0 cells differ between the GDS and the database
+      deck: ran 862 KLayout rules; 0 markers
+
+The SRAM macros are black boxes, not checked inside, and density was not checked, as for release 2.0.
+
 The two levels
 --------------
 
@@ -218,4 +231,4 @@ The derivative's sustained clock network (11.41 mW against 10.4 mW) and sustaine
 55.0 mW) stand in ``signoff/pending`` after three attempts (run record ``short_outline_2_1``); the project's
 power check reports them OPEN, and ``make signoff`` passes with them open. The read-back of the derivative's
 hand-off fails on ``scan_in[3]``'s timing model by 0.002 ns over its tolerance (section Hand-off). Not run on the
-derivative: the kit's extra DRC rules and density; a direct proof of the routed netlist against the RTL.
+derivative: density; a direct proof of the routed netlist against the RTL.

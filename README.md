@@ -57,7 +57,7 @@ rebuilt from its commit (`runs/release_2_0.rst`, `runs/release_1_2.rst`, `runs/r
 | static IR drop at 1.25 x the virus power | 24 mV (2%) per rail | 18.81 mV VDD, 19.69 mV VSS | 18.99 mV VDD, 19.95 mV VSS | `make ir-drop` |
 | current density | the technology LEF's limits | 0.782 of the limit | 0.892 of the limit | `make em-check` |
 | supply taps | the locked coordinates | five a rail on TopMetal1, release 2.0's | five a rail on TopMetal1 at the derivative's locked coordinates | sign-off `ir`, `make check-floorplan` |
-| DRC, LVS, antennas | clean | clean, also under the kit's extra rules (862 rules, 0 markers) | clean (the kit's extra rules not run) | sign-off `drc`, `lvs`, `antenna`, `make drc-full-deck` |
+| DRC, LVS, antennas | clean | clean, also under the kit's extra rules (862 rules, 0 markers) | clean, also under the kit's extra rules (862 rules, 0 markers) | sign-off `drc`, `lvs`, `antenna`, `make drc-full-deck` |
 | equivalence, routed netlist | proved | proved through the placed netlist | proved through the placed netlist | sign-off `equiv`, `make equivalence-final` |
 | scan chains and memory BIST, final netlist | every chain, all 12 macros | pass, 8 chains of 6,463 flops, BIST in 5,650 cycles, with fault runs | the same | `make dft-checks` |
 | coverage; mutants | 90% of lines and branches; 85% of 30, 70% of 20 | 100% and 100%; 28 of 30, 14 of 20 | the same RTL and benches, passing | sign-off `coverage`, `mutants` |
@@ -101,8 +101,6 @@ project's checks of `make signoff` or `make handoff`.
   over 50 um from its pin) and, through the repairs after it, 919 (V15, over 500 um only), both over the goal;
   two attempts, so this is listed here and not in `signoff/pending`. Every other item of the read-back passes,
   and the ECO trial's hand-off shows the same miss.
-- Release 2.1, the kit's extra DRC rules were not run on the derivative (they ran on release 2.0's layout, 862
-  rules, no marker).
 - Release 2.0, the ECO trial misses its setup bar of +0.333 ns on the release layout (`runs/eco_trial_2_0.rst`).
   The trial without the spine change maps to 20 gates and one flop on spares, routes clean, keeps the clock
   nets' spacing, and passes `frozen`, `equiv`, the clock, scan and BIST checks, the patched bench, the hand-off
