@@ -1,5 +1,25 @@
-# REPAIR OPTIONS OF THE PLACE-AND-ROUTE TOOL
+# OPTIONS OF THE PLACE-AND-ROUTE TOOL
 # Options that OpenROAD's commands lack, behind procedures that the flow's stages call
+
+# Global placement from a given seed of the placer's random start
+proc place_with_seed {seed args} {
+    global_placement {*}$args -random_seed $seed
+}
+
+# Design repair that also sees the nets behind ports held by case analysis
+proc repair_design_with_case_ports {} {
+    repair_design -case_ports
+}
+
+# Clock trees with a bound on skew and a slew aim at the register clock pins, both in ns; with
+# look_at_paths 0 the builder leaves the data paths out of its choices
+proc build_clock_trees {cluster_size skew slew root_cell look_at_paths} {
+    set options [list -sink_clustering_size $cluster_size -max_skew $skew -max_slew $slew -root_buf $root_cell]
+    if {!$look_at_paths} {
+        lappend options -no_timing
+    }
+    clock_tree_synthesis {*}$options
+}
 
 # Ports keep their buffers through later repairs
 proc keep_port_buffers {} {
