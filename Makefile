@@ -78,10 +78,10 @@ $(eval $(call layout_stage,macros,$(BUILD)/floorplan.odb))
 $(eval $(call layout_stage,pins,$(BUILD)/macros.odb $(shell sed -n 's/^set pin_places //p' $(LEVEL_SETTINGS))))
 $(eval $(call layout_stage,scan_swap,$(BUILD)/pins.odb))
 $(eval $(call layout_stage,power,$(BUILD)/scan_swap.odb))
-$(eval $(call layout_stage,place_global,$(BUILD)/power.odb))
+$(eval $(call layout_stage,place_global,$(BUILD)/power.odb tools/layout_options.tcl))
 $(eval $(call layout_stage,spares,$(BUILD)/place_global.odb))
 $(eval $(call layout_stage,scan_stitch,$(BUILD)/spares.odb))
-$(eval $(call layout_stage,place_detail,$(BUILD)/scan_stitch.odb flow/scan_enable.tcl))
+$(eval $(call layout_stage,place_detail,$(BUILD)/scan_stitch.odb flow/scan_enable.tcl tools/layout_options.tcl))
 
 include flow/backend.mk
 

@@ -78,14 +78,17 @@ puts [format "CTS trunk buffer %s at (%.1f, %.1f), die centre (%.1f, %.1f)" $tru
 
 # TREES
 # Eight sinks a leaf for the kit's fanout limit, clock-pin slew under the sign-off limit at typical,
-# and a skew bound so that the builder does not spend skew on timing
-set tree_skew 0.1
-set tree_slew 0.2
+# and a skew bound so that the builder does not spend skew on timing. A level may set its own slew aim
+# (tree_slew_level) and bound (tree_skew_level), and have the builder leave the data paths out
+# (tree_timing_level 0).
+set tree_skew [expr {[info exists tree_skew_level] ? $tree_skew_level : 0.1}]
+set tree_slew [expr {[info exists tree_slew_level] ? $tree_slew_level : 0.2}]
+set tree_timing [expr {[info exists tree_timing_level] ? $tree_timing_level : 1}]
 
 # Each clock gate is a sink of the tree ahead of it and the root of the tree behind it, which the
 # builder balances against the rest, so that the gate leads its registers by its subtree's delay
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 8 -max_skew $tree_skew -max_slew $tree_slew -root_buf sg13g2_buf_16
+build_clock_trees $tree_fanout $tree_skew $tree_slew sg13g2_buf_16 $tree_timing
 unset_dont_touch $trunk
 set ::clock_tree_built 1
 
@@ -102,16 +105,27 @@ set sram_reach 800.0
 set sram_driver_delay 0.1
 set sram_wire_delay 0.0003
 
-# Nets of the ungated core tree below the trunk buffer
+# Nets of the ungated core tree below the trunk buffer. A level may let the drivers tap the nets after
+# a pair of inverters too (sram_tap_inverters_level); a net after an odd number of inverters carries the
+# inverted clock and is never tapped.
+set tap_inverters [expr {[info exists sram_tap_inverters_level] ? $sram_tap_inverters_level : 0}]
 set tree_nets {}
-set branches [list [[[$block findInst $trunk_name] findITerm X] getNet]]
+set branches [list [list [[[$block findInst $trunk_name] findITerm X] getNet] 0]]
 while {[llength $branches]} {
-    set branches [lassign $branches net]
-    lappend tree_nets $net
+    set branches [lassign $branches branch]
+    lassign $branch net inversions
+    if {$inversions % 2 == 0} {
+        lappend tree_nets $net
+    }
     foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$iterm isInputSignal] && [get_property [lindex [get_lib_cells */[$master getName]] 0] is_buffer]} {
-            lappend branches [[[$iterm getInst] findITerm X] getNet]
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set cell [lindex [get_lib_cells */[[[$iterm getInst] getMaster] getName]] 0]
+        if {[get_property $cell is_buffer]} {
+            lappend branches [list [[[$iterm getInst] findITerm X] getNet] $inversions]
+        } elseif {$tap_inverters && [get_property $cell is_inverter]} {
+            lappend branches [list [[[$iterm getInst] findITerm Y] getNet] [expr {$inversions + 1}]]
         }
     }
 }

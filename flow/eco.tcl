@@ -50,6 +50,54 @@ dict for {driver target} $targets {
         [$driver getName] [expr {$target + $sram_lead - [sram_arrival $driver]}] $sram_lead]
 }
 
+# FAR INPUT PORTS
+# A level may give each input port whose nearest cell stands farther from the pin than
+# far_port_distance_level a buffer beside the pin. The hand-off timing model puts the port's whole wire on
+# its pin, and over about 500 um that model reads a few picoseconds off flat timing. The clock ports keep
+# the trunk that the tree stage built from them.
+if {[info exists far_port_distance_level]} {
+    set far_port_buffer sg13g2_buf_2
+    set far_ports {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" \
+                || [$bterm getName] in [list $core_clock_port $fabric_clock_port]} {
+            continue
+        }
+        set box [$bterm getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set nearest {}
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            lappend nearest [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+        }
+        if {![llength $nearest] || [tcl::mathfunc::min {*}$nearest] <= $far_port_distance_level} {
+            continue
+        }
+        set name "[string map {[ _ ] _} [$bterm getName]]_pin_buffer"
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $far_port_buffer] $name]
+        set inner [odb::dbNet_create $block "${name}_net"]
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $inner
+        $buffer setLocation $pin_x $pin_y
+        $buffer setPlacementStatus PLACED
+        lappend far_ports [format "%s (%.0f um)" [$bterm getName] [tcl::mathfunc::min {*}$nearest]]
+    }
+    detailed_placement
+    foreach port $far_ports {
+        set_dont_touch [get_cells "[string map {[ _ ] _} [lindex $port 0]]_pin_buffer"]
+    }
+    puts "ECO [llength $far_ports] input ports took a buffer beside the pin: [join $far_ports {, }]"
+}
+
 # SIZING
 # Limits are repaired on the extracted wires, and cells on paths under the ECO margin of the
 # specification (section Setup repair margin) are sized up, without new buffers; hold is repaired

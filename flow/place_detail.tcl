@@ -2,6 +2,7 @@ source flow/settings.tcl
 source flow/libraries.tcl
 source flow/constraints.tcl
 source flow/scan_enable.tcl
+source tools/layout_options.tcl
 read_db $build/scan_stitch.odb
 read_constraints constraints/func.sdc
 source $platform/setRC.tcl
@@ -12,7 +13,7 @@ set_dont_use $layout_dont_use
 # REPAIR
 # scan_en is held by case analysis in functional mode, so repair sees its tree only with the case ports
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_with_case_ports
 
 # The scan stage built the scan_en tree and repair has finished it
 set block [ord::get_db_block]

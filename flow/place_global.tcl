@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/libraries.tcl
 source flow/constraints.tcl
+source tools/layout_options.tcl
 read_db $build/power.odb
 read_constraints constraints/func.sdc
 source $platform/setRC.tcl
@@ -118,7 +119,7 @@ if {[info exists read_register_macros]} {
     }
 }
 
-global_placement -timing_driven -routability_driven -density $placement_density -random_seed $placement_seed \
+place_with_seed $placement_seed -timing_driven -routability_driven -density $placement_density \
     -keep_resize_below_overflow 0
 
 # The held registers take part in legalization and repair from here on
