@@ -2,6 +2,7 @@ source flow/settings.tcl
 source flow/corners.tcl
 source flow/constraints.tcl
 source flow/sram_clocks.tcl
+source tools/layout_options.tcl
 read_db $build/cts.odb
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
@@ -59,7 +60,8 @@ dict for {driver target} $targets {
 # the SRAM inputs binding at the slow one. Sign-off extracts at 1.12 times the nominal capacitance, so
 # repairs keep a margin under the limits, and wires over 1 mm, such as the candidate bus between its
 # stages, get repeaters.
-# A level may repair to its own margin (setup_margin_level), where the ECO stage sizes to a wider one
+# A level may repair to its own margin (setup_margin_level), where the ECO stage sizes to a wider one,
+# and may repair by sizing alone (setup_sizing_only_level)
 set setup_margin [expr {[info exists setup_margin_level] ? $setup_margin_level : 0.45}]
 set hold_margin 0.07
 set cap_margin 15
@@ -70,7 +72,11 @@ report_worst_slack -min -digits 3
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin -max_wire_length $wire_limit
 # Setup repair on a design that already meets the margin would only rebuild it for area
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin
+    if {[info exists setup_sizing_only_level] && $setup_sizing_only_level} {
+        repair_setup_by_sizing $setup_margin
+    } else {
+        repair_timing -setup -setup_margin $setup_margin
+    }
 }
 report_worst_slack -max -digits 3
 repair_timing -recover_power 100 -setup_margin $setup_margin

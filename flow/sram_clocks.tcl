@@ -2,8 +2,8 @@
 # Each SRAM's clock pins run ahead of the mean clock arrival at the registers that drive its inputs,
 # by the middle of the specification's 0.3 to 0.4 ns at the slow corner, so that the read path gains
 # that time. The pins of a gated SRAM port hang on a copy of their clock gate, which is timed to the
-# same target at the SRAM pins.
-set sram_lead 0.36
+# same target at the SRAM pins. A level may aim elsewhere in the band (sram_lead_level).
+set sram_lead [expr {[info exists sram_lead_level] ? $sram_lead_level : 0.36}]
 set pad_buffer sg13g2_buf_1
 set pad_tolerance 0.02
 # Delay of one pad at the slow corner; a port takes or loses a pad where that brings it nearer its target
