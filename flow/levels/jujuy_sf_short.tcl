@@ -39,6 +39,33 @@ set setup_margin_level 0.30
 set eco_setup_margin_level 0.60
 set eco_setup_buffers_level 1
 
+# CLOCK TREE
+# Release 2.0's tree settings built a tree of buffers here. With half 0's read registers held at its pins an
+# inverter-pair tree reaches 0.198 ns of skew by the builder's own figure (0.128 ns without them), and under a
+# bound below 0.15 ns the builder, looking at the data paths, takes a tree of 8x and 16x buffers instead (8.20
+# mW after the tree, 11.41 mW routed). Inverter pairs cost about 500 more hold buffers here. Built without the
+# data paths and aimed at 0.14 ns at the register clock pins, the tree uses 2x and 4x leaf buffers (6.42 mW
+# after the tree) and about as many hold buffers as the tree of buffers; a softer aim broke skew on one layout.
+# Where the builder still uses inverter pairs, the SRAM drivers may tap the net after a pair.
+set tree_timing_level 0
+set tree_slew_level 0.14
+set sram_tap_inverters_level 1
+
+# With this tree the global routes leave setup within 0.01 ns of zero. Sizing alone then reaches the margin,
+# and the buffering passes of the full repair added about 650 cells without moving the worst slack.
+set setup_sizing_only_level 1
+
+# The ECO stage measures a pad that it adds without the pad's own short wires, so the SRAM pins come out later
+# than measured: one bank ended at 0.274 and 0.284 ns on two layouts. Aiming 0.01 ns higher than jujuy_sf keeps
+# such a port from taking that last pad.
+set sram_lead_level 0.37
+
+# SCAN INPUTS
+# The scan inputs' first cells stand 546 to 925 um from their south pins. The hand-off timing model puts that
+# whole wire on the pin and read scan_in[3] 0.022 ns off flat timing, where every port under 250 um read within
+# 0.005 ns, so the ECO stage gives each input whose nearest cell lies over 400 um away a buffer beside its pin.
+set far_port_distance_level 400
+
 # PINS
 # Release 2.0's pin table, on a die 1632.96 um tall. The north and south pins keep their x places, the
 # north ones their distance from the die's top edge; the west and east pins follow
