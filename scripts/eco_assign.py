@@ -28,6 +28,8 @@ KINDS = {
 KIND_OF_MASTER = {master: kind for kind, (master, output) in KINDS.items()}
 SPARE_NAME = re.compile(rf"^spare_(?P<cluster>.+)_(?P<kind>{'|'.join(KINDS)})_(?P<index>\d+)$")
 PLACEMENT_ROUNDS = 30
+# A 200 um branch on a released net cost a tapped path of the release 2.0 layout 0.68 ns at the slow corner
+BRANCH_DELAY_PER_UM = 0.68 / 200
 
 
 class AssignError(Exception):
@@ -174,11 +176,21 @@ class Places:
         self.boundaries = {boundary["name"]: boundary["candidates"] for boundary in patch["boundaries"]}
         self.slacks = slacks or {}
         self.critical = critical
+        self.long_branches = set()
 
     def is_critical(self, net):
-        """A released net whose setup slack lies under the critical figure; unknown nets are not."""
+        """A released net whose setup slack lies under the critical figure, or that a cell would tap with a
+        branch longer than its slack allows; unknown nets are not."""
         slack = self.slacks.get(net)
-        return self.critical is not None and slack is not None and slack < self.critical
+        if self.critical is None or slack is None:
+            return False
+        return slack < self.critical or net in self.long_branches
+
+    def branch_too_long(self, net, driver_place, cell_place):
+        """A branch to the cell's place would cost more than the net's setup slack."""
+        slack = self.slacks.get(net)
+        return (self.critical is not None and slack is not None
+                and slack < BRANCH_DELAY_PER_UM * distance(driver_place, cell_place))
 
     def of_driver(self, driver):
         if driver.startswith("PIN:"):
@@ -247,6 +259,37 @@ def place_nodes(nodes, rewires, places):
             if points:
                 node.position = (sum(point[0] for point in points) / len(points),
                                  sum(point[1] for point in points) / len(points))
+
+
+def reach_ends(nodes, rewires, places, spares, reach):
+    """A cell whose mean place has no free spare of its kind in reach moves to the nearest of its own pins' places
+    that has one. The mean of pins far apart can fall between clusters, as a gate from a lane's radius
+    registers in the spine to its product stage 600 um north of them does; a spare beside one end serves."""
+    sinks = {}
+    for rewire in rewires:
+        if internal(rewire["signal"]):
+            sinks.setdefault(rewire["signal"], []).append(places.of_driver(rewire["instance"]))
+
+    def in_reach(node, point):
+        return any(spare.kind == node.kind and spare.free and distance(point, spare.location) <= reach
+                   and (node.kind != "flop" or spare.clock == node.clock) for spare in spares.values())
+
+    for node in nodes:
+        if in_reach(node, node.position):
+            continue
+        points = []
+        for signal in node.pins.values():
+            if internal(signal):
+                points += [other.position for other in nodes if other is not node and signal in other.pins.values()]
+                points += sinks.get(signal, [])
+            elif re.fullmatch(r"b\d+", signal):
+                points.append(places.of_driver(places.candidate(signal, node.position)["driver"]))
+        for point in sorted(points, key=lambda point: distance(point, node.position)):
+            if in_reach(node, point):
+                print(f"eco_assign: {node.name} ({node.kind}) moves from ({node.position[0]:.0f}, {node.position[1]:.0f}) um, "
+                      f"which no free spare of its kind reaches, to its pin at ({point[0]:.0f}, {point[1]:.0f}) um")
+                node.position = point
+                break
 
 
 # ASSIGNMENT
@@ -349,7 +392,6 @@ def build(arguments):
     patch = json.loads(Path(arguments.patch).read_text())
     cells = eco_netlist.read_cells([arguments.liberty])
     layout = eco_netlist.Layout(arguments.def_file)
-    spares = find_spares(layout, cells)
     slacks = read_slacks(arguments.slacks) if arguments.slacks else None
     places = Places(layout, patch, slacks, arguments.critical if slacks is not None else None)
     rewires = patch["rewire"]
@@ -362,6 +404,26 @@ def build(arguments):
 
     nodes = patch_nodes(patch)
     place_nodes(nodes, rewires, places)
+    # A net whose slack would not carry the branch to its cell's place is tapped beside its driver too, and
+    # the cells are placed again; the set only grows, so this ends
+    for _ in range(len(nodes)):
+        long_branches = set()
+        for node in nodes:
+            for signal in node.pins.values():
+                if re.fullmatch(r"b\d+", signal):
+                    candidate = places.candidate(signal, node.position)
+                    if (candidate["net"] not in places.long_branches
+                            and places.branch_too_long(candidate["net"], places.of_driver(candidate["driver"]), node.position)):
+                        long_branches.add(candidate["net"])
+        if not long_branches:
+            break
+        for net in sorted(long_branches):
+            print(f"eco_assign: {net} ({places.slacks[net]:+.3f} ns) is tapped beside its driver: a branch to the cell's "
+                  f"place would cost more than its slack")
+        places.long_branches |= long_branches
+        place_nodes(nodes, rewires, places)
+    spares = find_spares(layout, cells)
+    reach_ends(nodes, rewires, places, spares, arguments.reach)
 
     # SPARES BY KIND
     failures = []
@@ -488,7 +550,8 @@ def report(edits):
     for cluster, kinds in summary["spares_by_cluster"].items():
         print(f"  {cluster:16s} " + ", ".join(f"{kind} {count}" for kind, count in kinds.items()))
     if summary["critical_slack_ns"] is not None:
-        print(f"Taps of released nets under {summary['critical_slack_ns']:g} ns of setup slack, each cell beside the driver:")
+        print(f"Taps of released nets under {summary['critical_slack_ns']:g} ns of setup slack, or with too little for a "
+              f"longer branch, each cell beside the driver:")
         for tap in summary["critical_taps"]:
             nets = ", ".join(f"{net} {slack:+.3f} ns" for net, slack in tap["nets"].items())
             print(f"  {tap['spare']:28s} {tap['distance_um']:6.1f} um from the drivers of {nets}")
