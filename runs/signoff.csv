@@ -20,16 +20,16 @@ jujuy_sf_short,bench_latency_cycles,525
 jujuy_sf_short,bench_seed_cycles,453
 jujuy_sf_short,bench_workload_end_ns,315233
 jujuy_sf_short,bench_workload_start_ns,84268
-jujuy_sf_short,cell_area_um2,748707
+jujuy_sf_short,cell_area_um2,747513
 jujuy_sf_short,core_area_um2,2.85708e+06
 jujuy_sf_short,die_area_um2,3.03925e+06
-jujuy_sf_short,excepted_endpoints,488
+jujuy_sf_short,excepted_endpoints,492
 jujuy_sf_short,exceptions,24
-jujuy_sf_short,hold_slack_ns,0.074851
+jujuy_sf_short,hold_slack_ns,0.064291
 jujuy_sf_short,max_delays_ns,6.667
 jujuy_sf_short,period_ns,6.667
-jujuy_sf_short,power_mw,117.597
-jujuy_sf_short,setup_slack_ns,0.463843
+jujuy_sf_short,power_mw,115.049
+jujuy_sf_short,setup_slack_ns,0.497136
 jujuy_sf_short,synth_cells,31628
-jujuy_sf_short,timed_endpoints,67763
-jujuy_sf_short,wire_length_um,3.14126e+06
+jujuy_sf_short,timed_endpoints,67765
+jujuy_sf_short,wire_length_um,3.12257e+06
