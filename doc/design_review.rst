@@ -462,3 +462,78 @@ tree builder chose buffers and the clock network draws 11.41 mW, which stands in
 (finding 26). The clusters placed by query meet the cell goal where release 2.0's places on the same flow gave
 41,387 cells, and release 2.0's full ECO trial passes on the derivative (finding 23). The derivative's ECO
 configuration includes its own limits and its ``ir`` check passes on the trial's result (finding 27).
+
+Release 2.2
+-----------
+
+The release 2.2 change (specification, section Release 2.2: the derivative's clock tree and scan inputs) was
+reviewed in one pass, by reading, in ordinary operation, at limits and mode changes and against the budgets,
+with the requirements, the plan, the derivative's locked limits, and release 2.1's README, run records,
+pending list, level settings, clock-tree and ECO scripts and read-back script as input, and the layout tool's
+notes and command help. The plan was fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 28
+     - A tree accepted at 7.12 mW after the tree lands at 10.14 to 10.75 mW routed, since the routed clock
+       network has come out 3.0 to 3.6 mW above the figure after the tree on four layouts (V8, SA, L6, Y3);
+       at Y3's step the sustained total is 55.01 mW, over 55.0.
+     - high
+     - Screen at about 6.8 mW after the tree, and count a candidate only by its routed power from the
+       power-ratio run.
+     - the derivative's layout record (after-tree and routed power of each candidate: W6 6.42 and 9.52 mW);
+       the release run
+   * - 29
+     - The layout tool's power test, proposed as a second lever, prices at most 2,048 cycles with glitches
+       and port nets, lasts one tool session while each stage is its own session, and a window from the
+       sustained run's start holds only reset and table loading (about 13,900 core cycles before the
+       workload); its area-per-power price also moves register placement, on which every other bar rests.
+     - high
+     - The power test is dropped from the plan.
+     - plan text; the tree settings alone met the power bars (run record ``short_outline_2_2``)
+   * - 30
+     - The slew aim, the builder's skew bound and the power prices are options that OpenROAD's commands lack;
+       in the level settings file they would break the requirements' paragraph on tools, and
+       ``flow/cts.tcl`` already passed the skew bound and slew aim outside ``tools/``. A change to the shared
+       tools file reruns every stage of ``jujuy_sf`` (a shared port rule once changed its DEF).
+     - medium
+     - Plain values in the level file, tool-only options behind procedures in ``tools/layout_options.tcl``,
+       the existing ones moved there too; a clean-clone rebuild shows ``jujuy_sf``'s DEF equal before
+       derivative layouts land.
+     - clean-clone rebuild of ``jujuy_sf`` at 32a5c13 (sha256 eb16dd6a...); the search of ``flow/``, which
+       also moved the placer's seed and the repair behind case-analysis ports (run record
+       ``short_outline_2_2``); the release run
+   * - 31
+     - The inverter-pair tree that the plan aimed at is the one that missed skew (0.632 and 0.613 ns) and half
+       1's SRAM lead (0.286 ns) on SA and V10; the SRAM drivers' tap search follows buffers only, so in an
+       inverter tree a driver taps only above the first inverter.
+     - high
+     - The tap search may follow inverter pairs (a net after an even number of inverters); the tree stage
+       screens skew and leads; V8's tree stands if the lower-power tree misses skew or a lead after three
+       attempts.
+     - the derivative's layout record: inverter-pair trees (W1, W2) met skew and leads but not the cell goal,
+       the release tree (W6) meets skew at 0.561 ns and leads at 0.340 to 0.386 ns; ``make check-clocks`` in
+       the release run
+   * - 32
+     - Cells read at global route miss the ECO stage's buffers (V4 to V7 gained 354 cells after global
+       route, against 447 cells of room), and hold read at the tree stage is the flow's figure; the plan
+       also expected fewer hold buffers from inverter pairs, where release 2.0's inverter-pair tree needed
+       1,732 and V8's buffer tree 1,493.
+     - medium
+     - Cells screened at global route at about 40,600 and counted on the final database; hold from sign-off's
+       slack and electrical groups on each candidate; no promise of fewer hold buffers.
+     - the derivative's layout record: inverter-pair trees needed about 500 more hold buffers and missed the
+       cell goal (41,144 and 41,088); W6 40,877 on the final database, hold +0.064 ns at sign-off
+
+Checked and found sound: the buffer at ``scan_in[3]``'s pin takes the 880 um wire off the model's pin, which
+cures both the 0.0217 ns setup and 0.0202 ns hold differences; the ECO stage already reroutes the nets of new
+cells; the added delay helps shift-mode setup and fast-corner hold; a 2x buffer's capacitance limit covers the
+wire; the query must leave out the clock ports, whose nets the tree stage builds. The open figures (447 cells of room, 1.01 mW and 0.67 mW over the power bars, 1.27 mW more
+clock power than release 2.0) match the records.

@@ -56,6 +56,9 @@ How it differs at the chip:
 - Views: ``make handoff`` builds the derivative's folder in ``build/jujuy_sf_short/handoff/`` with the same
   file names as release 2.0's (the cell is ``jujuy_sf`` in both), so a chip that uses both parts keeps the
   two folders apart and renames one cell on import.
+- Scan inputs (release 2.2): ``scan_in[0]`` to ``scan_in[7]`` each drive a 2x buffer, which the ECO stage
+  adds because their nets ran 546 to 925 um to a lone repeater; the buffers stand just above candidate stage
+  2's fence, 245 to 249 um from the pins. Every input's first cell now stands within 250 um of its pin.
 
 
 Views

@@ -1504,3 +1504,65 @@ checks of ``make signoff``. A target that three different, well-founded attempts
    * - release 2.0's full ECO trial on the release layout
      - +0.333 and +0.050 ns, and every check of an ECO result
      - passes (run record ``eco_trial_2_1``)
+
+Release 2.2: the derivative's clock tree and scan inputs
+--------------------------------------------------------
+
+Release 2.2 closes the derivative's clock power and the read-back of its scan inputs, on the same RTL, netlist,
+constraints, outline, pins, taps and spare places as release 2.1. Level ``jujuy_sf`` keeps release 2.0's
+settings, and its final DEF stays equal to the release's (sha256 eb16dd6a...). The options below are the
+derivative's alone, in ``flow/levels/jujuy_sf_short.tcl``. Where OpenROAD's commands lack an option (the tree
+builder's skew bound, slew aim and its choice to leave the data paths out, the placer's seed, repair behind
+case-analysis ports), a procedure in ``tools/layout_options.tcl`` passes it.
+
+Clock tree of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's tree settings are eight sinks a cluster, a 16x root buffer, a 0.2 ns slew aim at the register
+clock pins, a 0.1 ns skew bound, and a builder that looks at the data paths. On release 2.0's outline they give
+inverter pairs at the last two levels of most subtrees (489 of 915 leaf drivers are inverters). On the
+derivative, hit-buffer half 0's read registers stand
+under its pins in the die's north-west corner, about 1,190 um from the trunk, since the setup bar at that read
+needs them there. An inverter-pair tree then reaches 0.198 ns of skew by the builder's own figure, where it
+reached 0.128 ns without the held registers. Under any bound below 0.15 ns the builder answers with a tree of
+strong buffers (393 of its 912 leaf drivers are 8x, each driving 7.5 registers over 87 um), which holds the
+corner at 0.122 ns and draws 8.20 mW after the tree and 11.41 mW routed. The leaf rules are not the cause:
+the slew aim and the eight sinks a leaf bound the leaves on both trees, and the clusters under half 0's pins
+are no denser or wider than elsewhere (6.5 sinks over 76 um, against 7.2 over 82 um).
+
+Inverter pairs are not the answer either. Every inverter-pair tree of the derivative needed about 500 more
+hold buffers (fast-corner hold at register data inputs, scan inputs and the lane banks' BIST inputs), which
+took the layout over its cell goal. The derivative's tree is built without the data paths and aims at 0.14 ns
+at the register clock pins. The builder then keeps a balanced tree of 2x and 4x buffers at the leaves (0.129
+ns by its figure), 6.42 mW after the tree, with about as many hold buffers as release 2.1's tree. A softer
+aim, 0.16 ns, left two register clock pins over the clock slew limit and skew at 0.740 ns on one layout.
+
+Each SRAM clock driver taps the ungated core tree where the arrival suits its target. The derivative lets the
+search follow inverter pairs as well as buffers, and taps only a net after an even number of inverters, so
+that a driver in a region of inverter pairs still finds a net near its SRAM at the right time.
+
+Repair and SRAM lead of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With this tree the global routes leave setup within a few picoseconds of zero, against -0.18 ns in release
+2.1. The full repair to the 0.30 ns margin reached +0.35 ns by sizing in its first pass and then added about
+650 buffers without moving the worst slack, so the derivative's global-route repair sizes only. The ECO stage
+still repairs with buffers on the extracted routes, to 0.60 ns.
+
+The ECO stage pads an SRAM port whose pins run early on the extracted routes. It measures a new pad without
+that pad's short wires, which are routed later, so such a port comes out later than measured: lane 0's
+positive bank ended at 0.274 and 0.284 ns on two layouts. The derivative aims its SRAM leads at 0.37 ns
+instead of 0.36 ns, so that a port near the top of the band takes no last pad.
+
+Scan inputs
+~~~~~~~~~~~
+
+The first cells of the eight scan inputs stand 546 to 925 um from their pins on the south edge. The hand-off
+timing model puts that whole wire on the pin, and release 2.1's read-back found ``scan_in[3]``'s model
+0.022 ns off flat timing against its tolerance of 0.02 ns, where every port under 250 um read within 0.005 ns.
+The derivative's ECO stage, on the routed database and before its repairs, queries every input port other
+than the clocks, and gives each one whose nearest cell stands over 400 um from the pin a 2x buffer, legalized into the free site
+nearest the pin and held from later repair. On the release layout these are ``scan_in[0]`` to ``scan_in[7]``,
+whose pins sit at the south-east corner under candidate stage 2's fence, so their buffers stand just above the
+fence, 245 to 249 um from the pins, within the reach at which the read-back found no error. Placement and the
+repairs of the stages before it stay as they were.
