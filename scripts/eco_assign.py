@@ -30,6 +30,8 @@ SPARE_NAME = re.compile(rf"^spare_(?P<cluster>.+)_(?P<kind>{'|'.join(KINDS)})_(?
 PLACEMENT_ROUNDS = 30
 # A 200 um branch on a released net cost a tapped path of the release 2.0 layout 0.68 ns at the slow corner
 BRANCH_DELAY_PER_UM = 0.68 / 200
+# A nor2_1 spare driving 1,290 um of new wire reached the register pin's slew limit (2.51 ns at the slow corner)
+LONG_NET_UM = 600.0
 
 
 class AssignError(Exception):
@@ -499,6 +501,41 @@ def build(arguments):
             net = net_of(signal, location, None)
         rewire_edits.append({"instance": rewire["instance"], "pin": rewire["pin"], "net": net})
 
+    # DRIVE BUFFERS
+    # A new net whose far load lies over LONG_NET_UM from its driving spare, a gate of 1x or 2x drive, gets a
+    # free spare buffer near the driver in front of its loads
+    taken = {edit["instance"] for edit in spare_edits}
+    for edit in list(spare_edits):
+        driver = spares[edit["instance"]]
+        if driver.kind in ("buf", "delay", "flop"):
+            continue
+        output = KINDS[driver.kind][1]
+        net = edit["connect"].get(output)
+        if net is None:
+            continue
+        loads = [spares[other["instance"]].location for other in spare_edits
+                 if other is not edit and net in [value for pin, value in other["connect"].items()
+                                                  if pin != KINDS[spares[other["instance"]].kind][1]]]
+        loads += [places.of_driver(rewire["instance"]) for rewire in rewire_edits if rewire["net"] == net]
+        if not loads or max(distance(driver.location, load) for load in loads) <= LONG_NET_UM:
+            continue
+        free_buffers = [spare for spare in spares.values() if spare.kind == "buf" and spare.free
+                        and spare.name not in taken and distance(spare.location, driver.location) <= arguments.reach]
+        if not free_buffers:
+            raise AssignError(f"new net {net} of {driver.name} runs over {LONG_NET_UM:g} um and no free spare "
+                              f"buffer lies within {arguments.reach:g} um of its driver")
+        buffer = min(free_buffers, key=lambda spare: (distance(spare.location, driver.location), spare.name))
+        taken.add(buffer.name)
+        inner = f"eco_net_{len(new_nets)}"
+        new_nets.append(inner)
+        edit["connect"][output] = inner
+        spare_edits.append({"instance": buffer.name, "master": buffer.master, "connect": {"A": inner, "X": net}})
+        print(f"eco_assign: {buffer.name} drives {net} of {driver.name}, whose far load lies "
+              f"{max(distance(driver.location, load) for load in loads):.0f} um away")
+    spare_edits.sort(key=lambda edit: edit["instance"])
+    drive_buffers = [spares[edit["instance"]] for edit in spare_edits
+                     if edit["instance"] not in {node.spare.name for node in nodes}]
+
     # SUMMARY
     used = {}
     gaps = []
@@ -506,12 +543,15 @@ def build(arguments):
         used.setdefault(node.spare.cluster, {}).setdefault(node.kind, 0)
         used[node.spare.cluster][node.kind] += 1
         gaps.append(distance(node.position, node.spare.location))
+    for buffer in drive_buffers:
+        used.setdefault(buffer.cluster, {}).setdefault("buf", 0)
+        used[buffer.cluster]["buf"] += 1
     by_type = {}
     for node in nodes:
         by_type[node.kind] = by_type.get(node.kind, 0) + 1
     free_left = {}
     for spare in spares.values():
-        if spare.free and spare.name not in {node.spare.name for node in nodes}:
+        if spare.free and spare.name not in {edit["instance"] for edit in spare_edits}:
             free_left[spare.kind] = free_left.get(spare.kind, 0) + 1
     return {
         "new_nets": new_nets,
