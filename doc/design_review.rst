@@ -537,3 +537,14 @@ cures both the 0.0217 ns setup and 0.0202 ns hold differences; the ECO stage alr
 cells; the added delay helps shift-mode setup and fast-corner hold; a 2x buffer's capacitance limit covers the
 wire; the query must leave out the clock ports, whose nets the tree stage builds. The open figures (447 cells of room, 1.01 mW and 0.67 mW over the power bars, 1.27 mW more
 clock power than release 2.0) match the records.
+
+Outcome on the release 2.2 layouts (run records ``short_outline_2_2``, ``release_2_2`` and ``eco_trial_2_2``): the
+clean clone after the shared changes and the release run rebuilt release 2.0's final DEF (finding 30). The
+candidate screened after the tree at 6.42 mW came out at 9.52 mW routed, 3.10 mW higher, inside the range that
+the plan used (finding 28). The inverter-pair trees met skew and the SRAM leads with the tap search that follows
+inverter pairs, but not the cell goal; the release tree is one of 2x and 4x buffers, built without the data
+paths, at 0.561 ns of skew and leads of 0.340 to 0.386 ns (finding 31). Counted on the final database, the
+inverter-pair trees gave 41,088 and 41,144 cells with about 500 more hold buffers than release 2.1's tree, and
+the release layout 40,877; hold came from sign-off on each candidate and missed on two of six (finding 32). The
+power bars were met without the layout tool's power test (finding 29). The buffers beside the scan inputs took
+their read-back to within 0.0011 ns.

@@ -1566,3 +1566,47 @@ nearest the pin and held from later repair. On the release layout these are ``sc
 whose pins sit at the south-east corner under candidate stage 2's fence, so their buffers stand just above the
 fence, 245 to 249 um from the pins, within the reach at which the read-back found no error. Placement and the
 repairs of the stages before it stay as they were.
+
+Targets of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every target of release 2.1's derivative holds, with the clock network and sustained power met. Figures from
+the release 2.2 run of 2f6f15e (run record ``release_2_2``); the release 2.1 figures above are those of its
+own layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - goal
+     - ``jujuy_sf_short``, release 2.2
+   * - setup WNS, slow corner, every mode; hold WNS, fast corner
+     - at least +0.333 ns; at least +0.050 ns
+     - +0.497 ns; +0.064 ns
+   * - placed standard cells, spares counted apart
+     - at most 41,000 with 608 spares
+     - 40,877 (40,269 and 608)
+   * - clock network and total power, sustained run, typical corner
+     - at most 10.4 and 55.0 mW
+     - 9.52 and 53.82 mW (6.42 mW after the tree)
+   * - power virus over sustained power
+     - at least 1.3
+     - 2.161 (116.28 mW)
+   * - static IR drop at 1.25 times the virus power; current density
+     - under 24 mV each; at most 1
+     - 18.65 and 19.60 mV; 0.866
+   * - skew, insertion delay, slow corner; port registers
+     - at most 0.6, 3.0 and 0.3 ns
+     - 0.561, 1.869 and 0.15 ns
+   * - SRAM clock lead, slow corner
+     - 0.3 to 0.4 ns
+     - 0.340 to 0.386 ns
+   * - equivalence; scan and memory BIST on the final netlist, with their fault runs
+     - proved; every chain, all 12 macros
+     - proved; pass
+   * - abstract against release 2.0's; hand-off read-back
+     - another SIZE, the same pins; 0.02 ns tolerance
+     - 0 differences; 0 faults (scan inputs within 0.0011 ns)
+   * - release 2.0's full ECO trial on the release layout
+     - +0.333 and +0.050 ns, and every check of an ECO result
+     - passes (run record ``eco_trial_2_2``)

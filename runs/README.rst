@@ -318,3 +318,34 @@ shown unrepaired. Area is the cells and macros as placed.
      - 0
      - 0
      - 1,716,794
+   * - `short_outline_2_2 <short_outline_2_2.rst>`_
+     - derivative layouts W1 to W6 from synthesis to the final database, each with sign-off's slack, clocks and
+       electrical groups and the routed power run; W6, the release candidate (tree without the data paths at a
+       0.14 ns slew aim, sizing-only repair on the global routes, SRAM leads aimed at 0.37 ns, buffers beside the
+       scan inputs): 40,877 placed cells, clock network 9.52 mW routed
+     - +0.497
+     - 0
+     - +0.064 (fast corner)
+     - 0
+     - 0
+     - 1,715,600
+   * - `eco_trial_2_2 <eco_trial_2_2.rst>`_
+     - release 2.0's full ECO trial on the derivative's release 2.2 layout, fourth run of the assignment: 28 gates
+       and a flop on 29 spares with 3 spare buffers; stage, checks and sign-off's layout groups pass; the trial
+       on release 2.0's layout still misses (-0.248 ns in the stage)
+     - +0.497
+     - 0
+     - +0.064 (fast corner)
+     - 0
+     - 0
+     - 1,715,600
+   * - `release_2_2 <release_2_2.rst>`_
+     - release 2.2 from a clean clone of 2f6f15e, both levels side by side: SIGNOFF PASS with the release bars
+       for each, MAKE SIGNOFF PASS, release 2.0's final DEF rebuilt, the derivative's abstract compared with
+       release 2.0's; hand-off of both, read back with 0 faults each. Figures of ``jujuy_sf_short``
+     - +0.497
+     - 0
+     - +0.064 (fast corner)
+     - 0
+     - 0
+     - 1,715,600

@@ -120,5 +120,30 @@ Sign-off's layout groups on the result, from the project's root::
    figures: die_area_um2=3.0392e+06 core_area_um2=2.8571e+06 cell_area_um2=7.4751e+05 wire_length_um=3.1331e+06
       period_ns=6.667 setup_slack_ns=0.49713 hold_slack_ns=0.064291
 
+From inside the patched copy, whose bench knows the trial's test and its wait state::
+
+   PASS  placement    3 of 3 items passed
+   PASS  bench        17 of 17 items passed
+   PASS  power        4 of 4 items passed
+   PASS  slack        63 of 63 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  goals        7 of 7 items passed
+   figures: bench_seed_cycles=453 bench_latency_cycles=525 die_area_um2=3.0392e+06 power_mw=106.19
+      period_ns=6.667 setup_slack_ns=0.49713 hold_slack_ns=0.064291
+
+The goals: 453 cycles a seed and 525 of worst latency (at most 470 and 560), 3.0392e+06 um2 of die, 6.667 ns,
+40,877 placed cells with the spares (at most 41,000), setup +0.497 ns and hold +0.064 ns. ``ir`` reads the
+derivative's taps from its locked limits and passes.
+
 The third attempt's result had failed ``electrical`` alone, on lane 2's ``product_valid`` (2.512 ns of slew
 against 2.507 ns, every mode at the slow corner); the other eleven groups passed there too.
+
+The same trial on release 2.0's layout
+--------------------------------------
+
+With the assignment's new rules, the full trial ran once more on release 2.0's release layout (``make
+metal-eco ECO_BASE=build/Y3 ... ECO_COMMIT=4827a42``). It missed as before: -0.248 ns of setup at the slow
+corner in ``func`` and ``mbist`` (the same figure as release 2.0's third attempt), hold +0.058 ns. No tapped net
+there needed the longer-branch rule, and one new net got a spare buffer (``spare_intake_rt0_buf_0``, 824 um).
+The miss is the distance from lane 2's maximum search to every cluster, which no assignment rule changes, so
+``eco_trial_2_0_setup_slack`` stays in ``signoff/pending``.
