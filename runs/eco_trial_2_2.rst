@@ -147,3 +147,32 @@ corner in ``func`` and ``mbist`` (the same figure as release 2.0's third attempt
 there needed the longer-branch rule, and one new net got a spare buffer (``spare_intake_rt0_buf_0``, 824 um).
 The miss is the distance from lane 2's maximum search to every cluster, which no assignment rule changes, so
 ``eco_trial_2_0_setup_slack`` stays in ``signoff/pending``.
+
+Hand-off and read-back
+----------------------
+
+The hand-off of the result was built in a patched copy of the release commit ``2f6f15e`` (the same derivative
+layout), since its gate-level workload runs need the patched bench::
+
+   cd build/eco_short22/project22
+   make handoff LEVEL=jujuy_sf_short HANDOFF_FROM=<root>/build/eco_short22/full HANDOFF=<root>/build/eco_short22/handoff
+
+It built all 50 files of the folder in 33 minutes, beside the release run, and every check passed::
+
+   RESET_X PASS on final: no unknown control output in 465 samples over 2551 ns
+   SCAN_SHIFT PASS on final: 8 chains, 6463 flops, 4 captures, none differ
+   SCAN_FAULT PASS on final_fault: chain 3 found broken by the tracer and the simulation, all others pass
+   MBIST_NETLIST PASS on final: done in 5651 core cycles, fail 0, flags 000 as expected
+   MBIST_FAULT PASS on final_fault: memory 9 reported failing alone, done in 5651 core cycles, fail 1, flags 200 as expected
+   POWER RATIO PASS: virus 107.430 mW / sustained 53.812 mW = 1.996, minimum 1.30
+   CLOCK POWER PASS: sustained clock network 9.529 mW, limit 10.40 mW
+   SUSTAINED POWER PASS: sustained total 53.812 mW, limit 55.00 mW
+   IR DROP PASS: at 1.25 x virus power VDD 17.30 mV, VSS 18.18 mV, limit 24.00 mV; at 1.00 x VDD 13.84 mV, VSS 14.55 mV, limit 19.20 mV
+   EM PASS: worst ratio 0.796 (VDD Metal1 grid), limit scale 1.00
+   LEF PINS 691, DEF PINS 691
+   READBACK PASS: 0 faults
+   HANDOFF PASS: jujuy_sf_short
+
+The scan inputs read within 0.0011 ns of flat timing, as on the release layout. The patched design's virus run
+draws 107.43 mW against the release's 116.28 mW (release 2.1's trial: 109.94 against 118.81 mW), and the ratio
+passes.

@@ -13,94 +13,83 @@ and `jujuy_sf_short`, the short-outline derivative of release 2.1 for a slot 189
 
 ## Status
 
-**Release 2.1 stands at commit `f8a6068`**: level `jujuy_sf` is release 2.0's block, unchanged, and level
-`jujuy_sf_short` is its short-outline derivative (die 2104.80 x 1443.96 um, 189.00 um lower), from the same RTL,
-constraints and clocks (specification, section Release 2.1: the short-outline derivative). From a clean clone
-of `f8a6068` with an empty `build/` at 8 threads, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for
-both levels and MAKE SIGNOFF PASS in 35 minutes, and `make handoff` built and read back both hand-off folders
-in 30 minutes; `jujuy_sf`'s folder read back with 0 faults, and the derivative's with 3 on one port's timing
-model (open points below; `runs/release_2_1.rst`). Release 2.0's layout is unchanged: the clean clone rebuilt its final
-DEF equal to the release's (sha256 eb16dd6a...), as did clean clones after each step of the move to level
-settings (`runs/short_outline_2_1.rst`). The derivative's final DEF is dde46d5b.... The commits after `f8a6068`
-change documents, run records, a timing summary script and the summary lines that `make signoff` prints; no
-layout input.
+**Release 2.2 stands at commit `2f6f15e`**: level `jujuy_sf` is release 2.0's block, unchanged, and level
+`jujuy_sf_short` is its short-outline derivative (die 2104.80 x 1443.96 um, 189.00 um lower), now with its own
+clock-tree settings and buffers beside its far scan inputs (specification, section Release 2.2: the
+derivative's clock tree and scan inputs). From a clean clone of `2f6f15e` with an empty `build/` at 8 threads,
+`make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for both levels and MAKE SIGNOFF PASS in 36 minutes,
+and `make handoff` built and read back both hand-off folders with 0 faults in 23 minutes (`runs/release_2_2.rst`). Release 2.0's layout is unchanged: the run rebuilt
+its final DEF equal to the release's (sha256 eb16dd6a...), as did a clean clone before any derivative layout
+of this release was kept (`runs/short_outline_2_2.rst`). The derivative's final DEF is 87b57a54.... The commits
+after `2f6f15e` change documents, run records and the ECO stage's spare assignment, which the release's layout
+and sign-off do not use.
 
-The derivative meets every target but three. Two stand open in `signoff/pending` after three attempts, with
-their best figures and cause: its sustained clock network draws 11.41 mW against 10.4 mW, and the sustained run
-55.67 mW against 55.0 mW (`jujuy_sf_short_clock_power`, `jujuy_sf_short_sustained_power`); the project's power
-check reports them OPEN, and MAKE SIGNOFF PASS holds with them open. The third is the read-back of its
-hand-off folder, which misses on `scan_in[3]`'s timing model by 0.002 ns over the tolerance. Release 2.0's full
-ECO trial, which missed on release 2.0's layout, passes on the derivative's in every check and goal, its
-hand-off showing the same read-back miss (`runs/eco_trial_2_1.rst`).
+The derivative meets every target, the two power targets of release 2.1 among them: its sustained clock network
+draws 9.52 mW against 10.4 mW and its sustained run 53.82 mW against 55.0 mW, and their rows left the pending
+list. The cause of release 2.1's tree of buffers was the tree builder's skew bound: with hit-buffer half 0's
+read registers held in the die's north-west corner, an inverter-pair tree reached 0.198 ns of skew, and under a
+bound below 0.15 ns the builder took strong buffers instead. The read-back of the derivative's hand-off passes:
+buffers beside the eight scan inputs took `scan_in[3]`'s model from 0.022 ns off flat timing to within 0.0011
+ns. Release 2.0's full ECO trial passes on the derivative's new layout after a fourth run of the spare
+assignment, whose rules were extended for this layout: 28 gates and a flop of the patch on 29 spares and three
+spare buffers, +0.497 and +0.064 ns at sign-off, every check and goal of an ECO result
+(`runs/eco_trial_2_2.rst`); its hand-off read back with 0 faults.
 
-**Release 2.0 stands at commit `4827a42`** (RTL frozen at `62d704d`) and is the `jujuy_sf` level of release
-2.1; **release 1.2 at `a6ce503`**, **release 1.1 at `8c3a4fb`** and **release 1.0 at `01b2976`**. Each is
-rebuilt from its commit (`runs/release_2_0.rst`, `runs/release_1_2.rst`, `runs/release_1_1.rst`,
-`runs/release_1_0.rst`, where their figures stand).
+**Release 2.1 stands at `f8a6068`**, **release 2.0 at `4827a42`** (RTL frozen at `62d704d`) and is the
+`jujuy_sf` level of releases 2.1 and 2.2; **release 1.2 at `a6ce503`**, **release 1.1 at `8c3a4fb`** and
+**release 1.0 at `01b2976`**. Each is rebuilt from its commit (`runs/release_2_1.rst`, `runs/release_2_0.rst`,
+`runs/release_1_2.rst`, `runs/release_1_1.rst`, `runs/release_1_0.rst`, where their figures stand).
 
-| target | specification | `jujuy_sf` (release 2.0's layout) | `jujuy_sf_short` (derivative) | source |
+| target | specification | `jujuy_sf` (release 2.0's layout) | `jujuy_sf_short` (derivative, release 2.2) | source |
 |---|---|---|---|---|
 | outline | `jujuy_sf`: 1.3:1 at 46%; derivative: its slot, die at most 3,040,000 um2 | die 2104.80 x 1632.96 um, core 1.30:1, 46.8% at the start | die 2104.80 x 1443.96 um (3,039,247 um2), core 1.48:1, 53.2% at the start | sign-off `goals`, `make check-floorplan` |
 | core clock period, `func` and `mbist` | at most 6.667 ns | 6.667 ns | 6.667 ns | sign-off `goals`, `scripts/check_period.py` |
-| setup WNS, slow corner, every mode | at least +0.333 ns | +0.379 ns | +0.464 ns | sign-off `slack`, `goals` |
-| hold WNS, fast corner, every mode, clock-gating checks included | at least +0.050 ns | +0.054 ns | +0.075 ns | sign-off `slack`, `goals` |
-| placed standard cells, spares counted apart | at most 41,000 with 608 spares | 40,809 (40,201 and 608) | 40,553 (39,945 and 608) | sign-off `goals`, `scripts/cell_breakdown.py` |
-| sustained clock network power, typical | at most 10.4 mW | 10.14 mW | **11.41 mW, open** (`signoff/pending`) | `make power-ratio` |
-| sustained total power, typical | at most 55.0 mW | 54.40 mW | **55.67 mW, open** (`signoff/pending`) | `make power-ratio` |
-| power virus over sustained power | at least 1.3 | 2.147 (116.80 mW) | 2.134 (118.81 mW) | `make power-ratio` |
+| setup WNS, slow corner, every mode | at least +0.333 ns | +0.379 ns | +0.497 ns | sign-off `slack`, `goals` |
+| hold WNS, fast corner, every mode, clock-gating checks included | at least +0.050 ns | +0.054 ns | +0.064 ns | sign-off `slack`, `goals` |
+| placed standard cells, spares counted apart | at most 41,000 with 608 spares | 40,809 (40,201 and 608) | 40,877 (40,269 and 608) | sign-off `goals`, `scripts/cell_breakdown.py` |
+| sustained clock network power, typical | at most 10.4 mW | 10.14 mW | 9.52 mW (6.42 mW after the tree) | `make power-ratio`, `make clock-power` |
+| sustained total power, typical | at most 55.0 mW | 54.40 mW | 53.82 mW | `make power-ratio` |
+| power virus over sustained power | at least 1.3 | 2.147 (116.80 mW) | 2.161 (116.28 mW) | `make power-ratio` |
 | seed period, 32-hit seeds | 470 cycles | 453 cycles | 453 cycles | bench `sustained`, `virus` |
 | latency, last hit to segment | 560 cycles | 525 cycles | 525 cycles | bench |
-| core clock skew, slow and fast | 0.6 ns | 0.574 and 0.278 ns | 0.534 and 0.253 ns | `make check-clocks` |
-| core insertion delay, slow and fast | 3.0 ns | 1.964 and 0.878 ns | 1.986 and 0.877 ns | `make check-clocks` |
-| port registers from the mean arrival, slow | 0.3 ns | 0.19 ns (0.12 ns in the own check) | 0.17 ns (0.13 ns in the own check) | sign-off `clocks`, `make check-clocks` |
-| SRAM clock lead over the driving registers, slow | 0.3 to 0.4 ns | 0.322 to 0.362 ns | 0.325 to 0.372 ns | `make check-clocks` |
-| static IR drop at 1.25 x the virus power | 24 mV (2%) per rail | 18.81 mV VDD, 19.69 mV VSS | 18.99 mV VDD, 19.95 mV VSS | `make ir-drop` |
-| current density | the technology LEF's limits | 0.782 of the limit | 0.892 of the limit | `make em-check` |
+| core clock skew, slow and fast | 0.6 ns | 0.574 and 0.278 ns | 0.561 and 0.235 ns | `make check-clocks` |
+| core insertion delay, slow and fast | 3.0 ns | 1.964 and 0.878 ns | 1.869 and 0.804 ns | `make check-clocks` |
+| port registers from the mean arrival, slow | 0.3 ns | 0.19 ns (0.12 ns in the own check) | 0.15 ns (0.14 ns in the own check) | sign-off `clocks`, `make check-clocks` |
+| SRAM clock lead over the driving registers, slow | 0.3 to 0.4 ns | 0.322 to 0.362 ns | 0.340 to 0.386 ns | `make check-clocks` |
+| static IR drop at 1.25 x the virus power | 24 mV (2%) per rail | 18.81 mV VDD, 19.69 mV VSS | 18.65 mV VDD, 19.60 mV VSS | `make ir-drop` |
+| current density | the technology LEF's limits | 0.782 of the limit | 0.866 of the limit | `make em-check` |
 | supply taps | the locked coordinates | five a rail on TopMetal1, release 2.0's | five a rail on TopMetal1 at the derivative's locked coordinates | sign-off `ir`, `make check-floorplan` |
-| DRC, LVS, antennas | clean | clean, also under the kit's extra rules (862 rules, 0 markers) | clean, also under the kit's extra rules (862 rules, 0 markers) | sign-off `drc`, `lvs`, `antenna`, `make drc-full-deck` |
+| DRC, LVS, antennas | clean | clean, also under the kit's extra rules (862 rules, 0 markers) | clean (the extra rules ran on release 2.1's layout, not on this one) | sign-off `drc`, `lvs`, `antenna`, `make drc-full-deck` |
 | equivalence, routed netlist | proved | proved through the placed netlist | proved through the placed netlist | sign-off `equiv`, `make equivalence-final` |
 | scan chains and memory BIST, final netlist | every chain, all 12 macros | pass, 8 chains of 6,463 flops, BIST in 5,650 cycles, with fault runs | the same | `make dft-checks` |
 | coverage; mutants | 90% of lines and branches; 85% of 30, 70% of 20 | 100% and 100%; 28 of 30, 14 of 20 | the same RTL and benches, passing | sign-off `coverage`, `mutants` |
 | abstract | 2.0: replaces 1.2's unchanged; derivative: another SIZE, same pins and sides, north and south x | same SIZE, pins and shapes as 1.2 | SIZE 2104.8 BY 1443.96, 691 pins, 0 differences | `scripts/compare_lef.py` (`--derivative`) |
-| hand-off views read back | LEF, constraints and models agree with the layout | pass, 0 faults | built; read back with 3 faults: `scan_in[3]`'s model 0.022 ns off flat timing, tolerance 0.02 ns (open) | `scripts/handoff_readback.py` |
-| ECO trial (release 2.0's full trial) | `frozen`, `equiv`, timing in every mode, checks, bench, hand-off | pending after three attempts on release 2.0's layout | pass: 28 gates and a flop on 29 spares, +0.464 and +0.075 ns, every check and goal; its hand-off's read-back misses as the release's | `make metal-eco`, `signoff/jujuy_sf_eco.toml`, `signoff/jujuy_sf_short_eco.toml` |
+| hand-off views read back | LEF, constraints and models agree with the layout | pass, 0 faults | pass, 0 faults (scan inputs within 0.0011 ns) | `scripts/handoff_readback.py` |
+| ECO trial (release 2.0's full trial) | `frozen`, `equiv`, timing in every mode, checks, bench, hand-off | pending after three attempts on release 2.0's layout | pass: 28 gates and a flop on 29 spares and 3 spare buffers, +0.497 and +0.064 ns, every check and goal; hand-off read back with 0 faults | `make metal-eco`, `signoff/jujuy_sf_eco.toml`, `signoff/jujuy_sf_short_eco.toml` |
 
-`jujuy_sf`'s figures come from release 2.0's release runs and hold for release 2.1, whose run rebuilt the same
-final DEF; `jujuy_sf_short`'s come from the release 2.1 run of `f8a6068` and the derivative's run record. The
-hand-off folder of each level (`make handoff`) holds the GDS, LEF, netlist, SPEF at both corners, Liberty
-models and SDC of each mode, the power-virus activity, the IR maps and the scan and BIST simulation logs; the
-integration notes (`doc/integration.rst`) say how to use each view, what the 150 MHz grade changes for the chip
-and how the derivative differs at the chip.
+`jujuy_sf`'s figures come from release 2.0's release runs and hold for releases 2.1 and 2.2, whose runs rebuilt
+the same final DEF; `jujuy_sf_short`'s come from the release 2.2 run of `2f6f15e` and the derivative's run
+records. The hand-off folder of each level (`make handoff`) holds the GDS, LEF, netlist, SPEF at both corners,
+Liberty models and SDC of each mode, the power-virus activity, the IR maps and the scan and BIST simulation
+logs; the integration notes (`doc/integration.rst`) say how to use each view, what the 150 MHz grade changes
+for the chip and how the derivative differs at the chip.
 
 ### Open points
 
-Three items stand in `signoff/pending` under project keys, each after three attempts, with its best figure and
-cause: the derivative's clock and sustained power, which the project's power check reports OPEN within `make
-signoff`, and release 2.0's ECO trial, judged outside `make signoff` as in release 1.2. The read-back of the
-derivative's hand-off fails on one port's timing model (below). Nothing else fails the release's sign-off, the
-project's checks of `make signoff` or `make handoff`.
+One item stands in `signoff/pending` under a project key, after three attempts, with its best figure and cause:
+release 2.0's ECO trial, judged outside `make signoff` as in release 1.2. Nothing else fails the release's
+sign-off, the project's checks of `make signoff` or `make handoff`.
 
-- Release 2.1, the derivative's sustained clock network draws 11.41 mW against 10.4 mW, and the sustained run
-  55.67 mW against 55.0 mW (`runs/short_outline_2_1.rst`). Its layout holds hit-buffer half 0's read and
-  capture registers under the half's data pins, which the setup bar at that read needs (+0.282 ns without
-  them), and with them the tree builder, with release 2.0's settings, built a tree of buffers (8.20 mW after
-  the tree, against 7.12 mW for the inverter pairs of a layout without them). The layout without them (V10)
-  met both power targets (10.16 and 54.40 mW) and missed setup (+0.310 ns), skew (0.613 ns) and half 1's SRAM
-  lead (0.286 ns); with the registers moved after placement (V11) it drew 10.54 mW and missed setup, skew and
-  the cell goal.
-- Release 2.1, the derivative's margins: the placed cells are 447 under their goal, and the hit-buffer reads
-  hold +0.464 ns (half 1) and +0.576 ns (half 0) with half 0's registers held at its pins; IR drop is 19.95 mV
-  on VSS against 24 mV and current density 0.892 of the limit, on the VDD Metal1 grid. Its
-  global-route repair works to 0.30 ns and its ECO stage to 0.60 ns with buffers, where `jujuy_sf` keeps 0.45
-  and 0.46 ns by sizing (specification, section Read registers and repair margins).
-- Release 2.1, the read-back of the derivative's hand-off folder fails on one port: the slow Liberty models read
-  `scan_in[3]`'s setup 0.022 ns and hold 0.020 ns away from flat timing, against the read-back's 0.02 ns
-  tolerance (`jujuy_sf`: 0.014 ns). The port's net runs 880 um from its pin to the length repair's repeater
-  in front of chain 3's first flop, and the port-buffer step, which skips a net that already holds one buffer,
-  gave it none at the pin. Giving such ports a buffer at the pin cost 507 placed cells (V13, every lone buffer
-  over 50 um from its pin) and, through the repairs after it, 919 (V15, over 500 um only), both over the goal;
-  two attempts, so this is listed here and not in `signoff/pending`. Every other item of the read-back passes,
-  and the ECO trial's hand-off shows the same miss.
+- Release 2.2, the derivative's margins: the placed cells are 123 under their goal, skew is 0.561 ns against
+  0.6 ns, hold +0.064 ns against +0.050 ns, and the SRAM leads reach 0.386 ns against 0.4 ns; IR drop is 19.60
+  mV on VSS against 24 mV and current density 0.866 of the limit, on the VDD Metal1 grid. Its tree leaves the
+  data paths out and aims at 0.14 ns at the register clock pins; its global-route repair sizes only, to
+  0.30 ns, and its ECO stage repairs with buffers to 0.60 ns, where `jujuy_sf` keeps release 2.0's settings
+  (specification, sections Read registers and repair margins, and Release 2.2). An inverter-pair tree on the
+  derivative met the power bars by 1.7 mW but needed about 500 more hold buffers and missed the cell goal
+  (`runs/short_outline_2_2.rst`).
+- Release 2.2, the kit's whole DRC deck with its extra rules ran on release 2.1's derivative layout (862 rules,
+  0 markers) and not on release 2.2's; sign-off's DRC, without the extra rules, is clean on it.
 - Release 2.0, the ECO trial misses its setup bar of +0.333 ns on the release layout (`runs/eco_trial_2_0.rst`).
   The trial without the spine change maps to 20 gates and one flop on spares, routes clean, keeps the clock
   nets' spacing, and passes `frozen`, `equiv`, the clock, scan and BIST checks, the patched bench, the hand-off
@@ -108,7 +97,8 @@ project's checks of `make signoff` or `make handoff`.
   `peak_count[0]`, whose gates lie 161 um or more from every cluster, so the rewired path runs out and back.
   The full trial, with the product stage's change in the spine, misses by 0.287 ns in the stage with the
   spares assigned by distance and by 0.248 ns with cells that tap nets under 1 ns of slack placed beside their
-  drivers. Two layouts with clusters at lane 2's peak registers and the lanes' radius registers let both
+  drivers, and by the same 0.248 ns with release 2.2's assignment rules (`runs/eco_trial_2_2.rst`). Two
+  layouts with clusters at lane 2's peak registers and the lanes' radius registers let both
   patches pass the stage (+0.369 and +0.421 ns), but the setup repair on the global routes of those layouts
   added 235 to 352 cells over the release's, past the cell goal (41,161 and 41,044), and one missed skew and
   clock power, the other hold (-0.011 ns at an SRAM BIST pin). Timing repair by spare buffers (`ECO_REPAIR`)
@@ -142,8 +132,9 @@ project's checks of `make signoff` or `make handoff`.
   joins such a change at its hold cell ran only on hand-written edits of release 1.1; the reroute of a pin
   without access and the connection of a cluster's diode never ran.
 - ECO stage, limits: the mapping minimizes area and does not steer toward the plentiful spare types; the
-  assignment weighs timing only by placing a cell that taps a net under 1 ns of setup slack beside that net's
-  driver, and otherwise measures straight-line distance; a register moved to another clock gate, a new clock
+  assignment weighs timing only by placing a cell beside the driver of a tapped net under 1 ns of setup slack
+  or with too little slack for the branch to the cell's place (0.0034 ns an um, release 2.0's figure), and by
+  a spare buffer in front of a new net over 600 um long, and otherwise measures straight-line distance; a register moved to another clock gate, a new clock
   gate, a set flop and a falling-edge register are refused. The stage's router reports violations left
   (DRT-9910) in its clock spacing rounds that the final DRC check of every net does not find; the stage
   trusts the final check, and sign-off's `drc` and `routing` groups passed on the results that had such rounds.
@@ -186,7 +177,7 @@ with the level's settings `flow/levels/LEVEL.tcl` and sign-off configuration `si
 The test command is `signoff run signoff/jujuy_sf.toml --only lock,design,bench,coverage,mutants`, which CI
 runs on every change together with, for each level, the flow through placement, the early sign-off checks and
 the floorplan and scan check with its failures on a damaged DEF and on the other level's outline, and the
-equivalence of `jujuy_sf`'s placed netlist with the RTL (232 s on this machine for `7be5209`'s script).
+equivalence of `jujuy_sf`'s placed netlist with the RTL (221 s on this machine for `18faacd`'s script).
 
 `build/` holds every result and is never committed; each stage keeps a database and reruns when the content of
 its inputs changes.
