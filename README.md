@@ -18,11 +18,12 @@ and `jujuy_sf_short`, the short-outline derivative of release 2.1 for a slot 189
 clock-tree settings and buffers beside its far scan inputs (specification, section Release 2.2: the
 derivative's clock tree and scan inputs). From a clean clone of `2f6f15e` with an empty `build/` at 8 threads,
 `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for both levels and MAKE SIGNOFF PASS in 36 minutes,
-and `make handoff` built and read back both hand-off folders with 0 faults in 23 minutes (`runs/release_2_2.rst`). Release 2.0's layout is unchanged: the run rebuilt
-its final DEF equal to the release's (sha256 eb16dd6a...), as did a clean clone before any derivative layout
-of this release was kept (`runs/short_outline_2_2.rst`). The derivative's final DEF is 87b57a54.... The commits
-after `2f6f15e` change documents, run records and the ECO stage's spare assignment, which the release's layout
-and sign-off do not use.
+and `make handoff` built and read back both hand-off folders with 0 faults in 23 minutes
+(`runs/release_2_2.rst`). Release 2.0's layout is unchanged: the run rebuilt its final DEF equal to the
+release's (sha256 eb16dd6a...), as did a clean clone before any derivative layout of this release was kept
+(`runs/short_outline_2_2.rst`). The derivative's final DEF is 87b57a54.... The commits after `2f6f15e` change
+documents, run records, the text of a pending row and the ECO stage's spare assignment, which the release's
+layout and sign-off do not use.
 
 The derivative meets every target, the two power targets of release 2.1 among them: its sustained clock network
 draws 9.52 mW against 10.4 mW and its sustained run 53.82 mW against 55.0 mW, and their rows left the pending
@@ -35,8 +36,8 @@ assignment, whose rules were extended for this layout: 28 gates and a flop of th
 spare buffers, +0.497 and +0.064 ns at sign-off, every check and goal of an ECO result
 (`runs/eco_trial_2_2.rst`); its hand-off read back with 0 faults.
 
-**Release 2.1 stands at `f8a6068`**, **release 2.0 at `4827a42`** (RTL frozen at `62d704d`) and is the
-`jujuy_sf` level of releases 2.1 and 2.2; **release 1.2 at `a6ce503`**, **release 1.1 at `8c3a4fb`** and
+**Release 2.1 stands at `f8a6068`**, **release 2.0 at `4827a42`** (RTL frozen at `62d704d`; its layout is the
+`jujuy_sf` level of releases 2.1 and 2.2), **release 1.2 at `a6ce503`**, **release 1.1 at `8c3a4fb`** and
 **release 1.0 at `01b2976`**. Each is rebuilt from its commit (`runs/release_2_1.rst`, `runs/release_2_0.rst`,
 `runs/release_1_2.rst`, `runs/release_1_1.rst`, `runs/release_1_0.rst`, where their figures stand).
 
