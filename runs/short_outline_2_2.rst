@@ -232,6 +232,92 @@ stage measures a new pad without its own short wires, which are routed only afte
 later than measured. W6 aims the derivative's SRAM leads at 0.37 ns, so that a port near the top of the band
 takes no such last pad: its leads came out at 0.340 to 0.386 ns and hold at +0.064 ns.
 
+Setup at the slow corner and hold at the fast corner by path group at sign-off (mode ``func``; ``mbist`` reads
+the same, ``shift`` the same hold). W1 to W5 were laid out again from main at 32a5c13's level file with their
+options appended, after their first folders had been cleared; each rebuild gave its first run's cell count and
+sign-off slacks exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - setup ``core_clk``
+     - setup ``fabric_clk``
+     - setup ``asynchronous``
+     - setup ``path``
+     - hold ``core_clk``
+     - hold ``fabric_clk``
+     - hold ``asynchronous``
+   * - V8
+     - +0.464
+     - +5.426
+     - +1.473
+     - +5.000
+     - +0.075
+     - +0.104
+     - +0.129
+   * - W1
+     - +0.477
+     - +5.728
+     - +1.372
+     - +4.898
+     - +0.069
+     - +0.098
+     - +0.147
+   * - W2
+     - +0.353
+     - +5.375
+     - +0.859
+     - +4.999
+     - +0.045
+     - +0.091
+     - +0.172
+   * - W3
+     - +0.361
+     - +5.380
+     - +1.235
+     - +4.432
+     - +0.063
+     - +0.116
+     - +0.127
+   * - W4
+     - +0.214
+     - +5.294
+     - +1.269
+     - +4.227
+     - +0.050
+     - +0.118
+     - +0.136
+   * - W5
+     - +0.418
+     - +5.380
+     - +1.364
+     - +4.549
+     - +0.035
+     - +0.114
+     - +0.173
+   * - W6
+     - +0.497
+     - +5.421
+     - +1.785
+     - +5.116
+     - +0.064
+     - +0.114
+     - +0.176
+
+W1 to W5, the final layouts (W6 below):
+
+.. image:: short_outline_2_2_w1.png
+   :width: 300
+.. image:: short_outline_2_2_w2.png
+   :width: 300
+.. image:: short_outline_2_2_w3.png
+   :width: 300
+.. image:: short_outline_2_2_w4.png
+   :width: 300
+.. image:: short_outline_2_2_w5.png
+   :width: 300
+
 W6, the release candidate
 -------------------------
 
