@@ -22,26 +22,22 @@ the global-route repair, the SRAM lead and the far input pins (ac6fec4, 32a5c13)
    32a5c13  build/jujuy_sf/final.def  sha256 eb16dd6a80e051e681c364aa20720a0f25f40fc0b45e4a7725d54f55476c048d
 
 It equals release 2.0's final DEF. A search of ``flow/`` for commands and options that OpenROAD 26Q2 lacks
-(every command's options in the flow scripts against OpenROAD's own ``help``) found three besides the tree
-builder's, all moved: ``global_placement -random_seed``, ``repair_design -case_ports`` and the
-``clock_tree_synthesis`` options ``-max_skew``, ``-max_slew`` and ``-no_timing``.
+(every command's options in the flow scripts against OpenROAD's own ``help``) found, beside the tree builder's
+skew bound and slew aim, the placer's seed and the design repair behind case-analysis ports; all moved, and
+``tools/clock_tree_excerpts.txt`` lists them.
 
 The builder's account of V8 against V10
 ---------------------------------------
 
 V8 (held read registers) and V10 (none held) ran the tree stage with the same settings: eight sinks a
 cluster, skew bound 0.1 ns, slew aim 0.2 ns, 16x root buffer, the cell list left to the builder. The builder's
-own lines::
+own lines are in ``tools/clock_tree_excerpts.txt``. On both it names the slew aim of 0.2 ns and the eight pins
+a leaf as what bounds the leaves, and on both it reports that the reserve it keeps for cells, legalizing and
+routing (0.203 and 0.215 ns) takes up the whole 0.1 ns bound. It reports V8's tree at 1.607 to 1.729 ns of
+latency and 0.122 ns of skew, V10's at 1.367 to 1.494 ns and 0.128 ns.
 
-   V8   LPN-0154 leaves aim at a slew of 200.0 ps at the registers (-max_slew and -load_ratio) and drive 8 pin(s) at most (-sink_clustering_size)
-   V8   CTS-0911 203 ps are kept back for what cells, legalizing and routing may add to a tree with skew on purpose ... takes up the limit of 100 ps
-   V8   CTS-0901 Latency 1606.9 - 1729.1 ps, skew 122.2 ps, largest slew at a register 197.6 ps, wire 158244 um
-   V10  LPN-0154 (the same)
-   V10  CTS-0911 215 ps are kept back ... takes up the limit of 100 ps
-   V10  CTS-0901 Latency 1366.7 - 1494.1 ps, skew 127.5 ps, largest slew at a register 189.9 ps, wire 157426 um
-
-The option that bounds the leaves is the same on both: the slew aim of 0.2 ns and eight pins a leaf. Walking
-each tree from the trunk (``clock_trunk``) through buffers, inverters and clock-gate copies:
+The option that bounds the leaves is thus the same on both. Walking each tree from the trunk (``clock_trunk``)
+through buffers, inverters and clock-gate copies:
 
 .. list-table::
    :header-rows: 1
@@ -92,7 +88,7 @@ shows what does:
      - 0.198
      - 5.67
      - 1,276 (layout W1)
-   * - bound 0.1 ns, data paths left out (``-no_timing``)
+   * - bound 0.1 ns, data paths left out
      - inverter pairs
      - 0.186
      - 5.66
