@@ -13,9 +13,9 @@ Cause
 -----
 
 Synthesis gives one clock gate a unit, up to 1,190 registers behind one gate, and the tree builder places
-such a gate at the top of its branch, a whole subtree ahead of its registers. The stock tree reported::
-
-   [WARNING CTS-0927] core_clk reaches a clock gate or divider 1324.3 ps before its last register.
+such a gate at the top of its branch, a whole subtree ahead of its registers. The stock tree builder warned
+that the core clock reached a clock gate 1,324.3 ps before its last register (its line is in
+``tools/clock_tree_excerpts.txt``).
 
 Copying each gate until every copy drives at most five registers within 40 um put the gates one cell ahead,
 but the builder then gave each copy's net a buffer of its own (gates up to 0.6 ns ahead), until the copies'
