@@ -95,3 +95,10 @@ the two files have the same 5,752,812 records once the dates of the BGNLIB and B
            note: density was not checked
 
 The deck ran 862 KLayout rules with no marker. Density stays unchecked, as above.
+
+Release 2.2's derivative layout
+-------------------------------
+
+``make drc-full-deck LEVEL=jujuy_sf_short`` on the derivative's release 2.2 layout (final DEF sha256
+87b57a54...), one core, 2,897 s: 862 KLayout rules, 0 markers; the SRAMs are black boxes and density is not
+checked, as on the earlier layouts (run record ``release_2_2``).

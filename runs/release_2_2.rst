@@ -148,5 +148,13 @@ asynchronous input under a maximum delay that the read-back notes, as in every r
 .. image:: short_outline_2_2.png
    :width: 600
 
-Not run in this release: the kit's whole DRC deck with its extra rules on the new derivative layout (release
-2.1's ran on V8, 862 rules, 0 markers); sign-off leaves the extra rules out, as in every release.
+The kit's whole DRC deck, extra rules included, ran on the derivative's release layout (main's build of the same
+final DEF, sha256 87b57a54...) with ``make drc-full-deck LEVEL=jujuy_sf_short`` on one core, beside the
+records, in 48 minutes (2,897 s)::
+
+   PASS  drc          3 of 3 items passed, 2897 s
+   deck: ran 862 KLayout rules; drc_violations 0
+   note: black boxes, not checked inside: the kit's three SRAM views
+   note: density was not checked
+
+Sign-off itself leaves the extra rules out, as in every release.
