@@ -14,7 +14,10 @@ write_verilog $build/final.v
 write_abstract_lef $build/final.lef
 
 # PARASITICS
-# The kit's extraction rules hold one model, so one file serves both corners
+# The kit's extraction rules hold one model, so one file serves both corners. Vias take the
+# technology LEF's resistance, as in sign-off's extraction.
+source flow/parasitics.tcl
+use_lef_via_resistance $platform/lef/sg13g2_tech.lef
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 read_spef $build/final.spef

@@ -80,7 +80,7 @@ $(HANDOFF)/jujuy_sf.v: $(HANDOFF_FROM)/final.v
 
 # PARASITICS
 # One extraction a corner with that corner's rules, written next to a temporary copy of the rules
-$(HANDOFF)/jujuy_sf_%.spef: $(HANDOFF_FROM)/final.odb flow/handoff_spef.tcl scripts/handoff_rules.py
+$(HANDOFF)/jujuy_sf_%.spef: $(HANDOFF_FROM)/final.odb flow/handoff_spef.tcl scripts/handoff_rules.py flow/parasitics.tcl
 	@mkdir -p $(HANDOFF_LOGS)
 	$(call rules_command,$*) > $(HANDOFF_LOGS)/spef_$*.log
 	$(call spef_command,$*) >> $(HANDOFF_LOGS)/spef_$*.log 2>&1 || (tail -30 $(HANDOFF_LOGS)/spef_$*.log; exit 1)

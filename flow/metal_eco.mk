@@ -98,7 +98,7 @@ $(ECO_BUILD)/edits.txt: $(ECO_EDITS) $(ECO_REPAIR) scripts/eco_edit_list.py FORC
 
 # ROUTER
 # Spare pins connected, pins rewired and the changed nets routed on the copy of the released database
-$(ECO_BUILD)/final.odb: $(ECO_BUILD)/edits.txt $(ECO_RELEASED)/final.odb flow/metal_eco.tcl $(BACKEND_COMMON)
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/edits.txt $(ECO_RELEASED)/final.odb flow/metal_eco.tcl flow/parasitics.tcl $(BACKEND_COMMON)
 	@mkdir -p $(ECO_BUILD)/logs
 	BUILD=$(ECO_BUILD) ECO_RELEASED=$(ECO_RELEASED) ECO_EDIT_LIST=$(ECO_BUILD)/edits.list \
 		$(PINNED) $(PLACE_AND_ROUTE) flow/metal_eco.tcl > $(ECO_BUILD)/logs/metal_eco.log 2>&1 \

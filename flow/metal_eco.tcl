@@ -519,11 +519,13 @@ close $handle
 puts "ECO SRAM banks with changed data or mask inputs: [dict keys $banks]"
 
 # RESULTS
-# The database is written ahead of extraction, as in the final stage
+# The database is written ahead of extraction, and the extraction made, as in the final stage
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
 write_abstract_lef $build/final.lef
+source flow/parasitics.tcl
+use_lef_via_resistance $platform/lef/sg13g2_tech.lef
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 read_spef $build/final.spef
