@@ -159,11 +159,26 @@ signoff:
 	if [ -n "$$failed" ]; then echo "MAKE SIGNOFF FAIL:$$failed"; exit 1; fi; \
 	echo "MAKE SIGNOFF PASS: $(SIGNOFF_LEVELS)"
 
-# The derivative's abstract against release 2.0's: another SIZE, every pin's name, direction, layers and
-# widths on the same side, north and south pins at the same x; and the comparison fails on a copy with
-# one north pin moved a track
-compare-lef:
+# Release 2.0's abstract, built from its own commit in a folder of its own
+RELEASE_2_0_COMMIT := 4827a42
+RELEASE_2_0 := build/release_2_0
+RELEASE_2_0_LEF ?= $(RELEASE_2_0)/build/jujuy_sf/final.lef
+$(RELEASE_2_0)/build/jujuy_sf/final.lef:
+	rm -rf $(RELEASE_2_0)
+	mkdir -p $(RELEASE_2_0) build/logs
+	git archive $(RELEASE_2_0_COMMIT) | tar -x -C $(RELEASE_2_0)
+	$(MAKE) -C $(RELEASE_2_0) finish THREADS=$(THREADS) CPUS=$(CPUS) > build/logs/release_2_0_lef.log 2>&1 \
+		|| (tail -30 build/logs/release_2_0_lef.log; exit 1)
+
+# Level jujuy_sf's abstract against release 2.0's: the same SIZE and every pin's name, direction, use and
+# shapes. The derivative's against release 2.0's: another SIZE, every pin's name, direction, layers and
+# widths on the same side, north and south pins at the same x. Each comparison fails on a copy with one
+# pin moved a track.
+compare-lef: $(RELEASE_2_0_LEF)
 	@test -f build/jujuy_sf/final.lef && test -f build/jujuy_sf_short/final.lef
+	$(PYTHON) scripts/compare_lef.py $(RELEASE_2_0_LEF) build/jujuy_sf/final.lef
+	$(PYTHON) tests/cases/lef_damage.py build/jujuy_sf/final.lef build/jujuy_sf/final_damaged.lef
+	! $(PYTHON) scripts/compare_lef.py $(RELEASE_2_0_LEF) build/jujuy_sf/final_damaged.lef
 	$(PYTHON) scripts/compare_lef.py build/jujuy_sf/final.lef build/jujuy_sf_short/final.lef --derivative
 	$(PYTHON) tests/cases/lef_damage.py build/jujuy_sf_short/final.lef build/jujuy_sf_short/final_damaged.lef
 	! $(PYTHON) scripts/compare_lef.py build/jujuy_sf/final.lef build/jujuy_sf_short/final_damaged.lef --derivative
@@ -174,6 +189,7 @@ signoff-level: place_detail finish gds
 	$(PYTHON) scripts/check_period.py build/signoff/$(LEVEL)/timing --max-ns $(CORE_PERIOD_MAX) || failed="$$failed period"; \
 	$(MAKE) check-floorplan || failed="$$failed floorplan"; \
 	$(MAKE) check-clocks CHECK_STAGE=final || failed="$$failed clocks"; \
+	$(MAKE) check-clocks-damaged || failed="$$failed clocks-damaged"; \
 	$(MAKE) dft-checks DFT_STAGE=final || failed="$$failed dft"; \
 	$(MAKE) equivalence-final || failed="$$failed equivalence"; \
 	$(MAKE) power-checks ROUTED=$(BUILD) || failed="$$failed power"; \

@@ -8,7 +8,7 @@ MODES := func shift mbist
 CHECK_STAGE ?= final
 PYTHON_EXE ?= python3
 
-.PHONY: cts global_route route eco finish gds check-clocks
+.PHONY: cts global_route route eco finish gds check-clocks check-clocks-damaged
 
 define backend_stage
 $(BUILD)/$(1).inputs: flow/$(1).tcl $(BACKEND_COMMON) $(3) FORCE
@@ -26,8 +26,8 @@ endef
 $(eval $(call backend_stage,cts,cts,$(BUILD)/place_detail.odb flow/sram_clocks.tcl flow/gate_copies.tcl flow/scan_enable.tcl))
 $(eval $(call backend_stage,global_route,global_route,$(BUILD)/cts.odb flow/sram_clocks.tcl))
 $(eval $(call backend_stage,route,route,$(BUILD)/global_route.odb))
-$(eval $(call backend_stage,eco,eco,$(BUILD)/route.odb))
-$(eval $(call backend_stage,finish,final,$(BUILD)/eco.odb))
+$(eval $(call backend_stage,eco,eco,$(BUILD)/route.odb flow/parasitics.tcl))
+$(eval $(call backend_stage,finish,final,$(BUILD)/eco.odb flow/parasitics.tcl))
 
 # The final stage writes these beside its database
 $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/final.lef: $(BUILD)/final.odb ;
@@ -62,12 +62,24 @@ check-clocks: $(BUILD)/$(CHECK_STAGE).def
 	for corner in $(CORNERS); do \
 		for mode in $(MODES); do \
 			log=$(BUILD)/logs/clocks_$(CHECK_STAGE)_$${mode}_$${corner}.log; \
-			CHECK_STAGE=$(CHECK_STAGE) CORNER=$$corner MODE=$$mode $(PINNED) openroad -exit -no_init flow/check_clocks.tcl \
+			CHECK_STAGE=$(CHECK_STAGE) CORNER=$$corner MODE=$$mode PENDING=signoff/pending $(PINNED) openroad -exit -no_init flow/check_clocks.tcl \
 				> $$log 2>&1 || failed="$$failed $$mode/$$corner"; \
-			grep -E '^(CLOCKS|pass|FAIL|note)' $$log; \
+			grep -E '^(CLOCKS|pass|FAIL|open|note)' $$log; \
 		done; \
 	done; \
 	if [ -n "$$failed" ]; then echo "clock check failed:$$failed"; exit 1; fi
+
+# The same check on a copy of the final DEF with one SRAM clocked from a register's leaf net, placed wires
+# estimated, and without the pending list: it must fail on the SRAM lead band
+CLOCK_DAMAGED := $(BUILD)/clock_damaged
+check-clocks-damaged: $(BUILD)/final.def tests/cases/clock_lead_damage.tcl flow/check_clocks.tcl
+	@mkdir -p $(CLOCK_DAMAGED)
+	BUILD=$(BUILD) DAMAGED=$(CLOCK_DAMAGED) $(PINNED) openroad -exit -no_init tests/cases/clock_lead_damage.tcl \
+		> $(CLOCK_DAMAGED)/damage.log 2>&1 || (tail -5 $(CLOCK_DAMAGED)/damage.log; exit 1)
+	@grep '^DAMAGE' $(CLOCK_DAMAGED)/damage.log
+	! BUILD=$(CLOCK_DAMAGED) CHECK_STAGE=final CORNER=slow MODE=func PENDING= $(PINNED) openroad -exit -no_init flow/check_clocks.tcl \
+		> $(CLOCK_DAMAGED)/clocks.log 2>&1
+	@grep '^FAIL  SRAM lead' $(CLOCK_DAMAGED)/clocks.log
 
 # The sign-off reads the final DEF and GDS
 signoff-level: $(BUILD)/final.def $(BUILD)/final.gds

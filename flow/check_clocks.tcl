@@ -48,6 +48,19 @@ if {[file exists $spef]} {
 }
 puts "CLOCKS $stage, corner $corner, mode $mode, wires $wires"
 
+# PENDING ROWS
+# A miss whose row stands in the project's pending list (PENDING) stays open instead of failing
+set pending_rows {}
+if {[info exists ::env(PENDING)] && $::env(PENDING) ne ""} {
+    set file [open $::env(PENDING)]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^(\S+)\s} $line -> key]} {
+            lappend pending_rows $key
+        }
+    }
+    close $file
+}
+
 # Prints a result and keeps the failures
 set failures {}
 proc check {passed text} {
@@ -248,8 +261,9 @@ if {$idle_gates} {
 }
 
 # SRAM LEAD
-# Each macro's clock pins against the mean of the registers that start its input paths.
-# Information only: the specification aims at 0.3 to 0.4 ns at the slow corner.
+# Each macro's clock pins against the mean of the registers that start its input paths, within the
+# specification's band at the slow corner
+set lead_band {0.30 0.40}
 set sram_leads {}
 foreach macro [get_cells -hier -filter is_memory] {
     set clock_pins {}
@@ -287,8 +301,24 @@ foreach macro [get_cells -hier -filter is_memory] {
         $macro_name [llength $clock_pins] [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] [llength $drivers]]
 }
 if {[llength $sram_leads]} {
-    puts [format "CLOCKS SRAM lead over %d clock pins: from %.3f to %.3f ns (aim 0.3 to 0.4 ns at the slow corner)" \
-        [llength $sram_leads] [tcl::mathfunc::min {*}$sram_leads] [tcl::mathfunc::max {*}$sram_leads]]
+    set least [tcl::mathfunc::min {*}$sram_leads]
+    set most [tcl::mathfunc::max {*}$sram_leads]
+    puts [format "CLOCKS SRAM lead over %d clock pins: from %.3f to %.3f ns (band %.2f to %.2f ns at the slow corner)" \
+        [llength $sram_leads] $least $most {*}$lead_band]
+    if {$corner eq "slow"} {
+        set text [format "SRAM lead from %.3f to %.3f ns over %d clock pins, band %.2f to %.2f ns" $least $most [llength $sram_leads] {*}$lead_band]
+        set met [expr {$least >= [lindex $lead_band 0] && $most <= [lindex $lead_band 1]}]
+        set row "$::env(LEVEL)_sram_lead"
+        if {$row in $pending_rows} {
+            if {$met} {
+                check 0 "$text; met, so the pending row $row must go"
+            } else {
+                puts "open  $text (signoff/pending: $row)"
+            }
+        } else {
+            check $met $text
+        }
+    }
 }
 
 # GATING CHECKS
