@@ -130,6 +130,21 @@ while {[llength $branches]} {
     }
 }
 
+# A level may give the drivers a buffer of their own beside the trunk buffer, on the trunk's input
+# (sram_trunk_level). The trunk's own net carries the eight branches of the builder and has no room,
+# so a port whose nets in reach all come late otherwise hangs on a leaf net far from the trunk.
+if {[info exists sram_trunk_level] && $sram_trunk_level} {
+    set trunk_input [[[$block findInst $trunk_name] findITerm A] getNet]
+    set sram_trunk [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] sram_clock_trunk]
+    set sram_trunk_net [odb::dbNet_create $block sram_clock_trunk]
+    $sram_trunk_net setSigType CLOCK
+    [$sram_trunk findITerm A] connect $trunk_input
+    [$sram_trunk findITerm X] connect $sram_trunk_net
+    $sram_trunk setLocation $trunk_x $trunk_y
+    $sram_trunk setPlacementStatus PLACED
+    lappend tree_nets $sram_trunk_net
+}
+
 set drivers {}
 dict for {port pins} $sram_pins {
     lassign $port macro label
@@ -233,6 +248,12 @@ for {set round 1} {$round <= $choice_rounds && [llength $late]} {incr round} {
         }
     }
     puts "CTS choice round $round: [llength $late] SRAM ports still late"
+}
+
+if {[info exists sram_trunk] && [llength [$sram_trunk_net getITerms]] == 1} {
+    odb::dbInst_destroy $sram_trunk
+    odb::dbNet_destroy $sram_trunk_net
+    puts "CTS no SRAM port took the SRAM trunk buffer, which is removed"
 }
 
 # PADS

@@ -17,10 +17,32 @@ set block [ord::get_db_block]
 # TIMING ON THE ROUTES
 # The estimate of global routing misses the detours of some long nets, which detailed routing adds
 # (a tenth of the nets over 50 fF gain over half their capacitance), so the routed design is
-# extracted and repaired once more
+# extracted and repaired once more.
+# A level may time the routes as sign-off does (eco_signoff_parasitics_level): vias at the technology
+# LEF's resistance, and the capacitance of each corner scaled as sign-off scales it. With the platform's
+# tenth of the via resistance and one nominal extraction, the flow read SRAM clock pins on long tree nets
+# up to 0.08 ns early at the fast corner, and a weak gate's long net 0.18 ns fast at the slow one.
+source flow/parasitics.tcl
+set signoff_parasitics [expr {[info exists eco_signoff_parasitics_level] && $eco_signoff_parasitics_level}]
+if {$signoff_parasitics} {
+    use_lef_via_resistance $platform/lef/sg13g2_tech.lef
+}
+
+# Reads an extraction, for each corner as sign-off scales it where the level asks for it
+proc read_routes {spef} {
+    global signoff_parasitics
+    if {!$signoff_parasitics} {
+        read_spef $spef
+        return
+    }
+    dict for {corner copy} [write_corner_copies $spef] {
+        read_spef -corner $corner $copy
+    }
+}
+
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco_routes.spef
-read_spef $build/eco_routes.spef
+read_routes $build/eco_routes.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -137,6 +159,11 @@ dict for {driver target} $targets {
     puts [format "ECO sized %s: SRAM pins %.3f ns ahead of the mean of their registers" \
         [$driver getName] [expr {$target + $sram_lead - [sram_arrival $driver]}]]
 }
+# The pads mended here move SRAM clock pins after the hold repair, so with sign-off's parasitics the
+# paths that miss are repaired once more
+if {$signoff_parasitics} {
+    repair_missed_hold $eco_hold_margin
+}
 detailed_placement
 check_placement
 global_connect
@@ -176,7 +203,7 @@ check_antennas -report_file $build/reports/eco_antennas.rpt
 # ECO TIMING
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco.spef
-read_spef $build/eco.spef
+read_routes $build/eco.spef
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
