@@ -1,7 +1,8 @@
 # LEVEL jujuy_sf
 # Release 2.0's block in the statement of work's outline. This file holds what differs between the
 # levels that the flow builds from one netlist: outline, band heights, pin places, the tap rule's
-# inputs and the spare cluster places. Everything else is in flow/settings.tcl, which sources this file.
+# inputs, the spare cluster places and the repair options. Everything else is in flow/settings.tcl, which
+# sources this file.
 
 # OUTLINE
 # The statement of work's outline: 1.3:1 at 46% starting utilization
@@ -30,17 +31,21 @@ set tap_north_shares {0.1667 0.5 0.8333}
 set tap_west_shares {0.75 0.25}
 
 # SPARE CLUSTERS
+# Release 2.0's clusters, with each lane's channel cluster within 100 um of that lane's maximum search
+# registers (peak_count, peak_bin) and each spine cluster at that lane's radius registers (in_r): on
+# release 2.0's layout the ECO trial missed where its gates lay 170 to 200 um from those registers. On
+# release 2.0's placement this moves lane 2's channel cluster and the four spine clusters.
 set spare_clusters {
-    lane0_channel  clk   {between {lane\[0\].*u_bank_neg} {lane\[0\].*u_bank_pos}}
+    lane0_channel  clk   {unless 100 {between {lane\[0\].*u_bank_neg} {lane\[0\].*u_bank_pos}} {registers {^u_core\.u_votes\.g_lane.0.\.u_lane\.peak_(count|bin)\[}}}
     lane0_pos      clk   {pins {lane\[0\].*u_bank_pos}}
     lane0_neg      clk   {pins {lane\[0\].*u_bank_neg}}
-    lane1_channel  clk   {between {lane\[1\].*u_bank_neg} {lane\[1\].*u_bank_pos}}
+    lane1_channel  clk   {unless 100 {between {lane\[1\].*u_bank_neg} {lane\[1\].*u_bank_pos}} {registers {^u_core\.u_votes\.g_lane.1.\.u_lane\.peak_(count|bin)\[}}}
     lane1_pos      clk   {pins {lane\[1\].*u_bank_pos}}
     lane1_neg      clk   {pins {lane\[1\].*u_bank_neg}}
-    lane2_channel  clk   {between {lane\[2\].*u_bank_neg} {lane\[2\].*u_bank_pos}}
+    lane2_channel  clk   {unless 100 {between {lane\[2\].*u_bank_neg} {lane\[2\].*u_bank_pos}} {registers {^u_core\.u_votes\.g_lane.2.\.u_lane\.peak_(count|bin)\[}}}
     lane2_pos      clk   {pins {lane\[2\].*u_bank_pos}}
     lane2_neg      clk   {pins {lane\[2\].*u_bank_neg}}
-    lane3_channel  clk   {between {lane\[3\].*u_bank_neg} {lane\[3\].*u_bank_pos}}
+    lane3_channel  clk   {unless 100 {between {lane\[3\].*u_bank_neg} {lane\[3\].*u_bank_pos}} {registers {^u_core\.u_votes\.g_lane.3.\.u_lane\.peak_(count|bin)\[}}}
     lane3_pos      clk   {pins {lane\[3\].*u_bank_pos}}
     lane3_neg      clk   {pins {lane\[3\].*u_bank_neg}}
     refit_0        clk   {registers {^u_core\.u_refit\.[abc]_}}
@@ -59,13 +64,33 @@ set spare_clusters {
     bist           clk   {registers {^u_bist\.}}
     cand_stage1    clk   {registers {^u_cand_stage1\.}}
     cand_stage2    clk   {registers {^u_cand_stage2\.}}
-    lane0_spine    clk   {reach {^u_core\.u_votes\.g_lane.0.\.u_lane\.(in|product)_}}
-    lane1_spine    clk   {reach {^u_core\.u_votes\.g_lane.1.\.u_lane\.(in|product)_}}
-    lane2_spine    clk   {reach {^u_core\.u_votes\.g_lane.2.\.u_lane\.(in|product)_}}
-    lane3_spine    clk   {reach {^u_core\.u_votes\.g_lane.3.\.u_lane\.(in|product)_}}
+    lane0_spine    clk   {registers {^u_core\.u_votes\.g_lane.0.\.u_lane\.in_r\[}}
+    lane1_spine    clk   {registers {^u_core\.u_votes\.g_lane.1.\.u_lane\.in_r\[}}
+    lane2_spine    clk   {registers {^u_core\.u_votes\.g_lane.2.\.u_lane\.in_r\[}}
+    lane3_spine    clk   {registers {^u_core\.u_votes\.g_lane.3.\.u_lane\.in_r\[}}
 }
 
-# A lane's input and product stages split in the spine: the radius terms sit near the seed unit,
-# the base terms 600 to 900 um north of them. One cluster cannot reach both, so each spine cluster
-# goes where it reaches most of its lane's stage registers that no earlier cluster reaches.
-set eco_reach 200.0
+# REPAIR
+# The cluster places change the placement, and on release 2.0's settings the setup repair on the global
+# routes then started at +0.025 ns and inserted 812 buffers (339 on the release layout). Sizing alone
+# works to the same 0.45 ns margin there.
+set setup_sizing_only_level 1
+
+# The ECO stage times the extracted routes as sign-off does. With the platform's tenth of the via
+# resistance and nominal capacitance, sign-off found 6 SRAM BIST pins 0.069 ns under the flow's hold
+# figure on the first layout with these clusters, and a weak gate's long net 0.18 ns slower at the slow
+# corner on the next.
+set eco_signoff_parasitics_level 1
+
+# CLOCK TREE
+# Release 2.0's tree settings and 0.36 ns SRAM lead. With the clusters moved, five SRAM drivers found no
+# early tree net in reach and hung on one leaf net that spans 500 by 770 um, whose vias sign-off reads at
+# the LEF's resistance: lane 3's positive bank ended 0.27 ns ahead of its registers. A buffer of their own
+# beside the trunk buffer gives them the trunk's time.
+set sram_trunk_level 1
+
+# SCAN INPUTS
+# The scan inputs' first cells stand over 500 um from their south pins, and scan_in[3]'s model read up to
+# 0.019 ns off flat timing against the 0.020 ns tolerance, so the ECO stage gives each input whose nearest
+# cell lies over 400 um away a buffer beside its pin.
+set far_port_distance_level 400
