@@ -1,6 +1,26 @@
 source flow/settings.tcl
-source flow/corners.tcl
 source flow/constraints.tcl
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+# TIMING VIEWS
+# The views that sign-off reads: the platform's copy of a view where it has one. The kit's newer cell
+# views, which the layout stages read, gave the release 2.3 layout +0.315 ns of setup where sign-off and
+# these views read +0.354 and +0.360 ns.
+proc liberty {kit_file} {
+    set copy $::platform/lib/[file tail $kit_file]
+    if {[file exists $copy]} {
+        return $copy
+    }
+    return $kit_file
+}
+define_corners slow fast
+foreach {corner cells macros} {slow sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C} {
+    read_liberty -corner $corner [liberty $kit/sg13g2_stdcell/lib/$cells.lib]
+    foreach macro $::env(MACROS) {
+        read_liberty -corner $corner [liberty $kit/sg13g2_sram/lib/${macro}_$macros.lib]
+    }
+}
 set layout $::env(TIMING_LAYOUT)
 set mode $::env(MODE)
 read_db $layout/final.odb
