@@ -132,11 +132,13 @@ while {[llength $branches]} {
 
 # A level may give the drivers a buffer of their own beside the trunk buffer, on the trunk's input
 # (sram_trunk_level). The trunk's own net carries the eight branches of the builder and has no room,
-# so a port whose nets in reach all come late otherwise hangs on a leaf net far from the trunk.
+# so a port whose nets in reach all come late otherwise hangs on a leaf net far from the trunk. The
+# net takes a name apart from the buffer's: the extraction's name map holds both, and sign-off found no
+# parasitics on a net named as its driver.
 if {[info exists sram_trunk_level] && $sram_trunk_level} {
     set trunk_input [[[$block findInst $trunk_name] findITerm A] getNet]
     set sram_trunk [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] sram_clock_trunk]
-    set sram_trunk_net [odb::dbNet_create $block sram_clock_trunk]
+    set sram_trunk_net [odb::dbNet_create $block sram_clock_trunk_net]
     $sram_trunk_net setSigType CLOCK
     [$sram_trunk findITerm A] connect $trunk_input
     [$sram_trunk findITerm X] connect $sram_trunk_net
