@@ -83,11 +83,17 @@ set setup_sizing_only_level 1
 set eco_signoff_parasitics_level 1
 
 # CLOCK TREE
-# Release 2.0's tree settings and 0.36 ns SRAM lead. With the clusters moved, five SRAM drivers found no
-# early tree net in reach and hung on one leaf net that spans 500 by 770 um, whose vias sign-off reads at
-# the LEF's resistance: lane 3's positive bank ended 0.27 ns ahead of its registers. A buffer of their own
-# beside the trunk buffer gives them the trunk's time.
+# Release 2.0's tree settings. With the clusters moved, five SRAM drivers found no early tree net in reach
+# and hung on one leaf net that spans 500 by 770 um, whose vias sign-off reads at the LEF's resistance:
+# lane 3's positive bank ended 0.27 ns ahead of its registers. A buffer of their own beside the trunk
+# buffer gives them the trunk's time.
 set sram_trunk_level 1
+
+# With that buffer, lane 2's banks still ended at 0.267 and 0.277 ns on one layout: the ECO stage aims the
+# leads on corner copies of its extraction, and sizing and the last routes then took them 0.03 to 0.05 ns
+# lower, with no pad left to drop. Aimed at 0.38 ns, every port ended at 0.319 to 0.371 ns (at 0.37 ns one
+# ended at 0.299 ns).
+set sram_lead_level 0.38
 
 # SCAN INPUTS
 # The scan inputs' first cells stand over 500 um from their south pins, and scan_in[3]'s model read up to
