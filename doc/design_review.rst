@@ -548,3 +548,80 @@ inverter-pair trees gave 41,088 and 41,144 cells with about 500 more hold buffer
 the release layout 40,877; hold came from sign-off on each candidate and missed on two of six (finding 32). The
 power bars were met without the layout tool's power test (finding 29). The buffers beside the scan inputs took
 their read-back to within 0.0011 ns.
+
+Release 2.3
+-----------
+
+The release 2.3 change (specification, section Release 2.3: ECO readiness of level jujuy_sf) was reviewed in one
+round by two readers working apart, by reading, in ordinary operation, at limits and changes and against the
+budgets, with the requirements, the plan, the locked limits, and release 2.2's README, run records of releases
+2.0 and 2.2, specification, level settings, flow and ECO scripts and sign-off configurations as input. The plan
+was fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 33
+     - The derivative's tree (no data paths, 0.14 ns slew aim) saved power only against a tree of 8x buffers;
+       against inverter-pair trees at the 0.2 ns aim it cost 0.76 mW after the tree and 0.81 mW routed, which
+       on ``jujuy_sf`` gives 10.95 mW against 10.4 mW and 55.15 mW against 55.0 mW.
+     - high
+     - ``jujuy_sf`` keeps release 2.0's tree settings; each candidate is screened at about 6.75 mW after the
+       tree and judged by routed power; another tree is a candidate of its own.
+     - tree-stage and routed clock power of each candidate (run record ``eco_ready_2_3``); the release run
+   * - 34
+     - The 0.37 ns SRAM lead aim alone took the derivative's skew up by 0.030 ns and its cells by 390; on
+       ``jujuy_sf`` (0.026 ns of skew room, 191 cells) that breaks both, and ``jujuy_sf``'s leads already end
+       inside the band.
+     - high
+     - ``jujuy_sf`` keeps the 0.36 ns aim; another aim only where a candidate ends with a port under 0.30 ns.
+     - ``make check-clocks`` on each candidate and in the release run
+   * - 35
+     - Global-route margins of 0.30 and 0.34 ns and sizing-only repair already ran on this outline, so the
+       plan's statement that none had was wrong.
+     - medium
+     - Sizing-only repair at 0.45 ns in the first layout; a lower margin with buffered ECO repair only as a
+       candidate of its own, its margin derived again; the record corrected.
+     - sign-off setup of each candidate (run record ``eco_ready_2_3``)
+   * - 36
+     - S2 is the layout that the derivative's spare rules give on release 2.0's placement, and it missed hold
+       at sign-off (-0.011 ns at SRAM BIST pins, +0.058 ns in the flow); deferring the cause spends the first
+       attempt on a database known to fail.
+     - medium
+     - The cause is found first, on S2 rebuilt from c5aba48, and its remedy goes into the first layout.
+     - run record ``hold_gap_2_3``; sign-off hold of each candidate
+   * - 37
+     - The hold repair lives in shared scripts; a margin there changes the derivative, whose BIST inputs are
+       hold-critical, and its DEF would leave 87b57a54... with only the release run to show it.
+     - medium
+     - The remedy is a level option that the derivative leaves unset; a clean-clone rebuild of
+       ``jujuy_sf_short`` shows its DEF equal after the commits that touch ``flow/`` and before a ``jujuy_sf``
+       layout built on them is judged.
+     - clean-clone rebuilds of d2bae99 and d42913f (run record ``eco_ready_2_3``); the release run
+   * - 38
+     - ``scan_in[3]``'s model read 13.8 to 18.7 ps off flat timing on ``jujuy_sf``'s layouts against the 20 ps
+       tolerance, and a new placement restitches the chains.
+     - medium
+     - ``jujuy_sf`` also takes buffers beside input pins whose first cell stands over 400 um away, counted
+       in the cell budget.
+     - the read-back of the release 2.3 hand-off
+   * - 39
+     - ``make compare-lef`` compares the derivative with the current ``jujuy_sf`` and ignores y on the west
+       and east edges, so it cannot show a new ``jujuy_sf`` abstract equal to release 2.0's.
+     - medium
+     - ``make compare-lef`` builds release 2.0's abstract from 4827a42 and compares ``jujuy_sf``'s with it,
+       SIZE, pins and shapes, and fails on a copy with one pin moved.
+     - ``make compare-lef`` in the release run
+   * - 40
+     - The README lists the SRAM lead band as a target, but the clock check printed it as an aim and never
+       failed on it.
+     - low
+     - The clock check fails on a lead outside the band at the slow corner, unless the level's row stands in
+       the pending list, and ``make signoff`` runs it on a damaged copy, where it must fail.
+     - ``make check-clocks`` and ``make check-clocks-damaged`` in the release run

@@ -1610,3 +1610,71 @@ own layout.
    * - release 2.0's full ECO trial on the release layout
      - +0.333 and +0.050 ns, and every check of an ECO result
      - passes (run record ``eco_trial_2_2``)
+
+Release 2.3: ECO readiness of level jujuy_sf
+--------------------------------------------
+
+Release 2.3 gives level ``jujuy_sf`` a new layout in release 2.0's slot, on the same RTL, netlist,
+constraints, outline, pins and shapes, taps and 32 clusters of 19 spare cells, so that release 2.0's ECO trial
+passes on it and its abstract replaces release 2.0's unchanged. Level ``jujuy_sf_short`` keeps release 2.2's
+layout (final DEF sha256 87b57a54...). The settings below are level options in ``flow/levels/jujuy_sf.tcl``
+that the derivative leaves unset.
+
+Spare places
+~~~~~~~~~~~~
+
+Release 2.0's trial changes each lane's maximum search (``peak_count``, ``peak_bin``) and taps its radius
+terms (``in_r``) for the product stage. On release 2.0's layout lane 2's maximum search lay 212 um from its
+channel cluster and lane 0's and lane 2's radius registers 239 and 152 um from the nearest cluster, and the
+trial missed its setup bar there. Each lane's channel cluster now stays between its banks unless the median
+of its peak registers lies more than 100 um away, where it moves to that median (lane 2 only), and each spine
+cluster stands at the median of its lane's ``in_r`` registers. Every cluster that the trial uses then lies
+within 121 um (Manhattan) of its registers.
+
+Repair
+~~~~~~
+
+The moved clusters change the placement, and release 2.0's buffered setup repair on the global routes then
+inserted 812 buffers on S2 against 339 on the release layout. The global-route repair here sizes only, to the
+same 0.45 ns margin.
+
+The final extraction takes the technology LEF's via resistance (20 ohm a cut on Via1 to Via4, 4 on TopVia1,
+2.2 on TopVia2), for both levels. The platform's RC script, which every layout stage sources for its
+estimates, writes a tenth of those values into the database, and every extraction of earlier releases used
+them; sign-off always used the LEF's. On S2 that put one clock leaf net, which feeds five SRAM drivers, at
+497 ohm in the flow against 1,629 ohm in sign-off, and the SRAM clocks behind it 0.07 to 0.08 ns later at
+sign-off's fast corner than in the flow, which is where S2's hold miss came from (run record
+``hold_gap_2_3``). The hand-off SPEF takes the LEF's values too.
+
+The ECO stage of ``jujuy_sf`` extracts with the LEF's via resistance and reads a copy of its extraction for
+each corner with the capacitance scaled as sign-off scales it (1.12 slow, 0.88 fast). It repairs hold at its
+0.07 ns margin once more after the SRAM pads are mended. With both copies loaded the router's timer reads
+port paths and clock-gate enables up to 0.17 ns under sign-off's figure, so the stage also sizes some paths
+that meet the margin.
+
+SRAM clock drivers and leads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the moved clusters, five SRAM ports found no tree net in reach early enough for their aim at the tree
+stage: the trunk buffer's net carries the builder's eight branches and has no room. They hung on one leaf net
+of the trunk that spans 500 by 770 um, and lane 3's positive bank ended 0.27 ns ahead of its registers. A
+``buf_16`` beside the trunk buffer, on the trunk's input, gives the SRAM drivers a net of their own with the
+trunk's time; lane 2's banks and lane 3's positive bank take it. The SRAM leads are aimed at 0.38 ns: the ECO
+stage aims them on its corner copies, and sizing and the last routes then move them 0.03 to 0.05 ns lower
+with no pad left to drop, which at the 0.36 ns aim left lane 2's banks at 0.267 and 0.277 ns.
+
+The clock check now fails at the slow corner on an SRAM lead outside 0.30 to 0.40 ns. Read on the final
+extraction with the LEF's vias, the derivative's leads end at 0.335 to 0.427 ns; its layout is release 2.2's
+and stays so, and the row ``jujuy_sf_short_sram_lead`` stands in the pending list.
+
+Scan inputs
+~~~~~~~~~~~
+
+``jujuy_sf`` takes the derivative's buffers beside its eight scan inputs, whose first cells stand 404 to 988
+um from their pins, for the read-back of the hand-off model (specification, section Release 2.2, Scan inputs).
+
+Abstract
+~~~~~~~~
+
+``make compare-lef`` builds release 2.0's abstract from its commit 4827a42 in a folder of its own and requires
+``jujuy_sf``'s to have the same SIZE and every pin the same name, direction, use and shapes.
