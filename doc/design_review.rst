@@ -625,3 +625,20 @@ was fixed as below.
      - The clock check fails on a lead outside the band at the slow corner, unless the level's row stands in
        the pending list, and ``make signoff`` runs it on a damaged copy, where it must fail.
      - ``make check-clocks`` and ``make check-clocks-damaged`` in the release run
+
+Outcome on the release 2.3 layouts (run records ``hold_gap_2_3``, ``eco_ready_2_3``, ``release_2_3`` and
+``eco_trial_2_3``): the cause of S2's hold gap was found first (finding 36), and it was not a margin but the
+flow's extraction, whose vias had a tenth of the technology LEF's resistance; a uniform margin that covered it
+would have buffered about 380 SRAM pins, so the remedy became a level option that times the ECO stage on
+sign-off's parasitics, left unset for the derivative, whose final DEF clean clones rebuilt equal after each
+commit that touched ``flow/`` (finding 37). ``jujuy_sf`` kept release 2.0's tree (finding 33): the release
+layout read 6.45 mW after the tree and 9.42 mW routed. The lead aim stayed at 0.36 ns until a candidate ended
+with ports at 0.267 and 0.277 ns; the release aims at 0.38 ns, which ended every port at 0.319 to 0.371 ns and
+lowered skew to 0.499 ns (finding 34). Sizing-only repair on the global routes took the setup repair's
+repeaters from 837 to 511 and the placed cells to 40,300 (finding 35). The scan inputs' buffers went in
+(finding 38). ``make compare-lef`` found the new abstract equal to release 2.0's and failed on the damaged
+copy (finding 39), and the clock check failed on its damaged copy in both levels' runs (finding 40); read on
+the corrected extraction, the derivative's leads end at 0.427 ns, which stands in the pending list. Two causes
+that no finding foresaw came to light: five SRAM drivers without an early tree net in reach, answered by a
+buffer of their own beside the trunk, and the ECO stage's timing check reading the kit's newer cell views
+where sign-off reads the platform's copies.

@@ -3,7 +3,8 @@ Integration notes
 
 Jujuy-SF is delivered as a hard block for the sector processor, which places four of them, one per chamber
 station. These notes cover what the chip needs to know to place, supply, clock and test the block. They
-describe release 2.0, the 150 MHz grade; release 1.2 (133 MHz) is rebuilt from its commit.
+describe the 150 MHz grade, release 2.0 and its release 2.3 layout; release 1.2 (133 MHz) is rebuilt from its
+commit.
 
 Release 2.0 for the chip
 ------------------------
@@ -25,6 +26,27 @@ replaces the 1.2 LEF. What the chip sees at the ports, cycle by cycle, is that o
   those of release 1.2 in the chip's timing. ``rst_n`` and the crossings are bounded by one core period,
   6.667 ns.
 - Memory BIST takes 5,650 core cycles, three more than in release 1.2.
+
+Release 2.3: a new layout in release 2.0's slot
+-----------------------------------------------
+
+Release 2.3 replaces release 2.0's layout of ``jujuy_sf`` with one whose spare cells stand where metal-only
+changes of the lanes need them. The function, the clocks and the port budgets are release 2.0's.
+
+- The LEF is release 2.0's: the same SIZE, pins, shapes and supply taps (``make compare-lef`` compares them),
+  so the chip's floorplan, routes to the pins and power grid stay as they are.
+- The GDS, netlist, SPEF and timing models are new and replace release 2.0's in the chip's database and
+  timing. The hand-off SPEF now carries the technology LEF's via resistance (20 ohm a cut on Via1 to Via4);
+  release 2.0's, like every earlier one, carried a tenth of it, so release 2.0's models read clock and long
+  nets a little early. Time the block again with the new views. The derivative's hand-off SPEF and models
+  change in the same way, while its layout stays release 2.2's.
+- Spare clusters: lane 2's channel cluster moved to the lane's maximum search, at the east end of its banks,
+  and the four spine clusters to their lanes' radius registers (``in_r``) in the central spine. The
+  release picture in the run records names every cluster.
+- The eight scan inputs now drive a 2x buffer beside their pins, as in the derivative since release 2.2.
+- Power, typical corner: 53.7 mW sustained (release 2.0: 54.4 mW), of which 9.4 mW is the clock network.
+- Release 2.0's layout is rebuilt from its commit 4827a42. Releases 2.1 and 2.2 keep it as level
+  ``jujuy_sf``.
 
 Release 2.1: the short-outline derivative
 -----------------------------------------
@@ -272,7 +294,7 @@ The final netlist's scan and memory BIST simulations are in the run record of th
 Metal-only changes
 ------------------
 
-From release 1.2 the block carries spare cells (608 in 32 clusters in release 2.0), so a fault found after the masks are made
+From release 1.2 the block carries spare cells (608 in 32 clusters from release 2.0), so a fault found after the masks are made
 can be mended in the block's metal layers alone (specification, section Release 1.2 targets). Such a change
 keeps the abstract, and the chip must leave the block's metal to the block:
 

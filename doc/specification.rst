@@ -1678,3 +1678,58 @@ Abstract
 
 ``make compare-lef`` builds release 2.0's abstract from its commit 4827a42 in a folder of its own and requires
 ``jujuy_sf``'s to have the same SIZE and every pin the same name, direction, use and shapes.
+
+Targets of release 2.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every release 2.0 bar holds for ``jujuy_sf``, with its abstract equal to release 2.0's and release 2.0's ECO
+trial passing on the layout. Figures from the release 2.3 run of 64a1fed (run record ``release_2_3``); the
+clock figures read the final extraction with the technology LEF's via resistance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - goal
+     - ``jujuy_sf``, release 2.0
+     - ``jujuy_sf``, release 2.3
+   * - setup WNS, slow corner, every mode; hold WNS, fast corner
+     - at least +0.333 ns; at least +0.050 ns
+     - +0.379 ns; +0.054 ns
+     - +0.412 ns; +0.068 ns
+   * - placed standard cells, spares counted apart
+     - at most 41,000 with 608 spares
+     - 40,809 (40,201 and 608)
+     - 40,300 (39,692 and 608)
+   * - clock network and total power, sustained run, typical corner
+     - at most 10.4 and 55.0 mW
+     - 10.14 and 54.40 mW
+     - 9.42 and 53.69 mW (6.45 mW after the tree)
+   * - power virus over sustained power
+     - at least 1.3
+     - 2.147 (116.80 mW)
+     - 2.158 (115.87 mW)
+   * - static IR drop at 1.25 times the virus power; current density
+     - under 24 mV each; at most 1
+     - 18.81 and 19.69 mV; 0.782
+     - 18.57 and 19.38 mV; 0.770
+   * - skew, insertion delay, slow corner; port registers
+     - at most 0.6, 3.0 and 0.3 ns
+     - 0.574 (0.656 with the LEF's vias), 1.964 and 0.19 ns
+     - 0.499, 1.783 and 0.11 ns
+   * - SRAM clock lead, slow corner
+     - 0.3 to 0.4 ns
+     - 0.322 to 0.362 ns
+     - 0.319 to 0.371 ns
+   * - equivalence; scan and memory BIST on the final netlist, with their fault runs
+     - proved; every chain, all 12 macros
+     - proved; pass
+     - proved; pass
+   * - abstract
+     - release 2.0's, 0 differences
+     - release 1.2's
+     - release 2.0's, 0 differences
+   * - release 2.0's full ECO trial and channel patch on the release layout
+     - +0.333 and +0.050 ns, and every check of an ECO result
+     - misses (-0.248 ns in the stage)
+     - passes (run record ``eco_trial_2_3``)

@@ -349,3 +349,41 @@ shown unrepaired. Area is the cells and macros as placed.
      - 0
      - 0
      - 1,715,600
+   * - `hold_gap_2_3 <hold_gap_2_3.rst>`_
+     - release 2.0's layout S2 rebuilt from a clean clone of c5aba48 (final DEF ca6915af...), sign-off's
+       slack, clocks and electrical groups: hold missed at lane 2's SRAM BIST pins; cause found in the flow's
+       extraction, whose vias had a tenth of the technology LEF's resistance
+     - +0.359
+     - 0
+     - -0.011 (fast corner, 6 SRAM BIST pins)
+     - 0
+     - 0
+     - not read
+   * - `eco_ready_2_3 <eco_ready_2_3.rst>`_
+     - ``jujuy_sf`` candidates C1 to C9 of release 2.3, to the final database at eight threads, with
+       sign-off's slack, clocks and electrical groups and the power-ratio run; the release layout C8
+     - +0.412 (C8)
+     - 0
+     - +0.068 (C8, fast corner)
+     - 0 (2 Metal2 edges over the adjusted capacity, with free tracks)
+     - 0
+     - 1,711,911 (C8)
+   * - `release_2_3 <release_2_3.rst>`_
+     - release 2.3 from a clean clone of 64a1fed, both levels side by side: SIGNOFF PASS with the release bars
+       for each, MAKE SIGNOFF PASS, ``jujuy_sf``'s abstract equal to release 2.0's, the derivative's final DEF
+       rebuilt; hand-off of both. Figures of ``jujuy_sf``
+     - +0.412
+     - 0
+     - +0.068 (fast corner)
+     - 0
+     - 0
+     - 1,711,911
+   * - `eco_trial_2_3 <eco_trial_2_3.rst>`_
+     - release 2.0's full ECO trial and channel patch on release 2.3's layout of ``jujuy_sf``: stage, checks,
+       sign-off's twelve layout groups, the patched copy's bench, power and IR, hand-off of the full trial
+     - +0.411 (sign-off, full trial)
+     - 0
+     - +0.069 (fast corner)
+     - 0
+     - 0
+     - 1,711,911

@@ -3,19 +3,19 @@ jujuy_sf,bench_latency_cycles,525
 jujuy_sf,bench_seed_cycles,453
 jujuy_sf,bench_workload_end_ns,315233
 jujuy_sf,bench_workload_start_ns,84268
-jujuy_sf,cell_area_um2,746814
+jujuy_sf,cell_area_um2,743824
 jujuy_sf,core_area_um2,3.24528e+06
 jujuy_sf,die_area_um2,3.43705e+06
 jujuy_sf,excepted_endpoints,492
 jujuy_sf,exceptions,24
-jujuy_sf,hold_slack_ns,0.053742
+jujuy_sf,hold_slack_ns,0.067643
 jujuy_sf,max_delays_ns,6.667
 jujuy_sf,period_ns,6.667
-jujuy_sf,power_mw,115.59
-jujuy_sf,setup_slack_ns,0.37881
+jujuy_sf,power_mw,114.602
+jujuy_sf,setup_slack_ns,0.411994
 jujuy_sf,synth_cells,31628
-jujuy_sf,timed_endpoints,67773
-jujuy_sf,wire_length_um,3.06448e+06
+jujuy_sf,timed_endpoints,67777
+jujuy_sf,wire_length_um,3.04059e+06
 jujuy_sf_short,bench_latency_cycles,525
 jujuy_sf_short,bench_seed_cycles,453
 jujuy_sf_short,bench_workload_end_ns,315233
