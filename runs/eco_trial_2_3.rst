@@ -113,6 +113,49 @@ At the registers that the trial changes, with sign-off's slow SPEF of the result
 On release 2.0's layout the same trial ended lane 2's ``peak_count[0]`` at -0.248 ns and lane 0's
 ``product_radius_high[19]`` at -0.287 ns in the stage (run record ``eco_trial_2_0``).
 
+In the patched copy, sign-off passed the bench with the trial's directed test (17 of 17 items), the goals,
+power and IR on the result::
+
+   PASS  placement    3 of 3 items passed
+   PASS  bench        17 of 17 items passed
+   PASS  power        4 of 4 items passed
+   PASS  slack        63 of 63 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  goals        7 of 7 items passed
+
+Hand-off and read-back
+----------------------
+
+The hand-off of the result was built in the patched copy of 64a1fed that the stage made
+(``build/eco23/full/project``), since its gate-level workload runs need the patched bench::
+
+   cd build/eco23/full/project
+   make handoff LEVEL=jujuy_sf HANDOFF_FROM=<root>/build/eco23/full HANDOFF=<root>/build/eco23/handoff
+
+It built all 50 files of the folder in 34 minutes, beside the release run's hand-off, and every check
+passed::
+
+   RESET_X PASS on final: no unknown control output in 465 samples over 2551 ns
+   SCAN_SHIFT PASS on final: 8 chains, 6463 flops, 4 captures, none differ
+   SCAN_FAULT PASS on final_fault: chain 3 found broken by the tracer and the simulation, all others pass
+   MBIST_NETLIST PASS on final: done in 5651 core cycles, fail 0, flags 000 as expected
+   MBIST_FAULT PASS on final_fault: memory 9 reported failing alone, done in 5651 core cycles, fail 1, flags 200 as expected
+   POWER RATIO PASS: virus 107.018 mW / sustained 53.678 mW = 1.994, minimum 1.30
+   CLOCK POWER PASS: sustained clock network 9.428 mW, limit 10.40 mW
+   SUSTAINED POWER PASS: sustained total 53.678 mW, limit 55.00 mW
+   IR DROP PASS: at 1.25 x virus power VDD 17.24 mV, VSS 17.99 mV, limit 24.00 mV; at 1.00 x VDD 13.79 mV, VSS 14.39 mV, limit 19.20 mV
+   EM PASS: worst ratio 0.712 (VDD Metal1 grid), limit scale 1.00
+   LEF PINS 691, DEF PINS 691
+   READBACK PASS: 0 faults
+   HANDOFF PASS: jujuy_sf
+
+The patched design's virus run draws 107.02 mW against the release's 115.87 mW, as in the earlier trials
+(107.43 against 116.28 mW on the derivative in release 2.2), and the ratio passes. A first try from the
+release's own copy stopped at its sustained gate-level run, where the released bench reported three errors on
+the patched netlist; the patched copy's bench passes.
+
+With every part judged, the trial passes, and ``eco_trial_2_0_setup_slack`` left ``signoff/pending``.
+
 The channel patch
 -----------------
 
@@ -125,6 +168,9 @@ the clock spacing check (one net around four clock wires), no DRC violation, no 
    TIMING PASS
    ECO CHECKS PASS
 
+Sign-off's twelve layout groups passed on it too (12 passed). Its patched copy's bench and hand-off were not
+run; they were the full trial's.
+
 The stage's timing check
 ------------------------
 
@@ -133,3 +179,25 @@ released layout at +0.315 ns of setup, under the bar before any change, where si
 same layout (run of the earlier candidate C6, commit d2bae99). The gap was the cell views: the stage read the
 kit's (revision 0.1.4), sign-off reads the platform's copies (0.1.3); with those the stage read +0.360 ns.
 The check now reads the views that sign-off reads (commit 53afafa); the figures above are from it.
+
+The derivative's trial on this release's stage
+----------------------------------------------
+
+The stage's extraction and timing check changed in this release, so release 2.0's full trial ran again on the
+derivative's layout (a copy of ``jujuy_sf_short``'s final database from the clean clone of 64a1fed, final DEF
+87b57a54...), with the same spare rules as in release 2.2::
+
+   make metal-eco LEVEL=jujuy_sf_short ECO_BASE=build/short_rel23 ECO_PATCH=tests/cases/eco_trial.patch \
+       ECO_BUILD=build/eco23s/full ECO_COMMIT=64a1fed
+
+It mapped to 31 new nets on 32 spares (farthest 84.8 um from its place) and passed the stage, its checks and
+sign-off's twelve layout groups (setup +0.497 ns, hold +0.064 ns)::
+
+   mode   corner setup before    after  hold before    after setup TNS after hold TNS after
+   func   slow         +0.481   +0.481       +0.204   +0.204           0.000          0.000
+   func   fast         +1.905   +1.905       +0.059   +0.058           0.000          0.000
+   TIMING PASS: setup at least +0.333 ns and hold at least +0.050 ns after the ECO in every mode and corner
+   ECO CHECKS PASS
+
+In release 2.2 the stage read the same layout at +0.456 ns and +0.069 ns after the change, with the kit's views
+and the platform's via resistance. Its patched bench and hand-off were not run again.
