@@ -102,3 +102,13 @@ Release 2.2's derivative layout
 ``make drc-full-deck LEVEL=jujuy_sf_short`` on the derivative's release 2.2 layout (final DEF sha256
 87b57a54...), one core, 2,897 s: 862 KLayout rules, 0 markers; the SRAMs are black boxes and density is not
 checked, as on the earlier layouts (run record ``release_2_2``).
+
+Release 2.3's layout of jujuy_sf
+--------------------------------
+
+``make drc-full-deck LEVEL=jujuy_sf`` in the clean clone of the release run (commit 64a1fed, final DEF sha256
+add811ff...), one core beside the release's hand-off, 3,268 s: 862 KLayout rules (540 back end, 272 extra, 41
+front end, 9 wells), 0 markers; the SRAMs are black boxes and density is not checked, as on the earlier layouts::
+
+   Number of DRC errors for maximum rule set: 0
+   PASS  drc          3 of 3 items passed, 3268 s

@@ -179,5 +179,5 @@ in release 2.2), insertion delay 1.914 ns (1.869 ns), port registers -0.140 ns f
 0.335 to 0.427 ns (0.340 to 0.386 ns), the last open in ``signoff/pending``. Its hand-off SPEF and models now
 carry the LEF's via resistance.
 
-Not run in this release: the kit's whole DRC deck with its extra rules on the new layout of ``jujuy_sf`` (on
-release 2.0's and the derivative's layouts it found 0 markers, run record ``drc_full_deck``).
+Beside the hand-off, the kit's whole DRC deck with its extra rules ran on ``jujuy_sf``'s new layout in the same
+clone, on one core: 862 rules, 0 markers (run record ``drc_full_deck``).
