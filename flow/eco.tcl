@@ -18,10 +18,12 @@ set block [ord::get_db_block]
 # The estimate of global routing misses the detours of some long nets, which detailed routing adds
 # (a tenth of the nets over 50 fF gain over half their capacitance), so the routed design is
 # extracted and repaired once more.
-# A level may time the routes as sign-off does (eco_signoff_parasitics_level): vias at the technology
-# LEF's resistance, and the capacitance of each corner scaled as sign-off scales it. With the platform's
-# tenth of the via resistance and one nominal extraction, the flow read SRAM clock pins on long tree nets
-# up to 0.08 ns early at the fast corner, and a weak gate's long net 0.18 ns fast at the slow one.
+# A level may time the routes on sign-off's parasitics (eco_signoff_parasitics_level): vias at the
+# technology LEF's resistance, and a copy for each corner with the capacitance scaled as sign-off scales
+# it. With the platform's tenth of the via resistance and one nominal extraction, the flow read SRAM clock
+# pins on long tree nets up to 0.08 ns early at the fast corner, and a weak gate's long net 0.18 ns fast at
+# the slow one. With both copies loaded the timer reads port paths and clock-gate enables up to 0.17 ns
+# under sign-off's figure, so the sizing below also takes some paths that meet the margin.
 source flow/parasitics.tcl
 set signoff_parasitics [expr {[info exists eco_signoff_parasitics_level] && $eco_signoff_parasitics_level}]
 if {$signoff_parasitics} {
