@@ -312,7 +312,8 @@ again::
    64a1fed  build/jujuy_sf/final.def        sha256 add811ff8c3917729365138b076fe9e5bd5b58f82a70d52ba47e53ec267b5c8b
 
 The last equals C8's. The release run (run record ``release_2_3``) rebuilt both from its own clean clone of
-64a1fed.
+64a1fed. A comment of the ECO stage changed after the release (aa6bf13); a clean clone of it rebuilt both
+final DEFs equal (add811ff... and 87b57a54...).
 
 Not run: a candidate with a lower global-route margin and buffered repair in the ECO stage, and another tree;
 C8 met every target without them. The picture at the top is C8's final layout; with its spare clusters marked,

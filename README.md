@@ -25,7 +25,8 @@ counted as not applicable there; run on main with the same files, it passed for 
 is signed off. Level `jujuy_sf_short` passed the sign-off command and every project check but one, its SRAM
 lead band, which stands open in the pending list, so it is not signed off in full. `jujuy_sf`'s abstract equals release 2.0's, which the run built from `4827a42` (SIZE, 691 pins, 699
 shapes, 0 differences). Final DEFs: `jujuy_sf` add811ff..., `jujuy_sf_short` 87b57a54... (release 2.2's). The
-commits after `64a1fed` hold documents, run records and the pending list.
+commits after `64a1fed` hold documents, run records, the pending list and a comment of the ECO stage; a clean
+clone of that last change (`aa6bf13`) rebuilt both final DEFs equal.
 
 Release 2.0's full ECO trial and its channel patch pass on the new layout: the full trial maps to 30 spares,
 routes with no DRC violation and no cell changed, keeps +0.409 ns of setup in the stage and reads +0.411 and
