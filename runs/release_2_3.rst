@@ -82,6 +82,13 @@ technology LEF's via resistance, which stand open::
    open  SRAM lead from 0.335 to 0.427 ns over 40 clock pins, band 0.30 to 0.40 ns (signoff/pending: jujuy_sf_short_sram_lead)
    MAKE SIGNOFF PASS (jujuy_sf_short)
 
+The pending rule of the clock check was tried once each way on the release's final databases, outside the
+run: ``jujuy_sf`` with a planted row ``jujuy_sf_sram_lead`` fails, since its band is met and the row must go,
+and the derivative without the pending list fails on its band::
+
+   FAIL  SRAM lead from 0.319 to 0.371 ns over 40 clock pins, band 0.30 to 0.40 ns; met, so the pending row jujuy_sf_sram_lead must go
+   FAIL  SRAM lead from 0.335 to 0.427 ns over 40 clock pins, band 0.30 to 0.40 ns
+
 Then the abstracts, each comparison followed by its run on a copy with one pin moved a track::
 
    LEF COMPARE PASS: SIZE 2104.8 BY 1632.96, 691 pins with 699 shapes, 0 differences
