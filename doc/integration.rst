@@ -13,7 +13,7 @@ Release 2.0 runs the core clock at 150 MHz (6.667 ns) and goes into the slot of 
 outline, the pins and their shapes, the supply taps and the TopMetal2 keep-out are the same, and the 2.0 LEF
 replaces the 1.2 LEF. What the chip sees at the ports, cycle by cycle, is that of release 1.2.
 
-- Clock: ``clk`` may run at up to 150 MHz. A part closed at 150 MHz also serves a 133 MHz sector processor.
+- Clock: ``clk`` may run at 133 to 150 MHz. A part closed at 150 MHz also serves a 133 MHz sector processor.
   ``hclk`` stays at 50 MHz and the shift clocks at 25 MHz.
 - Port budgets are unchanged in nanoseconds (hits and seeds 3.0 ns, segments 3.4 ns, candidate bus 3.8 ns,
   AHB 11 ns on ``hclk``), so the chip's share of each port path keeps its length while the period shrinks:
@@ -58,7 +58,7 @@ first slot. The derivative is the same block in another outline.
 What it shares with release 2.0:
 
 - The RTL, the netlist function and the cycle behaviour at every port; the top module and cell name
-  ``jujuy_sf``; the clocks (``clk`` up to 150 MHz, ``hclk`` at 50 MHz, shift clocks at 25 MHz), modes,
+  ``jujuy_sf``; the clocks (``clk`` at 133 to 150 MHz, ``hclk`` at 50 MHz, shift clocks at 25 MHz), modes,
   constraints, port budgets and crossings; the memory BIST (5,650 core cycles) and the scan chains (7 on
   ``clk``, 1 on ``hclk``).
 - Pin names, directions, layers, widths, sides and order; the TopMetal2 keep-out; supply pins on TopMetal1;
@@ -272,7 +272,7 @@ is no lock-up latch.
 Memory BIST
 ~~~~~~~~~~~
 
-- Hold ``test_mode`` and ``scan_en`` at 0, run ``clk`` at up to 150 MHz and ``hclk`` at 50 MHz, and release both
+- Hold ``test_mode`` and ``scan_en`` at 0, run ``clk`` at 133 to 150 MHz and ``hclk`` at 50 MHz, and release both
   resets.
 - Raise ``mbist_en``. It is asynchronous and is synchronized by two ``clk`` stages. BIST cannot be started over
   AHB.
@@ -282,12 +282,12 @@ Memory BIST
   core cycles (37.7 us at 150 MHz) after ``mbist_en``, and ``mbist_fail`` is valid on the same edge. Both stay until
   ``mbist_en`` falls.
 - ``STATUS`` (0x004) shows ``BIST_ACTIVE`` [1], ``BIST_DONE`` [2] and ``BIST_FAIL`` [3]. ``BIST`` (0x01C) holds a
-  fail flag per memory in [11:0], done in [16] and fail in [17], and keeps them until the next run or a core
-  reset. Memories 0 and 1 are the radius-time tables, 2 and 3 the hit-buffer halves, and 4 + 2l and 5 + 2l the
-  positive and negative banks of lane l.
+  fail flag per memory in [11:0], done in [16] and fail in [17]; it is cleared when a run starts or by a core
+  reset, and loaded when a run finishes. Memories 0 and 1 are the radius-time tables, 2 and 3 the hit-buffer
+  halves, and 4 + 2l and 5 + 2l the positive and negative banks of lane l.
 - Lower ``mbist_en`` to return to function; no reset is needed. ``mbist_done`` and ``mbist_fail`` fall within 8
-  core cycles, the banks are cleared in 256 cycles, the ports become ready again, and both ``RTm_INVALID`` bits
-  are set, so software reloads the tables.
+  core cycles, the banks are cleared in 256 cycles, the ports become ready again within 300 core cycles after
+  ``mbist_en`` falls, and both ``RTm_INVALID`` bits are set, so software reloads the tables.
 
 The final netlist's scan and memory BIST simulations are in the run record of the test records.
 

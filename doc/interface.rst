@@ -27,7 +27,7 @@ Every port but the AHB-Lite slave, ``hclk`` and ``hresetn`` belongs to the core 
      - in
      - 1
      - 
-     - core clock, 150 MHz (6.667 ns) from release 2.0; 133 MHz (7.518 ns) up to release 1.2
+     - core clock, 133 to 150 MHz (7.518 to 6.667 ns) from release 2.0; 133 MHz up to release 1.2
    * - ``rst_n``
      - in
      - 1
@@ -167,7 +167,7 @@ Hit word
 
 The hits of a seed follow it on the hit port, in any order and with any gaps. Exactly ``hits`` hits belong to a
 seed. The first 32 are used. Hits 33 to 63 are accepted, dropped and counted, and the segment is flagged
-``overflow``. A seed with no hits gives a segment flagged ``empty``. A hit is never accepted before its seed.
+``overflow``. The segment may leave before they are accepted. A seed with no hits gives a segment flagged ``empty``. A hit is never accepted before its seed.
 
 Segment word
 ~~~~~~~~~~~~
@@ -329,7 +329,8 @@ Registers
 
 The slave decodes ``haddr[11:0]`` and ignores the other address bits, ``hburst``, ``hprot`` and ``hmastlock``.
 Only 32-bit transfers are supported. A transfer with ``hsize`` other than 2, or to an address not listed, gets an
-ERROR response. Writes to read-only registers are ignored.
+ERROR response. Writes to read-only registers are ignored. Bits outside the listed fields read 0, and writes to
+them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -352,7 +353,9 @@ ERROR response. Writes to read-only registers are ignored.
      - fabric
      - see fields
      - [0] ``CORE_RESET``: the core is in reset, or has just left it;
-       [1] ``BIST_ACTIVE``, [2] ``BIST_DONE``, [3] ``BIST_FAIL``, synchronized from the core
+       [1] ``BIST_ACTIVE``: from the start of memory BIST until the memories are back on their functional
+       ports, within 10 core cycles and 5 ``hclk`` cycles after ``mbist_en`` falls;
+       [2] ``BIST_DONE`` and [3] ``BIST_FAIL``: synchronized copies of ``BIST[16]`` and ``BIST[17]``
    * - 0x008
      - ``CONFIG``
      - RW
@@ -365,7 +368,8 @@ ERROR response. Writes to read-only registers are ignored.
      - core
      - 0x0000_0003
      - [0] ``RT0_INVALID``, [1] ``RT1_INVALID``: set by the core reset and by leaving memory BIST; writing 1
-       clears the bit; [2] ``CLEARING`` (RO): the post-reset clearing sweep runs
+       clears the bit; [2] ``CLEARING`` (RO): 1 during memory BIST and during the clearing sweep after a core
+       reset or BIST
    * - 0x010
      - ``SEEDS``
      - RO
@@ -407,9 +411,10 @@ Memory numbers in ``BIST``: 0 and 1 the radius-time tables, 2 and 3 the hit buff
 positive and negative accumulator banks of lane ``l``.
 
 Fabric-side registers answer with no wait state. A core-side access crosses to the core through a four-phase
-request and acknowledge handshake and holds ``hreadyout`` low until the core answers, normally within 16 ``hclk``
+request and acknowledge handshake and holds ``hreadyout`` low until the core answers, within 16 ``hclk``
 cycles. An access to a radius-time table waits for a core cycle in which the hit intake does not read that table,
-which can add up to 40 core cycles during a hit burst.
+which can add up to 40 core cycles during a hit burst. A core-side register read returns the value at one core
+cycle within the transfer, and a fabric register read the value at the edge that ends its address phase.
 
 The following accesses get an ERROR response and never reach the tables or the core registers:
 
@@ -439,6 +444,9 @@ Register handshake
   Only one core-side access is in flight at a time, because the AHB transfer holds ``hreadyout`` low until it ends.
   The address, direction and write data registers of the handshake have no reset and stay unchanged until the core
   has seen the request fall.
+
+``CONFIG`` against seeds in flight
+  A seed uses the value of ``CONFIG`` at the start of its refit.
 
 Segment port against the refit
   The refit of a seed waits while the previous segment is still held on the port. A long stall of ``seg_ready``
@@ -493,8 +501,12 @@ change, and tests all twelve memories at once:
 A march read that differs from the expected word, or a final signature that differs from the reference, sets the
 memory's fail flag. ``mbist_done`` rises when all memories are finished, with ``mbist_fail`` set if any flag is.
 The dual-port banks are written on port B and read on port A. The whole test takes under 6,000 core cycles.
-``mbist_done`` and ``mbist_fail`` stay high until ``mbist_en`` falls, and ``BIST`` keeps the result until the next
-BIST run or core reset.
+``mbist_done`` and ``mbist_fail`` stay high until ``mbist_en`` falls. ``BIST`` is cleared when a run starts or by a
+core reset, and loaded when a run finishes.
 
 When ``mbist_en`` falls the memories return to their functional ports, the accumulator banks are cleared as after
-reset, both ``RTm_INVALID`` bits are set, and the ports become ready again after the sweep. No reset is needed.
+reset, both ``RTm_INVALID`` bits are set, and the ports become ready again within 300 core cycles after
+``mbist_en`` falls. No reset is needed.
+
+A core reset stops a run, which starts again after the release while ``mbist_en`` is high. A pulse of ``mbist_en``
+shorter than four core cycles may be missed; a pulse that is seen ends as an aborted run.

@@ -160,8 +160,8 @@ on S2's worst pins gives back 0.021 ns. Measured on the first layout of release 
      - 40,742
 
 C1's ECO stage repaired hold before it mended the SRAM pads, and its own reading after the routes was -0.032
-ns at lane 2's BIST pins; C2 repairs once more after the pads. The release layout, C6, reads +0.077 ns of
-hold at sign-off with 1,546 hold buffers.
+ns at lane 2's BIST pins; C2 repairs once more after the pads. The release layout, C8, reads +0.068 ns of
+hold at sign-off with 1,464 hold buffers.
 
 The flow's final extraction, the hand-off SPEF and the metal-only ECO stage's result now take the LEF's via
 resistance too (commit ``7a5ec70``), for both levels; the final DEF is written before that extraction, so no
