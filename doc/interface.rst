@@ -310,8 +310,9 @@ The block works on one seed at a time in three phases that overlap between seeds
   touched, in either bank, is neither read nor written.
 - Refit and output. The seed's hits are read again and fitted while the next seed votes.
 
-A seed's hits are accepted only when the seed's slope table is ready, the banks will be free within 24 cycles,
-and the refit has released the hit buffer half that the seed will use. While a seed votes from the half that is
+A seed's first 32 hits are accepted only when the seed's slope table is ready, the banks will be free within 24
+cycles, and the refit has released the hit buffer half that the seed will use. Its hits 33 to 63 wait for none of
+these. While a seed votes from the half that is
 still being filled, ``hit_ready`` is low in one cycle of six. In steady state, with back-to-back 32-hit seeds, a
 seed takes 470 core cycles at most, and a segment is valid at most 560 core cycles after the seed's last hit is
 accepted, when ``seg_ready`` is held high. The exact figures are derived in the specification and measured by

@@ -170,9 +170,10 @@ Seed timing
 
 A seed passes through three phases, and the phases of consecutive seeds overlap:
 
-- Voting starts with the seed's first buffered hit and lasts 6 cycles per hit. The hits of a seed are accepted
-  only when its slope table is ready, the banks will be free within 24 cycles, and the refit has released the
-  hit-buffer half that the seed will use.
+- Voting starts with the seed's first buffered hit and lasts 6 cycles per hit. The first 32 hits of a seed are
+  accepted only when its slope table is ready, the banks will be free within 24 cycles, and the refit has
+  released the hit-buffer half that the seed will use. Hits 33 to 63 are only counted, so they wait for none of
+  these, and may come after the seed's refit has released its slope table.
 - The peak search starts after the last vote has been written. It takes 256 cycles, whatever the votes, and
   clears the banks behind it. Groups of eight addresses that no vote touched are neither read nor written, so
   their lane clocks stop, but the schedule keeps its 256 cycles. A schedule that skipped such groups would

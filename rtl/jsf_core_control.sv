@@ -101,8 +101,7 @@ module jsf_core_control #(
 
   logic        hit_accept;
   logic        grant_now;
-  logic        closed_held;
-  logic        closed_taken;
+  logic        write_closed;
   logic        hit_ready_next;
   logic        ready_held;
   logic        ready_taken;
@@ -187,26 +186,23 @@ module jsf_core_control #(
   assign peak_recent = peak_request || peak_start_delay;
   assign grant_now = active_valid && !banks_granted && free_soon && !peak_recent;
   assign banks_open = banks_granted || grant_now;
-  assign closed_held = !accepted[5] && (banks_granted ? phase == 3'(CLOSED_PHASE) : CLOSED_AT_GRANT && !vote_ready);
-  assign closed_taken = !accepted_plus[5] && (banks_granted ? phase == 3'(CLOSED_PHASE) : CLOSED_AT_GRANT && !vote_ready);
+  assign write_closed = banks_granted ? phase == 3'(CLOSED_PHASE) : CLOSED_AT_GRANT && !vote_ready;
   assign complete_held = active_valid && (peak_issued || peak_go) && accepted == active_total;
   assign complete_taken = active_valid && (peak_issued || peak_go) && accepted_plus == active_total;
   assign complete = hit_accept ? complete_taken : complete_held;
 
+  // Hits after the 32nd are only counted, so they wait for no slope table, bank grant or write slot. They can
+  // come after the seed's refit has released its slope table, which only a later seed builds again.
   assign ready_held = ports_open
                    && active_valid
                    && !complete_held
                    && accepted < active_total
-                   && slot_table_ready[active_slot]
-                   && banks_open
-                   && !closed_held;
+                   && (accepted[5] || (slot_table_ready[active_slot] && banks_open && !write_closed));
   assign ready_taken = ports_open
                     && active_valid
                     && !complete_taken
                     && accepted_plus < active_total
-                    && slot_table_ready[active_slot]
-                    && banks_open
-                    && !closed_taken;
+                    && (accepted_plus[5] || (slot_table_ready[active_slot] && banks_open && !write_closed));
   assign hit_ready_next = hit_accept ? ready_taken : ready_held;
 
   // VOTE READ

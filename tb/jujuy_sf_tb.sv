@@ -659,6 +659,31 @@ module jujuy_sf_tb;
       sink.mode = READY_RANDOM;
       wait_idle(20000);
 
+      // A 40-hit seed whose last eight hits come 1,000 cycles after the 32nd, when its refit has started and its
+      // segment waits on the held port, then a 20-hit seed. The late hits are accepted, dropped and counted.
+      sink.mode = READY_HELD;
+      begin
+        logic [31:0] seed = realistic_seed(40, hit_words);
+        seeds.push({32'h0, seed});
+        for (int h = 0; h < USED_HITS; h++)
+          hits.push(hit_words[h]);
+        while (!hits.empty())
+          @(posedge clk);
+        core_cycles(1000);
+        for (int h = USED_HITS; h < 40; h++)
+          hits.push(hit_words[h]);
+        send_realistic('{20});
+        for (int waited = 0; !hits.empty(); waited++) begin
+          if (waited == 3000) begin
+            fail("hits 33 to 40 of a seed, offered 1,000 cycles after its 32nd hit, not accepted in 3,000 cycles");
+            break;
+          end
+          @(posedge clk);
+        end
+      end
+      sink.mode = READY_RANDOM;
+      wait_idle(20000);
+
       // random seeds, stalls up to 2500 cycles
       for (int i = 0; i < 30; i++) begin
         if (i % 3 == 0) begin
