@@ -53,10 +53,17 @@ $(BUILD)/final.png: $(BUILD)/final.def flow/picture.tcl
 
 picture: $(BUILD)/final.png
 
+# EXTRACTION FOR THE CLOCK CHECK
+# A routed stage's DEF extracted as sign-off extracts it
+$(BUILD)/clocks/%.spef: $(BUILD)/%.def flow/clock_parasitics.tcl flow/parasitics.tcl
+	@mkdir -p $(BUILD)/logs
+	BUILD=$(BUILD) CHECK_STAGE=$* $(PINNED) openroad -exit -no_init flow/clock_parasitics.tcl \
+		> $(BUILD)/logs/clock_parasitics_$*.log 2>&1 || (tail -5 $(BUILD)/logs/clock_parasitics_$*.log; exit 1)
+
 # CLOCK CHECK
 # Skew, insertion delay, port registers and clock-path slew of the final layout at each corner and
 # mode; every pair runs, and the target fails if one does
-check-clocks: $(BUILD)/$(CHECK_STAGE).def
+check-clocks: $(BUILD)/$(CHECK_STAGE).def $(BUILD)/clocks/$(CHECK_STAGE).spef
 	@mkdir -p $(BUILD)/logs
 	@failed=""; \
 	for corner in $(CORNERS); do \
@@ -69,17 +76,28 @@ check-clocks: $(BUILD)/$(CHECK_STAGE).def
 	done; \
 	if [ -n "$$failed" ]; then echo "clock check failed:$$failed"; exit 1; fi
 
-# The same check on a copy of the final DEF with one SRAM clocked from a register's leaf net, placed wires
-# estimated, and without the pending list: it must fail on the SRAM lead band
+# The same check on planted faults, each of which must fail it: a copy of the final DEF with one SRAM
+# clocked from a register's leaf net, read with a copy of the extraction and without the pending list (the
+# SRAM lead band); the final DEF with no extraction beside it; and the extraction without one clock net
 CLOCK_DAMAGED := $(BUILD)/clock_damaged
-check-clocks-damaged: $(BUILD)/final.def tests/cases/clock_lead_damage.tcl flow/check_clocks.tcl
-	@mkdir -p $(CLOCK_DAMAGED)
-	BUILD=$(BUILD) DAMAGED=$(CLOCK_DAMAGED) $(PINNED) openroad -exit -no_init tests/cases/clock_lead_damage.tcl \
+check-clocks-damaged: $(BUILD)/final.def $(BUILD)/clocks/final.spef tests/cases/clock_lead_damage.tcl tests/cases/clock_spef_damage.py flow/check_clocks.tcl
+	@rm -rf $(CLOCK_DAMAGED) && mkdir -p $(CLOCK_DAMAGED)/lead/clocks $(CLOCK_DAMAGED)/missing $(CLOCK_DAMAGED)/unannotated/clocks
+	BUILD=$(BUILD) DAMAGED=$(CLOCK_DAMAGED)/lead $(PINNED) openroad -exit -no_init tests/cases/clock_lead_damage.tcl \
 		> $(CLOCK_DAMAGED)/damage.log 2>&1 || (tail -5 $(CLOCK_DAMAGED)/damage.log; exit 1)
 	@grep '^DAMAGE' $(CLOCK_DAMAGED)/damage.log
-	! BUILD=$(CLOCK_DAMAGED) CHECK_STAGE=final CORNER=slow MODE=func PENDING= $(PINNED) openroad -exit -no_init flow/check_clocks.tcl \
-		> $(CLOCK_DAMAGED)/clocks.log 2>&1
-	@grep '^FAIL  SRAM lead' $(CLOCK_DAMAGED)/clocks.log
+	cp $(BUILD)/clocks/final.spef $(CLOCK_DAMAGED)/lead/clocks/final.spef
+	! BUILD=$(CLOCK_DAMAGED)/lead CHECK_STAGE=final CORNER=slow MODE=func PENDING= $(PINNED) openroad -exit -no_init flow/check_clocks.tcl \
+		> $(CLOCK_DAMAGED)/lead.log 2>&1
+	@grep '^FAIL  SRAM lead' $(CLOCK_DAMAGED)/lead.log
+	cp $(BUILD)/final.def $(CLOCK_DAMAGED)/missing/final.def
+	! BUILD=$(CLOCK_DAMAGED)/missing CHECK_STAGE=final CORNER=slow MODE=func PENDING= $(PINNED) openroad -exit -no_init flow/check_clocks.tcl \
+		> $(CLOCK_DAMAGED)/missing.log 2>&1
+	@grep '^FAIL  no extraction' $(CLOCK_DAMAGED)/missing.log
+	cp $(BUILD)/final.def $(CLOCK_DAMAGED)/unannotated/final.def
+	$(PYTHON) tests/cases/clock_spef_damage.py $(BUILD)/clocks/final.spef $(CLOCK_DAMAGED)/unannotated/clocks/final.spef
+	! BUILD=$(CLOCK_DAMAGED)/unannotated CHECK_STAGE=final CORNER=slow MODE=func PENDING= $(PINNED) openroad -exit -no_init flow/check_clocks.tcl \
+		> $(CLOCK_DAMAGED)/unannotated.log 2>&1
+	@grep '^FAIL  1 clock nets without parasitics' $(CLOCK_DAMAGED)/unannotated.log
 
 # The sign-off reads the final DEF and GDS
 signoff-level: $(BUILD)/final.def $(BUILD)/final.gds

@@ -35,16 +35,63 @@ read_def $build/$stage.def
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 
-# Extracted wires where the stage has them, else estimates from the placement. The kit's
-# extraction rules hold one model, so one file serves both corners.
-set spef $build/$stage.spef
-if {[file exists $spef]} {
+# WIRES
+# A routed stage is read on its extraction as sign-off makes it (clocks/STAGE.spef, from
+# flow/clock_parasitics.tcl), with the capacitance scaled as sign-off scales it at this corner.
+# SIGNOFF_SPEF may name sign-off's own file of the same database and corner instead. Stages before routing
+# are read on estimates from the placement.
+proc wires_fail {text} {
+    puts "FAIL  $text"
+    puts "CLOCKS FAIL: $text"
+    exit 1
+}
+
+# True when every driver of a net has parasitics; a net driven by a port has the port's pin as its driver
+proc net_has_parasitics {net} {
+    set drivers [get_pins -of_objects $net -filter "direction == output"]
+    if {![llength $drivers]} {
+        set drivers [list [sta::find_pin [get_full_name $net]]]
+    }
+    foreach driver $drivers {
+        if {![sta::parasitics_annotated $driver [sta::cmd_scene]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+if {$stage in {route eco final}} {
+    source flow/parasitics.tcl
+    if {[info exists ::env(SIGNOFF_SPEF)] && $::env(SIGNOFF_SPEF) ne ""} {
+        set spef $::env(SIGNOFF_SPEF)
+        if {![file exists $spef]} {
+            wires_fail "no sign-off extraction $spef"
+        }
+        set wires "extracted, sign-off's $spef"
+    } else {
+        if {![file exists $build/clocks/$stage.spef]} {
+            wires_fail "no extraction $build/clocks/$stage.spef of stage $stage"
+        }
+        set spef [write_corner_copy $build/clocks/$stage.spef $corner $build/clocks]
+        set wires "extracted, capacitance scaled as sign-off's $corner corner"
+    }
     read_spef $spef
-    set wires "extracted"
+
+    # A clock net that the file leaves out would be timed without its wires
+    set unannotated {}
+    foreach clock_net [sta::find_all_clk_nets] {
+        set name [$clock_net getName]
+        if {![net_has_parasitics [get_nets $name]]} {
+            lappend unannotated $name
+        }
+    }
+    if {[llength $unannotated]} {
+        wires_fail "[llength $unannotated] clock nets without parasitics in $spef, first [lindex $unannotated 0]"
+    }
 } else {
     source $platform/setRC.tcl
     estimate_parasitics -placement
-    set wires "estimated"
+    set wires "estimated from the placement, no extraction at this stage"
 }
 puts "CLOCKS $stage, corner $corner, mode $mode, wires $wires"
 

@@ -14,8 +14,9 @@ write_verilog $build/final.v
 write_abstract_lef $build/final.lef
 
 # PARASITICS
-# The kit's extraction rules hold one model, so one file serves both corners. Vias take the
-# technology LEF's resistance, as in sign-off's extraction.
+# The router's extraction, on the kit's one model with the technology LEF's via resistance, read at
+# nominal capacitance by the reports below. Sign-off scales its own extraction per corner, and the clock
+# check reads one made as sign-off makes it.
 source flow/parasitics.tcl
 use_lef_via_resistance $platform/lef/sg13g2_tech.lef
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

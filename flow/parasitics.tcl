@@ -35,21 +35,33 @@ proc use_lef_via_resistance {lef} {
 
 # CORNER COPIES
 # Sign-off scales the extracted capacitance by 1.12 at the slow corner and by 0.88 at the fast one.
-# Writes a copy of an extraction for each corner beside it, and returns each corner with its file.
-proc write_corner_copies {spef} {
+set corner_capacitance_scales {slow 1.12 fast 0.88}
+
+# Writes a copy of an extraction for one corner into a folder, and returns its name
+proc write_corner_copy {spef corner folder} {
+    global corner_capacitance_scales
+    if {![dict exists $corner_capacitance_scales $corner]} {
+        error "no capacitance scale for corner $corner"
+    }
     set file [open $spef]
     set text [read $file]
     close $file
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT [dict get $corner_capacitance_scales $corner] PF" scaled]} {
+        error "$spef has no capacitance unit of 1 PF"
+    }
+    file mkdir $folder
+    set copy [file join $folder "[file rootname [file tail $spef]]_$corner.spef"]
+    set file [open $copy w]
+    puts -nonewline $file $scaled
+    close $file
+    return $copy
+}
+
+# Writes a copy for each corner beside the extraction, and returns each corner with its file
+proc write_corner_copies {spef} {
     set copies [dict create]
-    foreach {corner scale} {slow 1.12 fast 0.88} {
-        if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
-            error "$spef has no capacitance unit of 1 PF"
-        }
-        set copy "[file rootname $spef]_$corner.spef"
-        set file [open $copy w]
-        puts -nonewline $file $scaled
-        close $file
-        dict set copies $corner $copy
+    foreach corner {slow fast} {
+        dict set copies $corner [write_corner_copy $spef $corner [file dirname $spef]]
     }
     return $copies
 }

@@ -1,0 +1,28 @@
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set build $::env(BUILD)
+set stage $::env(CHECK_STAGE)
+
+# LAYOUT
+# The stage's DEF on the technology LEF's values, as sign-off reads it
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro $::env(MACROS) {
+    if {[file exists $platform/lef/$macro.lef]} {
+        read_lef $platform/lef/$macro.lef
+    } else {
+        read_lef $kit/sg13g2_sram/lef/$macro.lef
+    }
+}
+read_def $build/$stage.def
+
+# EXTRACTION
+# The extractor that sign-off runs, on the kit's one model at nominal capacitance. The router's own
+# extraction of the same routes reads about 10% more capacitance on clock nets and 0.05 ns more skew.
+source flow/parasitics.tcl
+use_lef_via_resistance $platform/lef/sg13g2_tech.lef
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+file mkdir $build/clocks
+write_spef $build/clocks/$stage.spef.new
+file rename -force $build/clocks/$stage.spef.new $build/clocks/$stage.spef
