@@ -26,7 +26,7 @@ endef
 $(eval $(call backend_stage,cts,cts,$(BUILD)/place_detail.odb flow/sram_clocks.tcl flow/gate_copies.tcl flow/scan_enable.tcl))
 $(eval $(call backend_stage,global_route,global_route,$(BUILD)/cts.odb flow/sram_clocks.tcl))
 $(eval $(call backend_stage,route,route,$(BUILD)/global_route.odb))
-$(eval $(call backend_stage,eco,eco,$(BUILD)/route.odb flow/parasitics.tcl))
+$(eval $(call backend_stage,eco,eco,$(BUILD)/route.odb flow/parasitics.tcl flow/signoff_parasitics.tcl))
 $(eval $(call backend_stage,finish,final,$(BUILD)/eco.odb flow/parasitics.tcl))
 
 # The final stage writes these beside its database
@@ -55,15 +55,15 @@ picture: $(BUILD)/final.png
 
 # EXTRACTION FOR THE CLOCK CHECK
 # A routed stage's DEF extracted as sign-off extracts it
-$(BUILD)/clocks/%.spef: $(BUILD)/%.def flow/clock_parasitics.tcl flow/parasitics.tcl
+$(BUILD)/parasitics/%.spef: $(BUILD)/%.def flow/signoff_parasitics.tcl flow/parasitics.tcl
 	@mkdir -p $(BUILD)/logs
-	BUILD=$(BUILD) CHECK_STAGE=$* $(PINNED) openroad -exit -no_init flow/clock_parasitics.tcl \
-		> $(BUILD)/logs/clock_parasitics_$*.log 2>&1 || (tail -5 $(BUILD)/logs/clock_parasitics_$*.log; exit 1)
+	BUILD=$(BUILD) EXTRACT_STAGE=$* $(PINNED) openroad -exit -no_init flow/signoff_parasitics.tcl \
+		> $(BUILD)/logs/signoff_parasitics_$*.log 2>&1 || (tail -5 $(BUILD)/logs/signoff_parasitics_$*.log; exit 1)
 
 # CLOCK CHECK
 # Skew, insertion delay, port registers and clock-path slew of the final layout at each corner and
 # mode; every pair runs, and the target fails if one does
-check-clocks: $(BUILD)/$(CHECK_STAGE).def $(BUILD)/clocks/$(CHECK_STAGE).spef
+check-clocks: $(BUILD)/$(CHECK_STAGE).def $(BUILD)/parasitics/$(CHECK_STAGE).spef
 	@mkdir -p $(BUILD)/logs
 	@failed=""; \
 	for corner in $(CORNERS); do \
@@ -80,12 +80,12 @@ check-clocks: $(BUILD)/$(CHECK_STAGE).def $(BUILD)/clocks/$(CHECK_STAGE).spef
 # clocked from a register's leaf net, read with a copy of the extraction and without the pending list (the
 # SRAM lead band); the final DEF with no extraction beside it; and the extraction without one clock net
 CLOCK_DAMAGED := $(BUILD)/clock_damaged
-check-clocks-damaged: $(BUILD)/final.def $(BUILD)/clocks/final.spef tests/cases/clock_lead_damage.tcl tests/cases/clock_spef_damage.py flow/check_clocks.tcl
-	@rm -rf $(CLOCK_DAMAGED) && mkdir -p $(CLOCK_DAMAGED)/lead/clocks $(CLOCK_DAMAGED)/missing $(CLOCK_DAMAGED)/unannotated/clocks
+check-clocks-damaged: $(BUILD)/final.def $(BUILD)/parasitics/final.spef tests/cases/clock_lead_damage.tcl tests/cases/clock_spef_damage.py flow/check_clocks.tcl
+	@rm -rf $(CLOCK_DAMAGED) && mkdir -p $(CLOCK_DAMAGED)/lead/parasitics $(CLOCK_DAMAGED)/missing $(CLOCK_DAMAGED)/unannotated/parasitics
 	BUILD=$(BUILD) DAMAGED=$(CLOCK_DAMAGED)/lead $(PINNED) openroad -exit -no_init tests/cases/clock_lead_damage.tcl \
 		> $(CLOCK_DAMAGED)/damage.log 2>&1 || (tail -5 $(CLOCK_DAMAGED)/damage.log; exit 1)
 	@grep '^DAMAGE' $(CLOCK_DAMAGED)/damage.log
-	cp $(BUILD)/clocks/final.spef $(CLOCK_DAMAGED)/lead/clocks/final.spef
+	cp $(BUILD)/parasitics/final.spef $(CLOCK_DAMAGED)/lead/parasitics/final.spef
 	! BUILD=$(CLOCK_DAMAGED)/lead CHECK_STAGE=final CORNER=slow MODE=func PENDING= $(PINNED) openroad -exit -no_init flow/check_clocks.tcl \
 		> $(CLOCK_DAMAGED)/lead.log 2>&1
 	@grep '^FAIL  SRAM lead' $(CLOCK_DAMAGED)/lead.log
@@ -94,7 +94,7 @@ check-clocks-damaged: $(BUILD)/final.def $(BUILD)/clocks/final.spef tests/cases/
 		> $(CLOCK_DAMAGED)/missing.log 2>&1
 	@grep '^FAIL  no extraction' $(CLOCK_DAMAGED)/missing.log
 	cp $(BUILD)/final.def $(CLOCK_DAMAGED)/unannotated/final.def
-	$(PYTHON) tests/cases/clock_spef_damage.py $(BUILD)/clocks/final.spef $(CLOCK_DAMAGED)/unannotated/clocks/final.spef
+	$(PYTHON) tests/cases/clock_spef_damage.py $(BUILD)/parasitics/final.spef $(CLOCK_DAMAGED)/unannotated/parasitics/final.spef
 	! BUILD=$(CLOCK_DAMAGED)/unannotated CHECK_STAGE=final CORNER=slow MODE=func PENDING= $(PINNED) openroad -exit -no_init flow/check_clocks.tcl \
 		> $(CLOCK_DAMAGED)/unannotated.log 2>&1
 	@grep '^FAIL  1 clock nets without parasitics' $(CLOCK_DAMAGED)/unannotated.log

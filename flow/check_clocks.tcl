@@ -36,8 +36,8 @@ set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 
 # WIRES
-# A routed stage is read on its extraction as sign-off makes it (clocks/STAGE.spef, from
-# flow/clock_parasitics.tcl), with the capacitance scaled as sign-off scales it at this corner.
+# A routed stage is read on its extraction as sign-off makes it (parasitics/STAGE.spef, from
+# flow/signoff_parasitics.tcl), with the capacitance scaled as sign-off scales it at this corner.
 # SIGNOFF_SPEF may name sign-off's own file of the same database and corner instead. Stages before routing
 # are read on estimates from the placement.
 proc wires_fail {text} {
@@ -69,10 +69,10 @@ if {$stage in {route eco final}} {
         }
         set wires "extracted, sign-off's $spef"
     } else {
-        if {![file exists $build/clocks/$stage.spef]} {
-            wires_fail "no extraction $build/clocks/$stage.spef of stage $stage"
+        if {![file exists $build/parasitics/$stage.spef]} {
+            wires_fail "no extraction $build/parasitics/$stage.spef of stage $stage"
         }
-        set spef [write_corner_copy $build/clocks/$stage.spef $corner $build/clocks]
+        set spef [write_corner_copy $build/parasitics/$stage.spef $corner $build/parasitics]
         set wires "extracted, capacitance scaled as sign-off's $corner corner"
     }
     read_spef $spef

@@ -18,33 +18,36 @@ set block [ord::get_db_block]
 # The estimate of global routing misses the detours of some long nets, which detailed routing adds
 # (a tenth of the nets over 50 fF gain over half their capacitance), so the routed design is
 # extracted and repaired once more.
-# A level may time the routes on sign-off's parasitics (eco_signoff_parasitics_level): vias at the
-# technology LEF's resistance, and a copy for each corner with the capacitance scaled as sign-off scales
-# it. With the platform's tenth of the via resistance and one nominal extraction, the flow read SRAM clock
-# pins on long tree nets up to 0.08 ns early at the fast corner, and a weak gate's long net 0.18 ns fast at
-# the slow one. With both copies loaded the timer reads port paths and clock-gate enables up to 0.17 ns
-# under sign-off's figure, so the sizing below also takes some paths that meet the margin.
+# A level may time the routes on sign-off's parasitics (eco_signoff_parasitics_level): the routes
+# written out and extracted by sign-off's extractor (flow/signoff_parasitics.tcl), and a copy for each
+# corner with the capacitance scaled as sign-off scales it. With the platform's tenth of the via
+# resistance and one nominal extraction, the flow read SRAM clock pins on long tree nets up to 0.08 ns
+# early at the fast corner, and a weak gate's long net 0.18 ns fast at the slow one; with the router's own
+# extractor it read SRAM leads up to 0.08 ns larger than sign-off's. With both copies loaded the timer
+# reads port paths and clock-gate enables up to 0.17 ns under sign-off's figure, so the sizing below also
+# takes some paths that meet the margin.
 source flow/parasitics.tcl
 set signoff_parasitics [expr {[info exists eco_signoff_parasitics_level] && $eco_signoff_parasitics_level}]
-if {$signoff_parasitics} {
-    use_lef_via_resistance $platform/lef/sg13g2_tech.lef
-}
 
-# Reads an extraction, for each corner as sign-off scales it where the level asks for it
-proc read_routes {spef} {
-    global signoff_parasitics
+# Extracts the routes as they stand and reads them, for each corner as sign-off scales it where the level
+# asks for it
+proc read_routes {name} {
+    global build platform signoff_parasitics
     if {!$signoff_parasitics} {
-        read_spef $spef
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        write_spef $build/$name.spef
+        read_spef $build/$name.spef
         return
     }
-    dict for {corner copy} [write_corner_copies $spef] {
+    write_def $build/$name.def
+    exec env BUILD=$build EXTRACT_STAGE=$name openroad -exit -no_init flow/signoff_parasitics.tcl \
+        >& $build/logs/signoff_parasitics_$name.log
+    dict for {corner copy} [write_corner_copies $build/parasitics/$name.spef] {
         read_spef -corner $corner $copy
     }
 }
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco_routes.spef
-read_routes $build/eco_routes.spef
+read_routes eco_routes
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -60,18 +63,61 @@ proc sram_targets {} {
     }
     return $targets
 }
-set targets [sram_targets]
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before $inst [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+
+# A level may bound the skew that the SRAM pins add to the spread of the registers (eco_skew_aim_level):
+# an SRAM whose pins would come further ahead of the latest register than that aim is held back to it,
+# as far as its lead stays inside the band by the pad band. Arrivals are those of the clock check,
+# midway between early and late at the slow corner.
+proc skew_targets {targets} {
+    global eco_skew_aim_level sram_lead sram_aim pad_band
+    if {![info exists eco_skew_aim_level]} {
+        return $targets
+    }
+    set latest -1e9
+    foreach pin [get_pins -hier -filter is_clock] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_memory] || [get_property $cell is_clock_gate]} {
+            continue
+        }
+        if {"core_clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+            continue
+        }
+        set latest [expr {max($latest, [arrival_at [get_full_name $pin]])}]
+    }
+    set floor [expr {$latest - $eco_skew_aim_level}]
+    set held 0
+    dict for {driver target} $targets {
+        set limit [expr {$target + $sram_lead - [lindex $sram_aim 0] - $pad_band}]
+        set bounded [expr {min($floor, $limit)}]
+        if {$bounded > $target} {
+            dict set targets $driver $bounded
+            incr held
+        }
+    }
+    puts [format "ECO skew: latest register at %.3f ns, %d SRAM ports held to %.3f ns or their band" $latest $held $floor]
+    return $targets
 }
+
+set targets [skew_targets [sram_targets]]
+
+# Master, place and orientation of every cell
+proc placement_state {} {
+    global block
+    set state [dict create]
+    foreach inst [$block getInsts] {
+        dict set state $inst [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $state
+}
+set before [placement_state]
 remove_fillers
 global_route -start_incremental
 pad_drivers $targets -extracted
 size_pads $targets
 dict for {driver target} $targets {
+    set mean [driving_mean [driver_macro $driver]]
     puts [format "ECO %s: SRAM pins %.3f ns ahead of the mean of their registers, target %.3f ns" \
-        [$driver getName] [expr {$target + $sram_lead - [sram_arrival $driver]}] $sram_lead]
+        [$driver getName] [expr {$mean - [sram_arrival $driver]}] [expr {$mean - $target}]]
 }
 
 # FAR INPUT PORTS
@@ -154,12 +200,12 @@ unset_clock_uncertainty -hold $port_clock_pins
 # SRAM CLOCKS AFTER SIZING
 # Sizing moved the mean clock arrival of a bank's registers by up to 0.06 ns, which left three banks under
 # the 0.3 ns lead, so each driver's target is taken again and its pad mended once more
-set targets [sram_targets]
+set targets [skew_targets [sram_targets]]
 pad_drivers $targets -extracted
 size_pads $targets
 dict for {driver target} $targets {
     puts [format "ECO sized %s: SRAM pins %.3f ns ahead of the mean of their registers" \
-        [$driver getName] [expr {$target + $sram_lead - [sram_arrival $driver]}]]
+        [$driver getName] [expr {[driving_mean [driver_macro $driver]] - [sram_arrival $driver]}]]
 }
 # The pads mended here move SRAM clock pins after the hold repair, so with sign-off's parasitics the
 # paths that miss are repaired once more
@@ -172,40 +218,42 @@ global_connect
 
 # ROUTES
 # Nets on a new, resized or moved cell lose their wires and are routed again; all others keep theirs
-set changed 0
-set nets [dict create]
-foreach inst [$block getInsts] {
-    set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $inst] && [dict get $before $inst] eq $state} {
-        continue
-    }
-    incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set nets $net 1
+proc route_changed {before} {
+    global block build min_routing_layer max_routing_layer
+    set changed 0
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+        set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {[dict exists $before $inst] && [dict get $before $inst] eq $state} {
+            continue
+        }
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets $net 1
+            }
         }
     }
-}
-foreach net [dict keys $nets] {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    foreach net [dict keys $nets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
+    puts "ECO $changed cells new, resized or moved; [dict size $nets] nets routed again"
+    global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement
+    file mkdir $build/reports
+    detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
+        -top_routing_layer $max_routing_layer -verbose 1
+    check_antennas -report_file $build/reports/eco_antennas.rpt
 }
-puts "ECO $changed cells new, resized or moved; [dict size $nets] nets routed again"
-global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement
-file mkdir $build/reports
-detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer -verbose 1
-check_antennas -report_file $build/reports/eco_antennas.rpt
+route_changed $before
 
 # ECO TIMING
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco.spef
-read_routes $build/eco.spef
+read_routes eco
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
@@ -213,6 +261,24 @@ report_tns -min -digits 3
 dict for {driver target} $targets {
     puts [format "ECO routed %s: SRAM pins %.3f ns ahead of the mean of their registers" \
         [$driver getName] [expr {[driving_mean [driver_macro $driver]] - [sram_arrival $driver]}]]
+}
+
+# HOLD AFTER THE ROUTES
+# A level may repair hold once more on the final routes (eco_final_hold_level) and route the nets that
+# this changes. The routes of the cells that the sizing above resized or added moved one bank's address
+# pin from the margin to -0.030 ns at the fast corner.
+if {[info exists eco_final_hold_level] && $eco_final_hold_level} {
+    set before [placement_state]
+    remove_fillers
+    global_route -start_incremental
+    repair_missed_hold $eco_hold_margin
+    detailed_placement
+    check_placement
+    global_connect
+    route_changed $before
+    read_routes eco
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
 }
 
 write_db $build/eco.odb

@@ -1,10 +1,10 @@
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set build $::env(BUILD)
-set stage $::env(CHECK_STAGE)
+set stage $::env(EXTRACT_STAGE)
 
 # LAYOUT
-# The stage's DEF on the technology LEF's values, as sign-off reads it
+# A routed DEF on the technology LEF's values, as sign-off reads it
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 foreach macro $::env(MACROS) {
@@ -18,11 +18,12 @@ read_def $build/$stage.def
 
 # EXTRACTION
 # The extractor that sign-off runs, on the kit's one model at nominal capacitance. The router's own
-# extraction of the same routes reads about 10% more capacitance on clock nets and 0.05 ns more skew.
+# extraction of the same routes reads about 10% more capacitance on clock nets, 0.05 ns more skew and
+# SRAM clock leads up to 0.08 ns larger.
 source flow/parasitics.tcl
 use_lef_via_resistance $platform/lef/sg13g2_tech.lef
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-file mkdir $build/clocks
-write_spef $build/clocks/$stage.spef.new
-file rename -force $build/clocks/$stage.spef.new $build/clocks/$stage.spef
+file mkdir $build/parasitics
+write_spef $build/parasitics/$stage.spef.new
+file rename -force $build/parasitics/$stage.spef.new $build/parasitics/$stage.spef
