@@ -79,8 +79,19 @@ set setup_sizing_only_level 1
 # The ECO stage times the extracted routes as sign-off does. With the platform's tenth of the via
 # resistance and nominal capacitance, sign-off found 6 SRAM BIST pins 0.069 ns under the flow's hold
 # figure on the first layout with these clusters, and a weak gate's long net 0.18 ns slower at the slow
-# corner on the next.
+# corner on the next. On the router's own extraction the stage read lane 3's positive bank 0.08 ns further
+# ahead than sign-off's extraction of the same routes, and the bank ended at 0.212 ns.
 set eco_signoff_parasitics_level 1
+
+# The routes of the cells that the ECO stage resizes and adds took lane 3's negative bank address pin from
+# the stage's hold margin to -0.030 ns at the fast corner, so the stage repairs hold once more on them.
+set eco_final_hold_level 1
+
+# READ REGISTERS
+# The registers behind hit-buffer half 0's data pins stand under those pins, as on the derivative. On the
+# first layout of the hit-port change the placer took one of half 0's capture registers 1,500 um toward the
+# refit, and the read from the macro's clock pin to it read +0.141 ns at sign-off.
+set read_register_macros {u_core.u_buffer.u_half0.u_macro}
 
 # CLOCK TREE
 # Release 2.0's tree settings. With the clusters moved, five SRAM drivers found no early tree net in reach
