@@ -60,6 +60,18 @@ set setup_sizing_only_level 1
 # such a port from taking that last pad.
 set sram_lead_level 0.37
 
+# SIGN-OFF PARASITICS
+# The ECO stage times its routes on sign-off's extraction and corner scales. On the first derivative
+# layout of the hit-port change, with the router's nominal extraction, it left a gate enable of the seed
+# unit at +0.254 ns at sign-off (+0.479 ns in the flow) and the SRAM leads at 0.314 to 0.415 ns; on
+# sign-off's parasitics setup read +0.492 ns and the leads 0.312 to 0.377 ns.
+set eco_signoff_parasitics_level 1
+
+# That layout's skew read 0.630 ns at slow, from lane 0's banks (1.246 and 1.256 ns) to five spare flops on
+# one leaf (1.876 ns), so the ECO stage holds SRAM ports back to 0.57 ns from the latest register where
+# their leads allow.
+set eco_skew_aim_level 0.57
+
 # SCAN INPUTS
 # The scan inputs' first cells stand 546 to 925 um from their south pins. The hand-off timing model puts that
 # whole wire on the pin and read scan_in[3] 0.022 ns off flat timing, where every port under 250 um read within
