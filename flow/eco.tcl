@@ -67,9 +67,12 @@ proc sram_targets {} {
 # A level may bound the skew that the SRAM pins add to the spread of the registers (eco_skew_aim_level):
 # an SRAM whose pins would come further ahead of the latest register than that aim is held back to it,
 # as far as its lead stays inside the band by the pad band. Arrivals are those of the clock check,
-# midway between early and late at the slow corner.
+# midway between early and late at the slow corner. A held port is first trimmed by the size of its last
+# pad, since a new buf_1 pad (0.066 ns) took lane 0's positive bank on the derivative past its target from
+# 0.370 to 0.304 ns, and the final routes to 0.2996 ns.
 proc skew_targets {targets} {
-    global eco_skew_aim_level sram_lead sram_aim pad_band
+    global eco_skew_aim_level sram_lead sram_aim pad_band skew_held
+    set skew_held [dict create]
     if {![info exists eco_skew_aim_level]} {
         return $targets
     }
@@ -91,6 +94,7 @@ proc skew_targets {targets} {
         set bounded [expr {min($floor, $limit)}]
         if {$bounded > $target} {
             dict set targets $driver $bounded
+            dict set skew_held $driver $bounded
             incr held
         }
     }
@@ -112,6 +116,7 @@ proc placement_state {} {
 set before [placement_state]
 remove_fillers
 global_route -start_incremental
+size_pads $skew_held
 pad_drivers $targets -extracted
 size_pads $targets
 dict for {driver target} $targets {
@@ -201,6 +206,7 @@ unset_clock_uncertainty -hold $port_clock_pins
 # Sizing moved the mean clock arrival of a bank's registers by up to 0.06 ns, which left three banks under
 # the 0.3 ns lead, so each driver's target is taken again and its pad mended once more
 set targets [skew_targets [sram_targets]]
+size_pads $skew_held
 pad_drivers $targets -extracted
 size_pads $targets
 dict for {driver target} $targets {

@@ -18,8 +18,8 @@ read_def $build/$stage.def
 
 # EXTRACTION
 # The extractor that sign-off runs, on the kit's one model at nominal capacitance. The router's own
-# extraction of the same routes reads about 10% more capacitance on clock nets, 0.05 ns more skew and
-# SRAM clock leads up to 0.08 ns larger.
+# extraction of the same routes reads 9% more capacitance on the clock nets (4% on all nets), 0.05 ns
+# more skew and SRAM clock leads up to 0.08 ns larger.
 source flow/parasitics.tcl
 use_lef_via_resistance $platform/lef/sg13g2_tech.lef
 define_process_corner -ext_model_index 0 nominal
