@@ -186,6 +186,9 @@ def wrap(arguments):
     # Every net of the RTL reading is split into bits. A register of an unpacked array is one flat word
     # there, with element 0 in the top bits.
     def rtl_bit(register):
+        # An array that the reading keeps as registers of its own names needs no flattening
+        if register in netnames and len(netnames[register]["bits"]) == 1:
+            return register
         found = re.match(r"^(.*)\[(\d+)\]\[(\d+)\]$", register)
         if found:
             base, outer, inner = found.group(1), int(found.group(2)), int(found.group(3))
