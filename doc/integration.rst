@@ -3,8 +3,8 @@ Integration notes
 
 Jujuy-SF is delivered as a hard block for the sector processor, which places four of them, one per chamber
 station. These notes cover what the chip needs to know to place, supply, clock and test the block. They
-describe the 150 MHz grade, release 2.0 and its release 2.3 layout; release 1.2 (133 MHz) is rebuilt from its
-commit.
+describe the 150 MHz grade, release 2.0, and the layouts of both levels after the hit-port change; release 1.2
+(133 MHz) is rebuilt from its commit.
 
 Release 2.0 for the chip
 ------------------------
@@ -47,6 +47,20 @@ changes of the lanes need them. The function, the clocks and the port budgets ar
 - Power, typical corner: 53.7 mW sustained (release 2.0: 54.4 mW), of which 9.4 mW is the clock network.
 - Release 2.0's layout is rebuilt from its commit 4827a42. Releases 2.1 and 2.2 keep it as level
   ``jujuy_sf``.
+
+Hits after the 32nd: new layouts of both levels
+-----------------------------------------------
+
+The hit port now accepts hits 33 to 63 of a seed whenever they come, and counts them in ``DROPPED``; before,
+such hits that came after the seed's refit had started could leave ``hit_ready`` low until a later seed was
+accepted. Nothing else changes at the ports, and a source that follows the interface needs no change.
+
+- Both levels are laid out again from the new netlist. Their LEFs are unchanged (``make compare-lef``), so
+  the chip's floorplan, routes to the pins and power grid stay as they are.
+- The GDS, netlist, SPEF and timing models of both levels are new and replace the earlier ones in the chip's
+  database and timing.
+- The derivative's SRAM clock leads now lie in the 0.3 to 0.4 ns band at the slow corner, and it is signed
+  off in full.
 
 Release 2.1: the short-outline derivative
 -----------------------------------------

@@ -306,9 +306,10 @@ The period 7.518 ns is the longest that still gives 133 MHz.
   pins and the 40 SRAM clock pins, at every corner. A clock gate is not a skew sink. Registers on port paths
   (hits, seeds, segments and both candidate stages) stay within 300 ps of the mean register arrival. The trunk
   is balanced from the die centre.
-- The clock check (``make check-clocks``) measures the three limits at each corner and mode. It also reports,
-  without failing, each gate's lead over the registers behind it, each macro's clock lead over the registers
-  that drive its inputs, and the gating slack of every gate.
+- The clock check (``make check-clocks``) measures the three limits at each corner and mode, on the routed
+  stage's extraction made as sign-off makes it, with sign-off's capacitance scale for the corner. It also
+  reports, without failing, each gate's lead over the registers behind it, each macro's clock lead over the
+  registers that drive its inputs, and the gating slack of every gate.
 
 Clock tree of release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1647,8 +1648,9 @@ them; sign-off always used the LEF's. On S2 that put one clock leaf net, which f
 sign-off's fast corner than in the flow, which is where S2's hold miss came from (run record
 ``hold_gap_2_3``). The hand-off SPEF takes the LEF's values too.
 
-The ECO stage of ``jujuy_sf`` extracts with the LEF's via resistance and reads a copy of its extraction for
-each corner with the capacitance scaled as sign-off scales it (1.12 slow, 0.88 fast). It repairs hold at its
+The ECO stage of ``jujuy_sf`` reads a copy of its extraction for each corner with the capacitance scaled as
+sign-off scales it (1.12 slow, 0.88 fast); since the hit-port change that extraction is sign-off's own
+(section Hits after the 32nd and the clock check at sign-off's corners). It repairs hold at its
 0.07 ns margin once more after the SRAM pads are mended. With both copies loaded the router's timer reads
 port paths and clock-gate enables up to 0.17 ns under sign-off's figure, so the stage also sizes some paths
 that meet the margin.
@@ -1734,3 +1736,84 @@ clock figures read the final extraction with the technology LEF's via resistance
      - +0.333 and +0.050 ns, and every check of an ECO result
      - misses (-0.248 ns in the stage)
      - passes (run record ``eco_trial_2_3``)
+
+Hits after the 32nd and the clock check at sign-off's corners
+-------------------------------------------------------------
+
+The hit port accepts hits 33 to 63 of a seed without waiting for the seed's slope table, a bank grant or a
+write slot, since those hits are only counted. They may come after the seed's refit has released its slope
+table. The bench's ``stalls`` run holds such a case. Both levels are laid out from this netlist with their
+outlines, pins, taps and spare rules, and their abstracts stay as they were.
+
+Clock figures at sign-off's corners
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock check reads a routed stage on an extraction made as sign-off makes it: OpenROAD's extractor on the
+stage's DEF, with the technology LEF's via resistance and the kit's one model, written by
+``flow/signoff_parasitics.tcl``. A copy for each corner carries sign-off's capacitance scale (1.12 slow,
+0.88 fast). On ``jujuy_sf``'s first layout of this change that extraction equals sign-off's own file byte
+for byte, apart from the date and the capacitance unit. The router's own extraction of the same routes
+reads 9% more capacitance on the clock nets and 4% on all nets, and about 0.05 ns more skew. The check fails when the extraction is missing or a clock net's driver
+has no parasitics. Stages before routing are read on estimates and say so.
+
+Level settings
+~~~~~~~~~~~~~~
+
+Each setting below is a level option with its reason in the level's file.
+
+- ``jujuy_sf`` holds the registers behind hit-buffer half 0's data pins under those pins, as the derivative
+  does. Left to the placer, one of half 0's capture registers went 1,500 um toward the refit.
+- Both levels time the ECO stage's routes on sign-off's extraction and corner scales
+  (``eco_signoff_parasitics_level``). The stage writes its routes as a DEF and runs the extraction above on
+  it. On the router's extraction the stage read lane 3's positive bank of ``jujuy_sf`` 0.08 ns further
+  ahead than sign-off's extraction does, and the bank ended at 0.212 ns.
+- ``jujuy_sf``'s ECO stage repairs hold once more after its final routes (``eco_final_hold_level``), which
+  had taken lane 3's negative bank address pin from the stage's margin to -0.030 ns.
+- The derivative's ECO stage holds an SRAM port back where it would come more than 0.57 ns ahead of the
+  latest register (``eco_skew_aim_level``), as far as its lead stays 0.02 ns inside the band, and trims a held
+  port by the size of its last pad before it takes a new one. Lane 0's banks set its skew at 0.630 ns without
+  the guard, and a whole buf_1 pad took one of them 0.0004 ns under the band.
+
+Targets after the hit-port change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every release 2.0 bar holds for both levels except ``jujuy_sf``'s sustained clock network power, which stands
+in the pending list: on the new netlist the tree builder builds a tree of buffers alone, with release 2.3's
+tree settings too, where release 2.3's layout paired inverters. The clock figures are read at sign-off's
+corners as above. Figures from the release runs of run record ``late_hits``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - goal
+     - ``jujuy_sf``
+     - ``jujuy_sf_short``
+   * - setup WNS, slow corner, every mode; hold WNS, fast corner
+     - at least +0.333 ns; at least +0.050 ns
+     - +0.477 ns; +0.088 ns
+     - +0.492 ns; +0.086 ns
+   * - placed standard cells, spares counted apart
+     - at most 41,000 with 608 spares
+     - 40,685 (40,077 and 608)
+     - 40,588 (39,980 and 608)
+   * - clock network and total power, sustained run, typical corner
+     - at most 10.4 and 55.0 mW
+     - 10.505 (open) and 54.914 mW
+     - 9.885 and 54.240 mW
+   * - power virus over sustained power
+     - at least 1.3
+     - 2.141 (117.59 mW)
+     - 2.159 (117.09 mW)
+   * - skew, insertion delay, slow corner; port registers
+     - at most 0.6, 3.0 and 0.3 ns
+     - 0.533, 2.359 and 0.12 ns
+     - 0.587, 1.977 and 0.14 ns
+   * - SRAM clock lead, slow corner
+     - 0.3 to 0.4 ns
+     - 0.338 to 0.391 ns
+     - 0.307 to 0.379 ns
+   * - static IR drop at 1.25 times the virus power; current density
+     - under 24 mV each; at most 1
+     - 19.25 and 20.26 mV; 0.788
+     - 19.63 and 20.56 mV; 0.886

@@ -387,3 +387,22 @@ shown unrepaired. Area is the cells and macros as placed.
      - 0
      - 0
      - 1,711,911
+   * - `late_hits <late_hits.rst>`_
+     - both levels laid out again for the hit-port change: candidates J0, jA to jF of ``jujuy_sf`` and S0, sA to
+       sE of the derivative, to the final database at eight threads, with sign-off's slack, clocks and electrical
+       groups and the clock check at sign-off's corners; the layouts jC and sE
+     - +0.477 (jC); +0.492 (sE)
+     - 0
+     - +0.088 (jC); +0.086 (sE), fast corner
+     - 0 (6 gcell edges over the adjusted capacity, with free tracks)
+     - 0
+     - 1,720,170 (jC); 1,712,742 (sE)
+   * - `late_hits <late_hits.rst>`_ (release runs)
+     - clean clones of a5b594d (both levels) and e55fd55 (``jujuy_sf``): SIGNOFF PASS with the release bars for
+       both, MAKE SIGNOFF PASS for the derivative; ``jujuy_sf``'s sustained clock network open at 10.505 mW
+     - +0.477; +0.492
+     - 0
+     - +0.088; +0.086 (fast corner)
+     - 0
+     - 0
+     - 1,720,170; 1,712,742
