@@ -1574,11 +1574,25 @@ module jujuy_sf_tb;
         wait_idle(30000);
       end
       master.read_expect(BIST, 32'h0001_0000, 32'h0003_0FFF);
+      status_after_fabric_reset(3'b010, "after a passing run");
       rst_n = 1'b0;
       #(RESET_LENGTH);
       rst_n = 1'b1;
       check_reset_values();
       wait_core_ready();
+    endtask
+
+    // STATUS AFTER A FABRIC RESET
+    // hresetn alone leaves the core as it is, so a STATUS read in the first cycle after the release shows the
+    // BIST bits that the core holds.
+    task automatic status_after_fabric_reset(logic [2:0] expected, string when);
+      int first_access;
+      master.pulse_reset_then_read(STATUS, first_access);
+      master.drain();
+      check_first_cycle(first_access, master.release_time, "hresetn");
+      if (master.result_status[first_access] != OKAY || master.result_rdata[first_access][3:1] !== expected)
+        fail($sformatf("STATUS %08h in the first cycle after hresetn, %s of memory BIST; expected bits 3:1 %03b",
+                       master.result_rdata[first_access], when, expected));
     endtask
 
     // TABLE ACCESS AS BIST STARTS
@@ -1681,6 +1695,7 @@ module jujuy_sf_tb;
       mbist_en = 1'b1;
       start = cycle;
       poll(STATUS, 32'h2, 32'h2, 20, "STATUS.BIST_ACTIVE after mbist_en rose");
+      status_after_fabric_reset(3'b001, "during a run");
       fabric_cycles(12);
       master.expect_error(0, RT0 + 4 * 40, 3'd2);
       master.expect_error(1, RT1 + 4 * 41, 3'd2);
@@ -1694,6 +1709,7 @@ module jujuy_sf_tb;
                        BIST_CYCLES_LEAST));
       note($sformatf("memory BIST done %0d core cycles after mbist_en rose", cycle - start));
       poll(STATUS, 32'hE, 32'h6, 20, "STATUS BIST bits when BIST is done");
+      status_after_fabric_reset(3'b011, "at the end");
       master.read_expect(BIST, 32'h0001_0000, 32'h0003_0FFF);
       repeat (100) begin
         @(posedge clk);
