@@ -466,7 +466,7 @@ Resets
      - 160 ns (8 ``hclk`` cycles, 21.3 ``clk`` cycles)
      - Resets the core domain. Seeds, hits and segments in flight are lost. ``seed_ready``, ``hit_ready`` and
        ``seg_valid`` are low from the assertion. The fabric flag ``STATUS.CORE_RESET`` is set at the second rising
-       ``hclk`` edge after the assertion. A core-side access in flight ends with ERROR unless the core's acknowledge has already reached the fabric, in
+       ``hclk`` edge after the assertion, and ``STATUS`` bits 3:1 read 0 from the assertion. A core-side access in flight ends with ERROR unless the core's acknowledge has already reached the fabric, in
        which case it ends with OKAY and correct data. ``CONFIG``, the counters and ``BIST`` return to their reset
        values, and both ``RTm_INVALID`` bits are set. The radius-time table contents are kept but are not trusted:
        software writes both tables and clears the invalid bits. After the release the core clears the
@@ -477,7 +477,8 @@ Resets
      - 160 ns
      - Resets the fabric domain. The slave samples a transfer in the first ``hclk`` cycle after the release and
        answers it as at any other time. A core-side access in flight is abandoned: its write either completes with the right address and
-       data or does not happen, and its read data is dropped. The core is not affected.
+       data or does not happen, and its read data is dropped. The core is not affected, and ``STATUS`` shows
+       the core's BIST bits from the first transfer after the release.
    * - both
      - 160 ns
      - Both of the above. They may assert and release in any order.

@@ -381,7 +381,8 @@ The domains meet only at the register handshake and at status synchronizers. Eac
      - set asynchronously, released by a synchronizer, then two plain ``hclk`` stages before any logic uses it
    * - BIST active, done and fail status
      - core to fabric
-     - two-stage synchronizers of static levels
+     - two-stage synchronizers of static levels, then a value taken once two samples agree; reset by ``rst_n``
+       with the core whose bits they copy, so ``hresetn`` alone leaves them as they are
    * - ``mbist_en``
      - port to core
      - two-stage synchronizer

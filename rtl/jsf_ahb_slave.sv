@@ -104,17 +104,20 @@ module jsf_ahb_slave (
 
   // BIST STATUS
   // The three bits can change on one core edge, so a value is taken only once two samples agree.
+  // These copies are reset with the core, whose state they follow, so an hresetn alone leaves them as they
+  // are. The core holds its bits at 0 for several core cycles after rst_n rises, so each register below has
+  // its reset value at its input when the release reaches it.
   jsf_sync #(
     .WIDTH (3)
   ) u_status_sync (
     .clk   (hclk),
-    .rst_n (hresetn),
+    .rst_n (core_rst_n),
     .d     ({bist_fail, bist_done, bist_active}),
     .q     (status_synced)
   );
 
-  always_ff @(posedge hclk or negedge hresetn) begin
-    if (!hresetn) begin
+  always_ff @(posedge hclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       status_previous <= '0;
       status_stable <= '0;
     end else begin
