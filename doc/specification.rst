@@ -1432,11 +1432,9 @@ and its capture register, found through at most two gates) in the four rows unde
 placement, and holds them there until the rest is placed. The refit's products then carry the wire to the
 east column; repairing them on the global routes to release 2.0's margin of 0.45 ns added about 1,100 buffers
 and rebuilt about 500 cones of logic (41,612 placed cells). The derivative's global-route repair works to
-0.30 ns, the specification's margin for that stage (section Setup repair margin), and its ECO stage repairs on
-the extracted routes to 0.60 ns with buffers as well as sizes: the extracted routes show the detours that the
-estimate misses, and sign-off read long nets on weak drivers up to 0.25 ns worse than the flow's
-extraction. Where setup misses on the routes of the repaired design, the global-route stage repairs once more
-on them. Level ``jujuy_sf`` sets none of these options and meets setup on its new global routes, so its layout
+0.30 ns, the specification's margin for that stage (section Setup repair margin), and its ECO stage sizes to
+0.46 ns on the extracted routes, which show the detours that the estimate misses. Where setup misses on the
+routes of the repaired design, the global-route stage repairs once more on them. Level ``jujuy_sf`` sets none of these options and meets setup on its new global routes, so its layout
 is release 2.0's.
 
 Power, IR drop and current density
@@ -1550,7 +1548,9 @@ Repair and SRAM lead of the derivative
 With this tree the global routes leave setup within a few picoseconds of zero, against -0.18 ns in release
 2.1. The full repair to the 0.30 ns margin reached +0.35 ns by sizing in its first pass and then added about
 650 buffers without moving the worst slack, so the derivative's global-route repair sizes only. The ECO stage
-still repairs with buffers on the extracted routes, to 0.60 ns.
+sizes only as well. It times sign-off's extraction, and its buffering pass rebuffered whole nets: on the first
+derivative layout of the fabric-reset change 374 buffers at 0.60 ns and 417 at 0.46 ns, each over the cell
+budget, where sizing alone left sign-off's worst setup at +0.466 ns.
 
 The ECO stage pads an SRAM port whose pins run early on the extracted routes. It measures a new pad without
 that pad's short wires, which are routed later, so such a port comes out later than measured: lane 0's

@@ -177,20 +177,12 @@ if {[info exists far_port_distance_level]} {
 # Limits are repaired on the extracted wires, and cells on paths under the ECO margin of the
 # specification (section Setup repair margin) are sized up, without new buffers; hold is repaired
 # last, at the ends that miss
-# A level may size to a wider margin (eco_setup_margin_level): the flow reads long nets on weak drivers up to
-# 0.25 ns more optimistically than sign-off
-set eco_setup_margin [expr {[info exists eco_setup_margin_level] ? $eco_setup_margin_level : 0.46}]
+set eco_setup_margin 0.46
 set eco_hold_margin 0.07
 set cap_margin 15
 set slew_margin 10
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
-# A level may let this repair add buffers as well (eco_setup_buffers_level): the global-route repair then
-# works to a lower margin and leaves the detours of the extracted routes to this one
-if {[info exists eco_setup_buffers_level] && $eco_setup_buffers_level} {
-    repair_setup_on_routes $eco_setup_margin
-} else {
-    repair_setup_by_sizing $eco_setup_margin
-}
+repair_setup_by_sizing $eco_setup_margin
 repair_missed_hold $eco_hold_margin
 
 # PORT REGISTERS
@@ -285,6 +277,40 @@ if {[info exists eco_final_hold_level] && $eco_final_hold_level} {
     read_routes eco
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
+}
+
+# LEADS ON THE FINAL ROUTES
+# A level may trim the SRAM leads once more on the final routes (eco_final_lead_level), by the sizes of
+# each driver's last pad and of the driver alone. A pad that the sizing step adds is measured without its
+# own wires, and those wires took hit-buffer half 1's lead from 0.346 to 0.294 ns on one layout, where
+# radius table 0's rose from 0.387 to 0.402 ns with a buf_1 pad already last. A resized cell's nets are
+# routed again, which can move a lead once more, so the trim is read again after its routes.
+if {[info exists eco_final_lead_level] && $eco_final_lead_level} {
+    for {set round 1} {$round <= 2} {incr round} {
+        set targets [skew_targets [sram_targets]]
+        set before [placement_state]
+        remove_fillers
+        global_route -start_incremental
+        set trimmed [trim_leads $targets]
+        puts "ECO lead trim round $round: $trimmed cells resized"
+        if {$trimmed} {
+            repair_missed_hold $eco_hold_margin
+        }
+        detailed_placement
+        check_placement
+        global_connect
+        route_changed $before
+        read_routes eco
+        report_worst_slack -max -digits 3
+        report_worst_slack -min -digits 3
+        dict for {driver target} $targets {
+            puts [format "ECO trimmed %s: SRAM pins %.3f ns ahead of the mean of their registers" \
+                [$driver getName] [expr {[driving_mean [driver_macro $driver]] - [sram_arrival $driver]}]]
+        }
+        if {!$trimmed} {
+            break
+        }
+    }
 }
 
 write_db $build/eco.odb

@@ -197,3 +197,47 @@ proc size_pads {targets} {
         }
     }
 }
+
+# Gives each driver whose SRAM pins lie within pad_band of the aim's edges, or beyond them, the sizes of
+# its last pad and of the driver itself that bring those pins nearest their target, on the wires in hand.
+# A driver that is a buffer can then hold its pins back by less than a pad where its last pad is
+# already the smallest. Returns the number of cells that changed.
+proc trim_leads {targets} {
+    global pad_sizes sram_lead sram_aim pad_band
+    lassign $sram_aim low high
+    set changed 0
+    dict for {driver target} $targets {
+        set lead [expr {$target + $sram_lead - [sram_arrival $driver]}]
+        if {$lead >= $low + $pad_band && $lead <= $high - $pad_band} {
+            continue
+        }
+        set cells {}
+        set pad [last_pad $driver]
+        if {$pad ne "NULL"} {
+            lappend cells $pad
+        }
+        if {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            lappend cells $driver
+        }
+        foreach cell $cells {
+            set first [[$cell getMaster] getName]
+            set best $first
+            set best_error [expr {abs($target - [sram_arrival $driver])}]
+            foreach size $pad_sizes {
+                replace_cell [$cell getName] $size
+                set error [expr {abs($target - [sram_arrival $driver])}]
+                if {$error < $best_error - 0.001} {
+                    set best $size
+                    set best_error $error
+                }
+            }
+            replace_cell [$cell getName] $best
+            if {$best ne $first} {
+                incr changed
+                puts [format "SRAM trim %s: %s for %s, lead %.3f ns, %.3f ns from its target" [$cell getName] $best \
+                    $first [expr {$target + $sram_lead - [sram_arrival $driver]}] $best_error]
+            }
+        }
+    }
+    return $changed
+}

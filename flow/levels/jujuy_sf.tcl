@@ -106,6 +106,11 @@ set sram_trunk_level 1
 # ended at 0.299 ns).
 set sram_lead_level 0.38
 
+# A pad that the ECO stage adds after sizing is measured without its own wires. On the first layout of the
+# fabric-reset change the final routes then took hit-buffer half 1's lead to 0.294 ns, and radius table 0's
+# rose to 0.402 ns behind a buf_1 pad, so the stage trims the leads once more on the final routes.
+set eco_final_lead_level 1
+
 # SCAN INPUTS
 # The scan inputs' first cells stand over 500 um from their south pins, and scan_in[3]'s model read up to
 # 0.019 ns off flat timing against the 0.020 ns tolerance, so the ECO stage gives each input whose nearest
