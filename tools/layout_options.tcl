@@ -31,11 +31,6 @@ proc repair_setup_by_sizing {margin} {
     repair_timing -setup -setup_margin $margin -sequence size -skip_cell_moves
 }
 
-# Setup repair on the extracted routes that may also add buffers, without moving the cells in place
-proc repair_setup_on_routes {margin} {
-    repair_timing -setup -setup_margin $margin -skip_cell_moves
-}
-
 # Hold repair of the ends that miss the margin, with no padding of the ends that meet it
 proc repair_missed_hold {margin} {
     repair_timing -hold -hold_margin $margin -hold_missed_only -skip_cell_moves
