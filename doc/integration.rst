@@ -274,9 +274,10 @@ is no lock-up latch.
      - one edge at the shift period
 
 - ``test_mode`` stays at 1 for the whole scan test. It bypasses the core reset synchronizer, so ``rst_n``
-  drives the reset pin of every core flop and of the fabric's copies of core state, and ``hresetn`` that of
-  the other flops of chain 7. Both resets must stay released while shifting and capturing, because a low reset
-  clears its flops and breaks their chains.
+  drives the reset pin of every core flop and ``hresetn`` that of most of chain 7. The fabric's copies of core
+  state are cleared through the fabric's own synchronizer of ``rst_n``, which ``scan_en`` holds released while
+  shifting. Both resets must stay released while shifting and capturing, because a low reset clears its flops
+  and breaks their chains.
 - No reset is needed before the first load, since a flush sets every flop.
 - A load takes 908 edges (36.3 us at 40 ns), and the next load shifts out the previous capture.
 - The shift constraints give the tester 10 ns of the 40 ns period outside the block, counted from the mean

@@ -381,8 +381,9 @@ The domains meet only at the register handshake and at status synchronizers. Eac
      - set asynchronously, released by a synchronizer, then two plain ``hclk`` stages before any logic uses it
    * - BIST active, done and fail status
      - core to fabric
-     - two-stage synchronizers of static levels, then a value taken once two samples agree; reset by ``rst_n``
-       with the core whose bits they copy, so ``hresetn`` alone leaves them as they are
+     - two-stage synchronizers of static levels, then a value taken once two samples agree; cleared by the core
+       reset as the core-in-reset flag's synchronizer releases it on ``hclk``, so ``hresetn`` alone leaves them
+       as they are
    * - ``mbist_en``
      - port to core
      - two-stage synchronizer

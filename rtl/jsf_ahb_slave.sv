@@ -53,6 +53,7 @@ module jsf_ahb_slave (
   logic core_ready_delayed;
   logic core_ready;
   logic core_in_reset;
+  logic core_copy_rst_n;
 
   logic acknowledge_synced;
 
@@ -94,6 +95,12 @@ module jsf_ahb_slave (
 
   assign core_in_reset = !core_ready;
 
+  // RESET OF THE CORE STATE COPIES
+  // The fabric's copies of core state are cleared by the core reset as released on hclk, so an hresetn alone
+  // leaves them as they are. The synchronizer is itself in a scan chain, so its output is held off while
+  // scan shifts.
+  assign core_copy_rst_n = core_ready_synced || scan_en;
+
   // ACKNOWLEDGE SYNCHRONIZER
   jsf_sync u_acknowledge_sync (
     .clk   (hclk),
@@ -104,20 +111,17 @@ module jsf_ahb_slave (
 
   // BIST STATUS
   // The three bits can change on one core edge, so a value is taken only once two samples agree.
-  // These copies are reset with the core, whose state they follow, so an hresetn alone leaves them as they
-  // are. The core holds its bits at 0 for several core cycles after rst_n rises, so each register below has
-  // its reset value at its input when the release reaches it.
   jsf_sync #(
     .WIDTH (3)
   ) u_status_sync (
     .clk   (hclk),
-    .rst_n (core_rst_n),
+    .rst_n (core_copy_rst_n),
     .d     ({bist_fail, bist_done, bist_active}),
     .q     (status_synced)
   );
 
-  always_ff @(posedge hclk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge hclk or negedge core_copy_rst_n) begin
+    if (!core_copy_rst_n) begin
       status_previous <= '0;
       status_stable <= '0;
     end else begin

@@ -101,7 +101,7 @@ reason = "BIST status levels, core to fabric; the fabric takes a value once two 
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "mbist"]
-reason = "core reset, asserted asynchronously and released through its synchronizer; it also sets the fabric's core-in-reset flag and clears the fabric's copies of the BIST status, whose inputs are 0 when it is released"
+reason = "core reset, asserted asynchronously and released through its synchronizer; in the fabric its own synchronizer sets the core-in-reset flag and clears the copies of the BIST status"
 
 [[crossing]]
 scheme = "other"
