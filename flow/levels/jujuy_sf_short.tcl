@@ -72,6 +72,10 @@ set eco_signoff_parasitics_level 1
 # their leads allow.
 set eco_skew_aim_level 0.57
 
+# The final routes moved hit-buffer half 1's lead from 0.330 to 0.301 ns on one layout of the fabric-reset
+# change, as they did on jujuy_sf, so the stage trims the leads once more on the final routes.
+set eco_final_lead_level 1
+
 # SCAN INPUTS
 # The scan inputs' first cells stand 546 to 925 um from their south pins. The hand-off timing model puts that
 # whole wire on the pin and read scan_in[3] 0.022 ns off flat timing, where every port under 250 um read within
