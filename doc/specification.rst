@@ -1432,10 +1432,10 @@ derivative therefore places the registers behind each of half 0's data outputs (
 and its capture register, found through at most two gates) in the four rows under that pin before global
 placement, and holds them there until the rest is placed. The refit's products then carry the wire to the
 east column; repairing them on the global routes to release 2.0's margin of 0.45 ns added about 1,100 buffers
-and rebuilt about 500 cones of logic (41,612 placed cells). The derivative's global-route repair works to
-0.30 ns, the specification's margin for that stage (section Setup repair margin), and its ECO stage sizes to
-0.46 ns on the extracted routes, which show the detours that the estimate misses. Where setup misses on the
-routes of the repaired design, the global-route stage repairs once more on them. Level ``jujuy_sf`` sets none of these options and meets setup on its new global routes, so its layout
+and rebuilt about 500 cones of logic (41,612 placed cells). The derivative therefore repairs by sizing alone,
+to 0.45 ns on the global routes and to 0.46 ns in the ECO stage on the extracted routes, which show the
+detours that the estimate misses. Where setup misses on the routes of the repaired design, the global-route
+stage repairs once more on them. Level ``jujuy_sf`` sets none of these options and meets setup on its new global routes, so its layout
 is release 2.0's.
 
 Power, IR drop and current density
@@ -1549,9 +1549,10 @@ Repair and SRAM lead of the derivative
 With this tree the global routes leave setup within a few picoseconds of zero, against -0.18 ns in release
 2.1. The full repair to the 0.30 ns margin reached +0.35 ns by sizing in its first pass and then added about
 650 buffers without moving the worst slack, so the derivative's global-route repair sizes only. The ECO stage
-sizes only as well. It times sign-off's extraction, and its buffering pass rebuffered whole nets: on the first
+sizes only as well. It times sign-off's extraction, and its buffering pass rebuffered whole nets: on one
 derivative layout of the fabric-reset change 374 buffers at 0.60 ns and 417 at 0.46 ns, each over the cell
-budget, where sizing alone left sign-off's worst setup at +0.466 ns.
+budget. Both stages work to ``jujuy_sf``'s margins, 0.45 and 0.46 ns; the 0.30 ns global-route margin that
+the buffering ECO stage allowed left an input port's path at +0.272 ns at sign-off on another layout.
 
 The ECO stage pads an SRAM port whose pins run early on the extracted routes. It measures a new pad without
 that pad's short wires, which are routed later, so such a port comes out later than measured: lane 0's

@@ -60,9 +60,8 @@ dict for {driver target} $targets {
 # the SRAM inputs binding at the slow one. Sign-off extracts at 1.12 times the nominal capacitance, so
 # repairs keep a margin under the limits, and wires over 1 mm, such as the candidate bus between its
 # stages, get repeaters.
-# A level may repair to its own margin (setup_margin_level), where the ECO stage sizes to a wider one,
-# and may repair by sizing alone (setup_sizing_only_level)
-set setup_margin [expr {[info exists setup_margin_level] ? $setup_margin_level : 0.45}]
+# A level may repair by sizing alone (setup_sizing_only_level)
+set setup_margin 0.45
 set hold_margin 0.07
 set cap_margin 15
 set slew_margin 10

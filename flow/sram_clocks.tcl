@@ -198,17 +198,18 @@ proc size_pads {targets} {
     }
 }
 
-# Gives each driver whose SRAM pins lie within pad_band of the aim's edges, or beyond them, the sizes of
-# its last pad and of the driver itself that bring those pins nearest their target, on the wires in hand.
-# A driver that is a buffer can then hold its pins back by less than a pad where its last pad is
-# already the smallest. Returns the number of cells that changed.
+# Gives each driver whose SRAM pins lie outside the aim the sizes of its last pad and of the driver
+# itself that bring those pins nearest their target, on the wires in hand. A driver that is a buffer can
+# then hold its pins back by less than a pad where its last pad is already the smallest. A resized cell
+# moves in legalisation and its nets are routed again, which took one lead 0.05 ns past what was
+# measured, so leads inside the aim stay as they are. Returns the number of cells that changed.
 proc trim_leads {targets} {
-    global pad_sizes sram_lead sram_aim pad_band
+    global pad_sizes sram_aim
     lassign $sram_aim low high
     set changed 0
     dict for {driver target} $targets {
-        set lead [expr {$target + $sram_lead - [sram_arrival $driver]}]
-        if {$lead >= $low + $pad_band && $lead <= $high - $pad_band} {
+        set lead [expr {[driving_mean [driver_macro $driver]] - [sram_arrival $driver]}]
+        if {$lead >= $low && $lead <= $high} {
             continue
         }
         set cells {}
@@ -235,7 +236,7 @@ proc trim_leads {targets} {
             if {$best ne $first} {
                 incr changed
                 puts [format "SRAM trim %s: %s for %s, lead %.3f ns, %.3f ns from its target" [$cell getName] $best \
-                    $first [expr {$target + $sram_lead - [sram_arrival $driver]}] $best_error]
+                    $first [expr {[driving_mean [driver_macro $driver]] - [sram_arrival $driver]}] $best_error]
             }
         }
     }

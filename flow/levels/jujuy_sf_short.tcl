@@ -30,14 +30,12 @@ set read_register_macros {u_core.u_buffer.u_half0.u_macro}
 
 # REPAIR MARGINS
 # With half 0's capture registers at its pins, the refit's products carry the wire to the east column, and
-# repairing them on the global routes to release 2.0's margin of 0.45 ns added about 1,100 buffers and
-# rebuilt about 500 cones of logic (41,612 placed cells). The global-route repair here works to the
-# specification's margin for that stage, 0.30 ns, and the ECO stage sizes to its own margin, 0.46 ns, as
-# on jujuy_sf. Its buffering pass rebuffered whole nets: on the first layout of the fabric-reset change it
-# added 374 buffers at 0.60 ns and 417 at 0.46 ns (41,209 and 41,251 placed cells). Sizing alone left one
-# lane register's path at +0.265 ns in the stage, whose corner copies read it low: sign-off read the worst
-# setup path of that layout at +0.466 ns.
-set setup_margin_level 0.30
+# the full repair on the global routes to the 0.45 ns margin added about 1,100 buffers and rebuilt about 500
+# cones of logic (41,612 placed cells). The derivative repairs by sizing alone on the global routes and in
+# the ECO stage, at the margins of jujuy_sf (0.45 and 0.46 ns). The ECO stage's buffering pass rebuffered
+# whole nets: on one layout of the fabric-reset change it added 374 buffers at 0.60 ns and 417 at 0.46 ns
+# (41,209 and 41,251 placed cells). Its global-route margin of 0.30 ns, set while the ECO stage still
+# buffered, left an input port's path to the intake at +0.272 ns at sign-off on another.
 
 # CLOCK TREE
 # Release 2.0's tree settings built a tree of buffers here. With half 0's read registers held at its pins an
