@@ -102,6 +102,72 @@ proc skew_targets {targets} {
     return $targets
 }
 
+# LATE CLOCK LEAVES
+# A level may speed the leaf drivers of the latest registers by size (eco_leaf_sizing_level): while the
+# latest register clock pin comes more than eco_skew_aim_level after the earliest core-clock sink, its
+# leaf driver takes the next size. On one jujuy_sf layout two gated leaves of lanes 0 and 1 came 0.06 to
+# 0.10 ns after every other register, with clock slews up to 152 ps at typical.
+proc leaf_sizes {master} {
+    if {![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> family size]} {
+        return {}
+    }
+    set larger {}
+    foreach step {2 4 8 16} {
+        if {$step > $size} {
+            lappend larger ${family}_$step
+        }
+    }
+    return $larger
+}
+
+proc late_spread {} {
+    set latest -1e9
+    set earliest 1e9
+    set late_pin ""
+    foreach pin [get_pins -hier -filter is_clock] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_clock_gate]} {
+            continue
+        }
+        if {"core_clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+            continue
+        }
+        set arrival [arrival_at [get_full_name $pin]]
+        set earliest [expr {min($earliest, $arrival)}]
+        if {![get_property $cell is_memory] && $arrival > $latest} {
+            set latest $arrival
+            set late_pin $pin
+        }
+    }
+    list [expr {$latest - $earliest}] $late_pin
+}
+
+# A size that does not narrow the spread is taken back, and the search ends there
+proc speed_late_leaves {aim} {
+    set sized 0
+    lassign [late_spread] spread late_pin
+    for {set round 1} {$round <= 8 && $spread > $aim} {incr round} {
+        set leaf [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $late_pin] -filter "direction == output"]]
+        set first [get_property $leaf ref_name]
+        set larger [leaf_sizes $first]
+        if {![llength $larger]} {
+            break
+        }
+        replace_cell [get_full_name $leaf] [lindex $larger 0]
+        lassign [late_spread] new_spread new_pin
+        if {$new_spread > $spread - 0.002} {
+            replace_cell [get_full_name $leaf] $first
+            break
+        }
+        puts [format "ECO late leaf %s: %s for %s, spread %.3f to %.3f ns" [get_full_name $leaf] [lindex $larger 0] \
+            $first $spread $new_spread]
+        set spread $new_spread
+        set late_pin $new_pin
+        incr sized
+    }
+    puts [format "ECO late leaves: %d leaf drivers sized, spread %.3f ns" $sized $spread]
+}
+
 set targets [skew_targets [sram_targets]]
 
 # Master, place and orientation of every cell
@@ -116,6 +182,10 @@ proc placement_state {} {
 set before [placement_state]
 remove_fillers
 global_route -start_incremental
+if {[info exists eco_leaf_sizing_level] && $eco_leaf_sizing_level} {
+    speed_late_leaves $eco_skew_aim_level
+    set targets [skew_targets [sram_targets]]
+}
 size_pads $skew_held
 pad_drivers $targets -extracted
 size_pads $targets

@@ -94,7 +94,22 @@ set eco_final_hold_level 1
 set read_register_macros {u_core.u_buffer.u_half0.u_macro}
 
 # CLOCK TREE
-# Release 2.0's tree settings. With the clusters moved, five SRAM drivers found no early tree net in reach
+# Release 2.0's tree settings, with a wider skew bound. On the netlist of the fabric-reset change the builder,
+# under the 0.1 ns bound and under 0.15 ns alike, built a tree of buffers alone (106 ps by its own figure),
+# which took 2,315 hold buffers and 41,209 placed cells. It reported that it keeps 214 ps back for what
+# cells and routes may add, and that a bound of about 280 ps leaves room. Under 0.28 ns it pairs inverters
+# at the leaves (177 ps by its figure) and the layout needs 1,892 hold buffers, but two gated leaves of lanes
+# 0 and 1 come 0.06 to 0.10 ns after every other register.
+set tree_skew_level 0.28
+
+# Those leaves set the skew at 0.687 ns from half 0's SRAM pins, and one of them drove two register clock
+# pins to 152 ps of slew at typical. The ECO stage gives the leaf drivers of the latest registers the next
+# size while that narrows the spread, and holds SRAM ports back to 0.57 ns from the latest register as far
+# as their leads allow, as on the derivative.
+set eco_skew_aim_level 0.57
+set eco_leaf_sizing_level 1
+
+# With the clusters moved, five SRAM drivers found no early tree net in reach
 # and hung on one leaf net that spans 500 by 770 um, whose vias sign-off reads at the LEF's resistance:
 # lane 3's positive bank ended 0.27 ns ahead of its registers. A buffer of their own beside the trunk
 # buffer gives them the trunk's time.
