@@ -466,7 +466,7 @@ Resets
      - 160 ns (8 ``hclk`` cycles, 21.3 ``clk`` cycles)
      - Resets the core domain. Seeds, hits and segments in flight are lost. ``seed_ready``, ``hit_ready`` and
        ``seg_valid`` are low from the assertion. The fabric flag ``STATUS.CORE_RESET`` is set at the second rising
-       ``hclk`` edge after the assertion, and ``STATUS`` bits 3:1 read 0 from the assertion. A core-side access in flight ends with ERROR unless the core's acknowledge has already reached the fabric, in
+       ``hclk`` edge after the assertion, and ``STATUS`` bits 3:1 are cleared at the first. A core-side access in flight ends with ERROR unless the core's acknowledge has already reached the fabric, in
        which case it ends with OKAY and correct data. ``CONFIG``, the counters and ``BIST`` return to their reset
        values, and both ``RTm_INVALID`` bits are set. The radius-time table contents are kept but are not trusted:
        software writes both tables and clears the invalid bits. After the release the core clears the

@@ -53,7 +53,6 @@ module jsf_ahb_slave (
   logic core_ready_delayed;
   logic core_ready;
   logic core_in_reset;
-  logic core_copy_rst_n;
 
   logic acknowledge_synced;
 
@@ -95,12 +94,6 @@ module jsf_ahb_slave (
 
   assign core_in_reset = !core_ready;
 
-  // RESET OF THE CORE STATE COPIES
-  // The fabric's copies of core state are cleared by the core reset as released on hclk, so an hresetn alone
-  // leaves them as they are. The synchronizer is itself in a scan chain, so its output is held off while
-  // scan shifts.
-  assign core_copy_rst_n = core_ready_synced || scan_en;
-
   // ACKNOWLEDGE SYNCHRONIZER
   jsf_sync u_acknowledge_sync (
     .clk   (hclk),
@@ -110,18 +103,20 @@ module jsf_ahb_slave (
   );
 
   // BIST STATUS
-  // The three bits can change on one core edge, so a value is taken only once two samples agree.
+  // The three bits can change on one core edge, so a value is taken only once two samples agree. These copies
+  // follow the core reset and never hresetn: the synchronizer is reset with the core, and the sample
+  // registers clear on hclk while the core-in-reset flag's synchronizer is held.
   jsf_sync #(
     .WIDTH (3)
   ) u_status_sync (
     .clk   (hclk),
-    .rst_n (core_copy_rst_n),
+    .rst_n (core_rst_n),
     .d     ({bist_fail, bist_done, bist_active}),
     .q     (status_synced)
   );
 
-  always_ff @(posedge hclk or negedge core_copy_rst_n) begin
-    if (!core_copy_rst_n) begin
+  always_ff @(posedge hclk) begin
+    if (!core_ready_synced) begin
       status_previous <= '0;
       status_stable <= '0;
     end else begin

@@ -99,7 +99,7 @@ reason = "BIST status levels, core to fabric; the fabric takes a value once two 
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "mbist"]
-reason = "core reset, asserted asynchronously and released through its synchronizer; in the fabric its own synchronizer sets the core-in-reset flag and clears the copies of the BIST status"
+reason = "core reset, asserted asynchronously and released through its synchronizer; in the fabric it resets the synchronizers of the core-in-reset flag and of the BIST status"
 
 [[crossing]]
 scheme = "other"
