@@ -200,7 +200,8 @@ proc size_pads {targets} {
 
 # Gives each driver whose SRAM pins lie outside the aim the sizes of its last pad and of the driver
 # itself that bring those pins nearest their target, on the wires in hand. A driver that is a buffer can
-# then hold its pins back by less than a pad where its last pad is already the smallest. A resized cell
+# then hold its pins back by less than a pad where its last pad is already the smallest; a port that stays
+# ahead of the aim then takes a new pad. A resized cell
 # moves in legalisation and its nets are routed again, which took one lead 0.05 ns past what was
 # measured, so leads inside the aim stay as they are. Returns the number of cells that changed.
 proc trim_leads {targets} {
@@ -239,6 +240,32 @@ proc trim_leads {targets} {
                     $first [expr {[driving_mean [driver_macro $driver]] - [sram_arrival $driver]}] $best_error]
             }
         }
+
+        # A port still ahead of the band takes a pad in front of its driver, of the size that brings it
+        # nearest its target
+        if {[driving_mean [driver_macro $driver]] - [sram_arrival $driver] <= $high} {
+            continue
+        }
+        set input [driver_input $driver]
+        lassign [$input getAvgXY] found x y
+        set pad_name [string map {"\\\[" _ "\\\]" _} "[$driver getName]_trim_pad"]
+        set pad [get_full_name [insert_buffer -buffer_cell [lindex $pad_sizes 0] \
+            -load_pins [get_pins "[$driver getName]/[[$input getMTerm] getName]"] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $pad_name -net_name $pad_name]]
+        set best [lindex $pad_sizes 0]
+        set best_error [expr {abs($target - [sram_arrival $driver])}]
+        foreach size [lrange $pad_sizes 1 end] {
+            replace_cell $pad $size
+            set error [expr {abs($target - [sram_arrival $driver])}]
+            if {$error < $best_error - 0.001} {
+                set best $size
+                set best_error $error
+            }
+        }
+        replace_cell $pad $best
+        incr changed
+        puts [format "SRAM trim %s: new %s, lead %.3f ns, %.3f ns from its target" $pad $best \
+            [expr {[driving_mean [driver_macro $driver]] - [sram_arrival $driver]}] $best_error]
     }
     return $changed
 }
