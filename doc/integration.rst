@@ -3,8 +3,8 @@ Integration notes
 
 Jujuy-SF is delivered as a hard block for the sector processor, which places four of them, one per chamber
 station. These notes cover what the chip needs to know to place, supply, clock and test the block. They
-describe the 150 MHz grade, release 2.0, and the layouts of both levels after the hit-port change; release 1.2
-(133 MHz) is rebuilt from its commit.
+describe the 150 MHz grade, release 2.0, and the layouts of both levels after the fabric-reset change; release
+1.2 (133 MHz) is rebuilt from its commit.
 
 Release 2.0 for the chip
 ------------------------
@@ -48,19 +48,28 @@ changes of the lanes need them. The function, the clocks and the port budgets ar
 - Release 2.0's layout is rebuilt from its commit 4827a42. Releases 2.1 and 2.2 keep it as level
   ``jujuy_sf``.
 
-Hits after the 32nd: new layouts of both levels
------------------------------------------------
+STATUS after a fabric reset: new layouts of both levels
+-------------------------------------------------------
 
-The hit port now accepts hits 33 to 63 of a seed whenever they come, and counts them in ``DROPPED``; before,
-such hits that came after the seed's refit had started could leave ``hit_ready`` low until a later seed was
-accepted. Nothing else changes at the ports, and a source that follows the interface needs no change.
+``STATUS`` now shows the core's BIST bits (``BIST_ACTIVE``, ``BIST_DONE``, ``BIST_FAIL``) from the first
+transfer after ``hresetn`` alone; before, they read 0 for four ``hclk`` cycles after such a reset, and a table
+access in those cycles during BIST reached the core before it ended with ERROR. A core reset now clears the
+three bits at the first ``hclk`` edge after its assertion. Nothing else changes at the ports.
 
 - Both levels are laid out again from the new netlist. Their LEFs are unchanged (``make compare-lef``), so
   the chip's floorplan, routes to the pins and power grid stay as they are.
 - The GDS, netlist, SPEF and timing models of both levels are new and replace the earlier ones in the chip's
   database and timing.
-- The derivative's SRAM clock leads now lie in the 0.3 to 0.4 ns band at the slow corner, and it is signed
-  off in full.
+- ``jujuy_sf``'s sustained clock network draws 8.9 mW (10.5 mW on the layout of the hit-port change).
+
+Hits after the 32nd
+-------------------
+
+The hit port now accepts hits 33 to 63 of a seed whenever they come, and counts them in ``DROPPED``; before,
+such hits that came after the seed's refit had started could leave ``hit_ready`` low until a later seed was
+accepted. Nothing else changes at the ports, and a source that follows the interface needs no change.
+
+- The derivative's SRAM clock leads came into the 0.3 to 0.4 ns band at the slow corner with that change.
 
 Release 2.1: the short-outline derivative
 -----------------------------------------
@@ -274,10 +283,9 @@ is no lock-up latch.
      - one edge at the shift period
 
 - ``test_mode`` stays at 1 for the whole scan test. It bypasses the core reset synchronizer, so ``rst_n``
-  drives the reset pin of every core flop and ``hresetn`` that of most of chain 7. The fabric's copies of core
-  state are cleared through the fabric's own synchronizer of ``rst_n``, which ``scan_en`` holds released while
-  shifting. Both resets must stay released while shifting and capturing, because a low reset clears its flops
-  and breaks their chains.
+  drives the reset pin of every core flop and of the fabric's synchronizers of core state, and ``hresetn``
+  that of the other flops of chain 7. Both resets must stay released while shifting and capturing, because a
+  low reset clears its flops and breaks their chains.
 - No reset is needed before the first load, since a flush sets every flop.
 - A load takes 908 edges (36.3 us at 40 ns), and the next load shifts out the previous capture.
 - The shift constraints give the tester 10 ns of the 40 ns period outside the block, counted from the mean

@@ -381,9 +381,9 @@ The domains meet only at the register handshake and at status synchronizers. Eac
      - set asynchronously, released by a synchronizer, then two plain ``hclk`` stages before any logic uses it
    * - BIST active, done and fail status
      - core to fabric
-     - two-stage synchronizers of static levels, then a value taken once two samples agree; cleared by the core
-       reset as the core-in-reset flag's synchronizer releases it on ``hclk``, so ``hresetn`` alone leaves them
-       as they are
+     - two-stage synchronizers of static levels, then a value taken once two samples agree; the synchronizer is
+       reset by ``rst_n`` and the sample registers clear on ``hclk`` while the core-in-reset flag's synchronizer
+       is held, so ``hresetn`` alone leaves them as they are
    * - ``mbist_en``
      - port to core
      - two-stage synchronizer
@@ -1777,13 +1777,56 @@ Each setting below is a level option with its reason in the level's file.
   port by the size of its last pad before it takes a new one. Lane 0's banks set its skew at 0.630 ns without
   the guard, and a whole buf_1 pad took one of them 0.0004 ns under the band.
 
-Targets after the hit-port change
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Status copies across a fabric reset
+-----------------------------------
 
-Every release 2.0 bar holds for both levels except ``jujuy_sf``'s sustained clock network power, which stands
-in the pending list: on the new netlist the tree builder builds a tree of buffers alone, with release 2.3's
-tree settings too, where release 2.3's layout paired inverters. The clock figures are read at sign-off's
-corners as above. Figures from the release runs of run record ``late_hits``.
+The fabric keeps copies of two kinds of core state: the core-in-reset flag and the three BIST status bits
+(``BIST_ACTIVE``, ``BIST_DONE``, ``BIST_FAIL``). Both follow the core reset, never ``hresetn``, so a fabric
+reset alone leaves them as they are and ``STATUS`` shows them from the first transfer after its release. The
+flag's synchronizer is set at once by ``rst_n`` and released on ``hclk``. The status bits' own synchronizer is
+reset by ``rst_n`` too, and their two sample registers have no reset pin: they clear on each ``hclk`` edge
+while the flag's synchronizer holds the core reset. Sign-off's crossing check lets a raw reset reach only
+synchronizer chains, so ``rst_n`` cannot clear the sample registers directly. A reset taken from the flag's
+synchronizer could, but that synchronizer is in scan chain 7, and a scan load could then clear registers
+during capture, which the scan-shift simulation counts as an error. The bench's ``mbist`` run reads ``STATUS``
+in the first cycle after ``hresetn`` during a BIST run, at its end and after a passing run.
+
+Both levels are laid out from this netlist with their outlines, pins, taps and spare rules, and their
+abstracts stay as they were.
+
+Settings for the new layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Both levels' ECO stages trim the SRAM leads once more on the final routes (``eco_final_lead_level``). A
+  driver whose SRAM pins lie outside the band gets the sizes of its last pad and of the driver itself that
+  bring them nearest their target, and the stage routes and reads again. A pad added after sizing is measured
+  without its own wires, and on the first layouts of this change the final routes took hit-buffer half 1's
+  lead to 0.294 ns on ``jujuy_sf`` and to 0.301 ns on the derivative.
+- The derivative repairs setup by sizing alone at ``jujuy_sf``'s margins (section Repair and SRAM lead of the
+  derivative).
+- ``jujuy_sf``'s tree builder works to a 0.28 ns skew bound (``tree_skew_level``). Under release 2.0's
+  0.1 ns bound, and under 0.15 ns, it built a tree of strong buffers on the second mend's netlist (106 ps by
+  its own figure), and the layout needed 2,315 hold buffers and 41,209 placed cells. The builder reports that
+  it keeps 214 ps back for what cells and routes may add and that a bound of about 280 ps leaves room. Under
+  0.28 ns it paired inverters at 454 of its 905 leaf drivers there (177 ps by its figure). On the final
+  netlist it builds buffers under 0.28 ns too, mostly 2x (729 of 1,144), with 1,506 hold buffers and a
+  sustained clock network of 8.885 mW.
+- With the wider bound, the latest registers came 0.06 to 0.10 ns after every other register, and on one
+  layout a slow leaf drove two clock pins to 152 ps of slew at typical, over sign-off's 150 ps. ``jujuy_sf``'s
+  ECO stage gives the leaf driver of the latest register the next size while that narrows the spread
+  (``eco_leaf_sizing_level``), and then holds SRAM ports back to 0.57 ns from the latest register as far as
+  their leads allow (``eco_skew_aim_level``), as the derivative does. On the final netlist the registers
+  still spread 0.715 ns from the earliest SRAM pins after five leaves were sized, the guard held ten ports
+  at the band's lower edge, and lane 0's negative bank ended at 0.295 ns (pending row
+  ``jujuy_sf_sram_lead``).
+
+Targets of the current layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every release 2.0 bar holds for both levels but two, which stand in the pending list: the derivative's setup
+(hit_valid's paths into the intake) and one SRAM lead of ``jujuy_sf`` (lane 0's negative bank). The clock
+figures are read at sign-off's corners (section Hits after the 32nd and the clock check at sign-off's corners).
+Figures from the release runs of run record ``fabric_reset``.
 
 .. list-table::
    :header-rows: 1
@@ -1794,29 +1837,29 @@ corners as above. Figures from the release runs of run record ``late_hits``.
      - ``jujuy_sf_short``
    * - setup WNS, slow corner, every mode; hold WNS, fast corner
      - at least +0.333 ns; at least +0.050 ns
-     - +0.477 ns; +0.088 ns
-     - +0.492 ns; +0.086 ns
+     - +0.498 ns; +0.086 ns
+     - +0.230 ns (open); +0.086 ns
    * - placed standard cells, spares counted apart
      - at most 41,000 with 608 spares
-     - 40,685 (40,077 and 608)
-     - 40,588 (39,980 and 608)
+     - 40,150 (39,542 and 608)
+     - 40,476 (39,868 and 608)
    * - clock network and total power, sustained run, typical corner
      - at most 10.4 and 55.0 mW
-     - 10.505 (open) and 54.914 mW
-     - 9.885 and 54.240 mW
+     - 8.885 and 53.044 mW
+     - 9.315 and 53.540 mW
    * - power virus over sustained power
      - at least 1.3
-     - 2.141 (117.59 mW)
-     - 2.159 (117.09 mW)
+     - 2.174 (115.33 mW)
+     - 2.160 (115.66 mW)
    * - skew, insertion delay, slow corner; port registers
      - at most 0.6, 3.0 and 0.3 ns
-     - 0.533, 2.359 and 0.12 ns
-     - 0.587, 1.977 and 0.14 ns
+     - 0.593, 1.971 and 0.20 ns
+     - 0.474, 1.827 and 0.07 ns
    * - SRAM clock lead, slow corner
      - 0.3 to 0.4 ns
-     - 0.338 to 0.391 ns
-     - 0.307 to 0.379 ns
+     - 0.295 (open) to 0.382 ns
+     - 0.317 to 0.370 ns
    * - static IR drop at 1.25 times the virus power; current density
      - under 24 mV each; at most 1
-     - 19.25 and 20.26 mV; 0.788
-     - 19.63 and 20.56 mV; 0.886
+     - 18.58 and 19.24 mV; 0.798
+     - 18.24 and 19.01 mV; 0.893

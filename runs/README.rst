@@ -406,3 +406,23 @@ shown unrepaired. Area is the cells and macros as placed.
      - 0
      - 0
      - 1,720,170; 1,712,742
+   * - `fabric_reset <fabric_reset.rst>`_
+     - both levels laid out again for the STATUS fix, on three netlists: candidates A0 to A9 of ``jujuy_sf`` and
+       B0 to B9 of the derivative, to the final database at eight threads, with sign-off's slack, clocks and
+       electrical groups, the clock check at sign-off's corners and the power check; the layouts A9 and B9
+     - +0.498 (A9); +0.230 (B9)
+     - 0
+     - +0.086 (A9); +0.086 (B9), fast corner
+     - 0 (5 and 80 gcell edges over the adjusted capacity, none short of tracks)
+     - 0
+     - 1,707,500 (A9); 1,711,762 (B9)
+   * - `fabric_reset <fabric_reset.rst>`_ (release runs)
+     - clean clones of 05bfe44 (sign-off) and 140a7b4 (hand-off): SIGNOFF PASS with the release bars and MAKE
+       SIGNOFF PASS for ``jujuy_sf`` with its SRAM lead row open; SIGNOFF FAIL for the derivative on setup
+       (+0.230 ns, pending row); both hand-offs read back with 0 faults
+     - +0.498; +0.230
+     - 0
+     - +0.086; +0.086 (fast corner)
+     - 0
+     - 0
+     - 1,707,500; 1,711,762

@@ -13,21 +13,21 @@ memory BIST. It is laid out as two levels: `jujuy_sf`, the block in the statemen
 
 ## Status
 
-**Both levels have new layouts at commit `e55fd55`.** The hit port no longer stays shut when hits 33 to 63 of
-a seed come after its refit has started, and the clock check now reads each corner on an extraction made as
-sign-off makes it, with sign-off's capacitance scale (specification, section Hits after the 32nd and the clock
-check at sign-off's corners; `runs/late_hits.rst`). The RTL change gives a new netlist, so both levels were
-laid out again with their outlines, pins, taps and spare rules; their abstracts are unchanged.
+**Both levels have new layouts at commit `05bfe44`.** A fabric reset alone no longer clears the fabric's copies of
+the core's BIST status: `STATUS` shows them from the first transfer after `hresetn` (specification, section
+Status copies across a fabric reset; `runs/fabric_reset.rst`). The RTL change gives a new netlist, so both
+levels were laid out again with their outlines, pins, taps and spare rules; their abstracts are unchanged.
 
-- `jujuy_sf_short` is signed off in full. From a clean clone of `a5b594d` (the same layout, final DEF sha256
-  8994470b...) at 8 threads, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS and MAKE SIGNOFF PASS
-  for it, and its SRAM leads now lie in the band, so its pending row is gone. `make handoff` built its
-  hand-off folder (50 files) and read it back with 0 faults.
-- `jujuy_sf` is not signed off in full. From a clean clone of `e55fd55` (final DEF sha256 be444d0e...), `make
-  signoff LEVEL=jujuy_sf SIGNOFF_FLAGS=--release` gave SIGNOFF PASS and MAKE SIGNOFF PASS with one row open:
-  the sustained clock network draws 10.505 mW against 10.4 mW, which stands in `signoff/pending` with its
-  cause and three further attempts. `make handoff LEVEL=jujuy_sf` built its hand-off folder (50 files) and
-  read it back with 0 faults.
+- `jujuy_sf` is not signed off in full. From a clean clone of `05bfe44` (final DEF sha256 f18dbfa3...) at 8
+  threads, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS with the release bars and MAKE SIGNOFF
+  PASS with one row open: the project's clock check reads lane 0's negative bank at an SRAM lead of
+  0.295 ns against the band's 0.30 ns edge (pending row `jujuy_sf_sram_lead`).
+- `jujuy_sf_short` is not signed off. The same run (final DEF sha256 ef3afbbf...) gave SIGNOFF FAIL on one
+  goal, setup +0.230 ns against +0.333 ns on `hit_valid`'s paths into the intake (pending row
+  `jujuy_sf_short:goals:setup_slack_ns`), and so MAKE SIGNOFF FAIL; every other sign-off check and every
+  project check passed.
+- `make handoff` from a clean clone of `140a7b4` (the same DEFs) built both hand-off folders (50 files each)
+  and read them back with 0 faults.
 - Both abstracts compare with 0 differences (`jujuy_sf`'s against release 2.0's built from `4827a42`, the
   derivative's against `jujuy_sf`'s), and each comparison fails on its damaged copy.
 - Release 2.0's ECO trial and its channel patch were not run on these layouts. They run at commit `64a1fed`,
@@ -39,26 +39,28 @@ at `4827a42`** (RTL frozen at `62d704d`; its layout is the `jujuy_sf` level of r
 1.2 at `a6ce503`**, **release 1.1 at `8c3a4fb`** and **release 1.0 at `01b2976`**. Each is rebuilt from its
 commit (`runs/release_2_3.rst`, `runs/release_2_2.rst`, `runs/release_2_1.rst`, `runs/release_2_0.rst`,
 `runs/release_1_2.rst`, `runs/release_1_1.rst`, `runs/release_1_0.rst`, where their figures stand). Those
-releases carry the hit port's hang, and their clock figures were read at nominal capacitance.
+releases carry the hit port's hang and the `STATUS` fault after a fabric reset, and their clock figures were
+read at nominal capacitance. The layouts of the hit-port change (`e55fd55`, `runs/late_hits.rst`) carry the
+`STATUS` fault.
 
 | target | specification | `jujuy_sf` | `jujuy_sf_short` | source |
 |---|---|---|---|---|
 | outline | `jujuy_sf`: 1.3:1 at 46%; derivative: its slot, die at most 3,040,000 um2 | die 2104.80 x 1632.96 um, core 1.30:1, 46.8% at the start | die 2104.80 x 1443.96 um (3,039,247 um2), core 1.48:1, 53.2% at the start | sign-off `goals`, `make check-floorplan` |
 | core clock period, `func` and `mbist` | at most 6.667 ns | 6.667 ns | 6.667 ns | sign-off `goals`, `scripts/check_period.py` |
-| setup WNS, slow corner, every mode | at least +0.333 ns | +0.477 ns | +0.492 ns | sign-off `slack`, `goals` |
-| hold WNS, fast corner, every mode, clock-gating checks included | at least +0.050 ns | +0.088 ns | +0.086 ns | sign-off `slack`, `goals` |
-| placed standard cells, spares counted apart | at most 41,000 with 608 spares | 40,685 (40,077 and 608) | 40,588 (39,980 and 608) | sign-off `goals`, `scripts/cell_breakdown.py` |
-| sustained clock network power, typical | at most 10.4 mW | 10.505 mW, open | 9.885 mW | `make power-ratio` |
-| sustained total power, typical | at most 55.0 mW | 54.914 mW | 54.240 mW | `make power-ratio` |
-| power virus over sustained power | at least 1.3 | 2.141 (117.59 mW) | 2.159 (117.09 mW) | `make power-ratio` |
+| setup WNS, slow corner, every mode | at least +0.333 ns | +0.498 ns | +0.230 ns, open | sign-off `slack`, `goals` |
+| hold WNS, fast corner, every mode, clock-gating checks included | at least +0.050 ns | +0.086 ns | +0.086 ns | sign-off `slack`, `goals` |
+| placed standard cells, spares counted apart | at most 41,000 with 608 spares | 40,150 (39,542 and 608) | 40,476 (39,868 and 608) | sign-off `goals`, `scripts/cell_breakdown.py` |
+| sustained clock network power, typical | at most 10.4 mW | 8.885 mW | 9.315 mW | `make power-ratio` |
+| sustained total power, typical | at most 55.0 mW | 53.044 mW | 53.540 mW | `make power-ratio` |
+| power virus over sustained power | at least 1.3 | 2.174 (115.33 mW) | 2.160 (115.66 mW) | `make power-ratio` |
 | seed period, 32-hit seeds | 470 cycles | 453 cycles | 453 cycles | bench `sustained`, `virus` |
 | latency, last hit to segment | 560 cycles | 525 cycles | 525 cycles | bench |
-| core clock skew, slow and fast | 0.6 ns | 0.533 and 0.223 ns | 0.587 and 0.247 ns | `make check-clocks` |
-| core insertion delay, slow and fast | 3.0 ns | 2.359 and 0.976 ns | 1.977 and 0.826 ns | `make check-clocks` |
-| port registers from the mean arrival, slow | 0.3 ns | 0.13 ns (0.12 ns in the own check) | 0.16 ns (0.14 ns in the own check) | sign-off `clocks`, `make check-clocks` |
-| SRAM clock lead over the driving registers, slow | 0.3 to 0.4 ns | 0.338 to 0.391 ns | 0.307 to 0.379 ns | `make check-clocks` |
-| static IR drop at 1.25 x the virus power | 24 mV (2%) per rail | 19.25 mV VDD, 20.26 mV VSS | 19.63 mV VDD, 20.56 mV VSS | `make ir-drop` |
-| current density | the technology LEF's limits | 0.788 of the limit | 0.886 of the limit | `make em-check` |
+| core clock skew, slow and fast | 0.6 ns | 0.593 and 0.235 ns | 0.474 and 0.234 ns | `make check-clocks` |
+| core insertion delay, slow and fast | 3.0 ns | 1.971 and 0.809 ns | 1.827 and 0.808 ns | `make check-clocks` |
+| port registers from the mean arrival, slow | 0.3 ns | 0.20 ns (the same in the own check) | 0.07 ns (the same in the own check) | sign-off `clocks`, `make check-clocks` |
+| SRAM clock lead over the driving registers, slow | 0.3 to 0.4 ns | 0.295 to 0.382 ns, open | 0.317 to 0.370 ns | `make check-clocks` |
+| static IR drop at 1.25 x the virus power | 24 mV (2%) per rail | 18.58 mV VDD, 19.24 mV VSS | 18.24 mV VDD, 19.01 mV VSS | `make ir-drop` |
+| current density | the technology LEF's limits | 0.798 of the limit | 0.893 of the limit | `make em-check` |
 | supply taps | the locked coordinates | five a rail on TopMetal1, release 2.0's | five a rail on TopMetal1 at the derivative's locked coordinates | sign-off `ir`, `make check-floorplan` |
 | DRC, LVS, antennas | clean | clean | clean | sign-off `drc`, `lvs`, `antenna` |
 | equivalence, routed netlist | proved | proved through the placed netlist, the refit's products directly | the same | sign-off `equiv`, `make equivalence-final` |
@@ -77,19 +79,27 @@ layouts change for the chip.
 
 ### Open points
 
-One item stands in `signoff/pending` under a project key, with its figure and cause: `jujuy_sf`'s sustained
-clock network power (10.505 mW against 10.4 mW). Nothing else fails either level's sign-off or the project's
-checks of `make signoff` and `make handoff`.
+Two items stand in `signoff/pending`, each with its figure and cause:
 
-- `jujuy_sf`'s clock power: on the new netlist the tree builder builds a tree of buffers alone for
-  `jujuy_sf`, with release 2.3's settings too, where release 2.3's layout paired inverters (9.42 mW). The
-  derivative's tree settings, a layout without the SRAM trunk buffer and a coarser slew aim each missed this or
-  another bar (`runs/late_hits.rst`).
+- `jujuy_sf_short:goals:setup_slack_ns`: the derivative's setup reads +0.230 ns against +0.333 ns. Every path
+  under the bar runs from `hit_valid` (3.0 ns of input delay) through its port buffer and ten levels of
+  single-strength gates into the intake's table registers; the ECO stage's sizing, which times these port
+  paths on corner copies of its extraction, left them. The same settings met the bar (+0.396 ns) on the
+  netlist of the second mend (`runs/fabric_reset.rst`). So the derivative is not signed off.
+- `jujuy_sf_sram_lead`: `jujuy_sf`'s lane 0 negative bank has an SRAM clock lead of 0.295 ns against the
+  0.30 ns edge of the band. The latest registers stay 0.715 ns after the earliest SRAM pins after the ECO
+  stage sized five late leaves, so the skew guard holds ten SRAM ports at the band's lower edge, and this
+  port's driver, a clock-gate copy without a pad, gives the trim nothing to resize. Sign-off's own checks
+  pass on `jujuy_sf`; the project's clock check does not, so it is not signed off in full either.
+
+Nothing else fails either level's sign-off or the project's checks of `make signoff` and `make handoff`.
+
+- The tree builder's choice between inverter pairs and strong buffers, and with it hold buffers, cells and
+  clock power, changed with each of the three netlists of this change at the same settings; `jujuy_sf`'s
+  0.28 ns bound paired inverters on the second netlist and built 2x buffers on the final one.
 - The router's own extraction, which the flow's reports, the hand-off SPEF and the metal-only ECO stage use,
   reads 9% more capacitance than sign-off's on the clock nets and 4% on all nets; the clock check and the ECO
   stage of both levels read an extraction made as sign-off makes it.
-- The ECO stage's skew guard holds the derivative's lane 0 negative bank at a lead of 0.307 ns, near the band's
-  lower edge, so that skew stays at 0.587 ns against 0.6 ns.
 - Release 2.0's layout, which releases 2.0 to 2.2 hand over as `jujuy_sf`, read 0.656 ns of skew against 0.6 ns
   once its final extraction took the LEF's via resistance, at nominal capacitance (0.574 ns as released).
 - The ECO stage reads two corner copies of its extraction, with which the router's timer reads port paths and
@@ -103,8 +113,8 @@ checks of `make signoff` and `make handoff`.
 - The AHB slave's register gate (fabric clock) still takes its enable from `ahb_hsel`, `ahb_hready` and
   `ahb_htrans[1]` through logic (+7.5 ns of slack at 20 ns); every gate of the core clock takes registers alone.
 - Sign-off's bench and power check run the virus workload at the bench's default period, since the locked limits
-  name the workload `test=virus` and sign-off allows 12 bench runs. Its power on `jujuy_sf`'s layout, 116.3 mW,
-  agrees with the project's gate-level run at 6.667 ns (117.59 mW), which the power-ratio and IR checks use.
+  name the workload `test=virus` and sign-off allows 12 bench runs. Its power on `jujuy_sf`'s layout, 114.04 mW,
+  agrees with the project's gate-level run at 6.667 ns (115.33 mW), which the power-ratio and IR checks use.
 - The routed netlist is proved against the placed one from a reset of both domains with the registers free,
   since the register-by-register comparison left 62 clock-gate copies without a partner.
 - Both levels hold hit buffer half 0's read and capture registers under its data pins. The summed slack of
